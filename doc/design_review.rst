@@ -1,0 +1,300 @@
+Napier-TSQ design review
+========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below was worked as a concrete case through
+the plan, and the plan was changed as stated. A second review of the revised design
+found five further cases, C1 to C5. Bench runs are named by their testbench run, and
+flow checks by their script.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With an asynchronous ``rst_fast_n``, a release close to the first
+       synchronizer flop's clock edge starts one chip's divider a cycle late. That
+       chip pairs the wrong beats and its partners frame its beats across two
+       steps, and nothing reports it.
+     - serious
+     - ``rst_fast_n`` is synchronous and timed at the pin, and the divider starts a
+       fixed number of cycles after release. Links send a training frame during
+       bring-up and report whether beat 0 arrived at the programmed phase. A lone
+       ``rst_fast_n`` requires a group reset.
+     - reset_fast (release to divider phase at the forwarded clocks), misalign
+       (partner released a cycle late reads not aligned)
+   * - R2
+     - ``rst_fast_n`` stopped the divided clocks with ``pkt_in_ready``,
+       ``pkt_out_valid`` and ``trig_out`` frozen, possibly at 1, so the network
+       completed handshakes into logic in reset. A random power-on state does the
+       same.
+     - serious
+     - ``rst_fast_n`` resets the whole block, and the divided domains stay in reset
+       for their minimum length after the divider restarts. The handshake and
+       trigger outputs are cleared ahead of the logic (see C2).
+     - reset_fast, reset_half, reset_qtr, reset_all (minimum length, mid-packet,
+       random start, no handshake output high while a reset behind it is asserted)
+   * - R3
+     - In idle the macros have no clock. A capture read returned stale data or
+       waited for ever, and held up the packet that would end idle. A program write
+       was accepted and lost.
+     - serious
+     - A request that needs a stopped branch is refused with STOPPED at once.
+     - idle (capture read and program write give STOPPED, then succeed after the
+       branch is started)
+   * - R4
+     - Configuration reset to zero makes 0 ≤ (lane & 0) ≤ 0 true and a zero
+       threshold reached, and the identity select sent 64 ones to the partners
+       after a lone ``rst_half_n``.
+     - serious
+     - Units leave reset disabled with an empty range, and every local select
+       leaves reset at constant 0.
+     - reset_half, reset_all (local bits on the links are zero until programmed)
+   * - R5
+     - Four program macros in one row need about 155 um with channels, against
+       about 108 um in the east half of the die.
+     - serious
+     - The program memories form a 2 x 2 group at the north-east corner, the
+       columns facing one shared channel.
+     - floorplan check (macro placement and orientation)
+   * - R6
+     - The divider, phase flags and gate enables sat at the clk_fast root, about
+       85 ps, against leaves near 360 ps. Their register pairs had 140 to 300 ps of
+       skew and needed over 100 ps of hold padding at the fast corner.
+     - serious
+     - Only the divider, bypass muxes and root gates are at the root, and the
+       divider drives only the muxes. The phase counter and gate-enable register
+       sit on clk_fast leaves.
+     - crossing-skew script at every corner
+   * - R7
+     - The packet and trigger ports ran on divided clocks that no port carried. A
+       network launching a clk_fast cycle off phase had 33 ps left after its 750 ps
+       budget, and a clk_fast receiver took each word two or four times.
+     - serious
+     - ``pkt_clk`` forwards clk_half and ``trig_clk`` forwards clk_qtr, each a
+       generated clock on its port, and the north ports are timed against them.
+     - sign-off timing in func, registers (north ports driven from the forwarded
+       clocks)
+   * - R8
+     - A binary count 00, 01, 10, 11 makes clk_qtr rise on a falling edge of
+       clk_half, so the timer gives clk_half to clk_qtr paths 1,667 ps where the
+       silicon gives 833 ps.
+     - serious
+     - The divider counts 00, 11, 10, 01, so both divided clocks rise together.
+     - assertion in every bench run that each ``trig_clk`` edge meets a
+       ``pkt_clk`` edge, on RTL and netlists
+   * - R9
+     - About 175 ps of divider, mux and gate delay precede the divided trees at SS.
+       Padding clk_fast to match breaks its 380 ps target, and keeping it at
+       380 ps leaves crossing pairs 50 to 95 ps apart.
+     - serious
+     - The insertion budget is set per crossing: clk_fast leaves 340 to 380 ps,
+       divided crossing registers within 60 ps of their partners and at most
+       440 ps, other divided leaves at most 450 ps. A trial tree is measured before
+       the outline is frozen.
+     - insertion-delay script and crossing-skew script, on the trial tree and each
+       routed run
+   * - R10
+     - In shift the bypass skipped the divider's clock-to-output, 74 to 78 ps at
+       SS, and the scan_clk skew reached about 118 ps.
+     - serious
+     - Each bypass leg has a delay matched to the divider.
+     - skew script in shift mode
+   * - R11
+     - No chip knew its position, so each put its own bits in the same slot and the
+       four vectors of a group were permutations of one another.
+     - serious
+     - Each chip has a group position and each link its partner's position, and
+       slot k holds the bits of the chip at position k.
+     - exchange (partner models at positions other than the block's own, checked
+       against the reference model)
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - The probe latency table left out the transmit frame register.
+     - minor
+     - Added. The probe path takes 16 of the 17 cycles.
+     - conditions (probe to ``link_tx`` latency)
+   * - M2
+     - The local delay is not simply the group latency in steps.
+     - minor
+     - The delay is 2 + ⌈L/4⌉ steps, derived in the interface specification.
+     - exchange, at several group latencies
+   * - M3
+     - Pulses from a divided clock into clk_fast, such as the capture trigger and
+       write strobes, are seen at several edges.
+     - minor
+     - Every pulse between clocks is qualified by the phase flags in the receiving
+       domain.
+     - capture (one trigger taken once), registers (each write takes effect once)
+   * - M4
+     - A link enable written mid-step mixes zero and live beats in one frame.
+     - minor
+     - Link enables take effect at a step boundary.
+     - exchange
+   * - M5
+     - In idle the links kept sending the frozen local bits.
+     - minor
+     - The links send zeros while the data branch is stopped.
+     - idle
+   * - M6
+     - Separate writes of the bounds leave a mixed range for some samples.
+     - minor
+     - Bounds and mask are shadowed and take effect together at a step boundary.
+     - conditions (writes during evaluation)
+   * - M7
+     - Root and configuration gate enables are scan flops, so shifted data could
+       close a tree.
+     - minor
+     - The test enable of every clock gate is ``test_mode``.
+     - scan shift simulation through every chain
+   * - M8
+     - The clk_fast trunk from the south pin had to cross the capture rows.
+     - minor
+     - The pin and trunk use a channel at the centre of the rows.
+     - floorplan check (pin sides, keep-outs)
+   * - M9
+     - A plain 32-bit event counter wraps and drops the reached bit.
+     - minor
+     - The counter saturates.
+     - conditions covers counting and thresholds. Saturation needs 2\ :sup:`32`
+       matches and is not reached in simulation.
+   * - M10
+     - Correcting tree means does not bound the skew of register pairs.
+     - minor
+     - The correction step measures the register pairs of each crossing.
+     - crossing-skew script
+   * - M11
+     - Sequencers running from unwritten memory after reset give unknown outputs,
+       and program writes need a halted sequencer.
+     - minor
+     - Sequencers leave reset halted.
+     - reset_qtr, four-state reset simulation
+   * - M12
+     - A registered ``pkt_out_ready`` loses or repeats a word when ready changes.
+     - minor
+     - ``pkt_out_ready`` enables the output registers directly, with no path from
+       an input port to an output port.
+     - registers (random back-pressure)
+   * - M13
+     - The throughput figures depend on the program.
+     - minor
+     - The workload programs every unit to match every sample and every sequencer
+       to advance in every step.
+     - workload
+   * - M14
+     - A ``rst_half_n`` in mid-response truncates a packet.
+     - minor
+     - The interface specification states the outcome.
+     - reset_half
+   * - M15
+     - Hold buffers at about 2,240 macro inputs add roughly 11,000 cells after
+       synthesis.
+     - minor
+     - Room is left in the pin channels, and the planned cell count refers to the
+       synthesized netlist.
+     - floorplan check (channel widths), sign-off hold at the fast corner
+   * - M16
+     - Link registers that load once per step are clocked at 1.2 GHz in idle.
+     - minor
+     - They are clock-gated by beat phase.
+     - workload (idle phase, idle power ratio)
+   * - M17
+     - The trigger pins above the program row were far from their registers.
+     - minor
+     - The trigger pins are just west of the program group.
+     - floorplan check (pin sides)
+   * - M18
+     - All 16 capture macros at 3 mW give 48 mW, where one written bank gives
+       12 mW.
+     - minor
+     - None. The sign-off setting is per macro and cannot tell banks apart, so the
+       figure covers whichever bank is written.
+     - sign-off static IR
+   * - M19
+     - Per-clock uncertainty puts 50 or 100 ps on one-period crossings into the
+       divided clocks where 25 ps would do.
+     - minor
+     - None. Sign-off holds each clock's uncertainty to its own 3%, and the capture
+       clock's value is the conservative one.
+     - sign-off timing in func
+   * - M20
+     - The RTL ties ``scan_out`` low while the netlist drives it from the chains.
+     - minor
+     - Equivalence holds ``scan_en`` and ``test_mode`` at 0 and leaves the scan
+       outputs out.
+     - equivalence check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A ``rst_half_n`` in idle reaches no logic behind the closed data gate. When
+       the branch starts again, the units run with their old configuration while
+       the registers read their reset values. ``rst_qtr_n`` has the same fault.
+     - serious
+     - The synchronized reset holds the branch gate open until the logic behind it
+       has been cleared, for both divided domains.
+     - reset_half and reset_qtr with the branches stopped, idle
+   * - C2
+     - Port outputs cleared asynchronously change between their clock edges, so
+       the receiver can see ready or valid fall inside its setup window. Under
+       ``rst_fast_n`` the forwarded clocks stopped before the outputs were low.
+     - serious
+     - The port registers are synchronous-reset flops cleared one edge ahead of the
+       logic. The divided clocks drain for eight clk_fast cycles with their resets
+       asserted before the divider stops.
+     - reset_fast, reset_all (outputs change only at forwarded clock edges, low at
+       the last edge before the clocks stop)
+   * - C3
+     - With probe_run cleared the input registers held their last beats and the
+       sample register kept pairing them, so counters kept counting and the
+       capture kept storing the frozen sample.
+     - serious
+     - A sample is valid only if both beats were sampled with the probe branch
+       running and ``probe_valid`` high.
+     - idle, conditions (``probe_valid`` low)
+   * - C4
+     - With the data branch stopped the links sent zeros, but the exchange still
+       placed the frozen local bits in the block's own slot, so this chip's vector
+       differed from its partners'.
+     - serious
+     - One step-aligned flag zeroes the local bits of a step on the links and in
+       the own slot alike.
+     - idle, exchange
+   * - C5
+     - A sequencer or program request made while ``rst_qtr_n`` held the clk_qtr
+       logic in reset waited for a completion that never came, and the packet port
+       stopped answering.
+     - serious
+     - Such requests are answered RESET at the header, and a pending write ends
+       with RESET when the reset asserts.
+     - reset_qtr (requests in each cycle around the reset)

@@ -1,0 +1,231 @@
+Napier-TSQ integration notes
+============================
+
+Napier-TSQ is delivered as one flat ASAP7 block, ``napier_tsq``, with signal routing
+on M2 to M7 and its top power straps on M8 and M9. The chip provides one clock and
+three resets for function, and a test clock and test controls for scan shift. The
+block forwards two clocks of its own for the debug network and the trigger logic.
+The ports, registers and their timing are specified in the Napier-TSQ interface
+document.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 20 55
+
+   * - clock
+     - dir
+     - frequency
+     - notes
+   * - clk_fast
+     - in
+     - 1.2 GHz
+     - From the chip PLL, to the pin at the middle of the south edge. It is the
+       reference of the whole block and of the links.
+   * - scan_clk
+     - in
+     - 100 MHz
+     - From the test controller, used only while ``test_mode`` is 1.
+   * - pkt_clk
+     - out
+     - 600 MHz
+     - clk_half of the block. The packet port is timed against it at its pin,
+       750 ps each way. It stops low during ``rst_fast_n``.
+   * - trig_clk
+     - out
+     - 300 MHz
+     - clk_qtr of the block. ``trig_in`` and ``trig_out`` are timed against it at
+       its pin, 1,800 ps each way. It stops low during ``rst_fast_n`` and while the
+       clk_qtr branch is stopped, and runs during ``rst_qtr_n``.
+
+Every rising edge of ``trig_clk`` falls on a rising edge of ``pkt_clk``. Logic that
+receives ``trig_out`` must take it on ``trig_clk``, because the value stays on the
+pins while ``trig_clk`` is stopped.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 20 35
+
+   * - reset
+     - kind
+     - minimum length
+     - notes
+   * - rst_fast_n
+     - synchronous to clk_fast, input budget 420 ps
+     - low at 16 consecutive clk_fast edges
+     - resets the whole block, and its release aligns the group
+   * - rst_half_n
+     - asynchronous
+     - 8 clk_fast cycles
+     - packet port, configuration, condition units and capture
+   * - rst_qtr_n
+     - asynchronous
+     - 16 clk_fast cycles
+     - exchange, sequencers and trigger outputs
+
+At power-on all three resets are asserted together, for at least the length of
+``rst_fast_n``. ``rst_half_n`` and ``rst_qtr_n`` can be asserted alone at any time,
+and the block then refuses or drops the affected requests as the interface
+specification states.
+
+Group reset rule
+~~~~~~~~~~~~~~~~
+
+The release of ``rst_fast_n`` starts the divider, so it fixes which beats form a
+sample and which clk_fast cycles form a step. Every chip of a group must release
+``rst_fast_n`` in the same clk_fast cycle. The chip's reset controller launches it
+from a clk_fast register and distributes it with the same latency as the links, so
+that it meets the 420 ps budget at every block. A ``rst_fast_n`` on one chip alone
+takes that chip out of step with its group, and the whole group must then be reset
+together.
+
+After the group reset, the links are brought up on every chip:
+
+#. Write GROUP_POS with the chip's position, distinct within the group.
+#. Write GROUP_LATENCY with the link latency L of the group in clk_fast cycles,
+   from ``link_tx`` pins to the partners' ``link_rx`` pins. The chip's I/O makes it
+   the same on all links.
+#. Write each LINK_CTRL with the partner's position, enable and training.
+#. Read LINK_STATUS until every link reads aligned, then clear training.
+
+A link that does not align points to a wrong L or to a chip released out of step.
+
+
+Pins
+----
+
+East and west pins are on M4 and M6, north and south pins on M5 and M7. The exact
+pin positions are in the LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 8 32
+
+   * - edge
+     - pins
+     - count
+     - position
+   * - west
+     - ``probe_data[255:0]``, ``probe_valid``
+     - 257
+     - along the edge above the capture rows
+   * - east
+     - ``link_rx0``, ``link_rx1``, ``link_rx2``, ``link_tx0``, ``link_tx1``,
+       ``link_tx2``, 16 bits each
+     - 96
+     - between the program memories in the north-east corner and the capture rows
+       on the south edge
+   * - north
+     - ``pkt_clk``, ``pkt_in_data[31:0]``, ``pkt_in_valid``, ``pkt_in_last``,
+       ``pkt_in_ready``, ``pkt_out_data[31:0]``, ``pkt_out_valid``,
+       ``pkt_out_last``, ``pkt_out_ready``
+     - 71
+     - west of centre
+   * - north
+     - ``trig_clk``, ``trig_in[3:0]``, ``trig_out[3:0]``
+     - 9
+     - just west of the program memories
+   * - south
+     - ``clk_fast``, ``scan_clk``, ``rst_fast_n``, ``rst_half_n``, ``rst_qtr_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 39
+     - in the clock channel at the middle of the edge, ``clk_fast`` at the centre
+
+The budgets assume a BUFx4_ASAP7_75t_R driver and a 4 fF load at every port. The
+east ports and ``rst_fast_n`` have 420 ps each way between the block's pins and the
+chip's I/O, and the west ports 375 ps from the emulation fabric.
+
+
+Power
+-----
+
+The block has one supply, VDD and VSS. The chip's grid feeds it at points on the
+block's M9 top straps, where they cross the M8 top straps, spread over the whole
+block. The power grid script writes the list of feed points from the built grid,
+and the static IR analysis of the block uses the same list, so the points are
+confirmed by that script for each outline. The chip's grid must reach every listed
+point.
+
+The block's static IR limit is 3% per rail, measured from these points. The drop in
+the chip's grid up to them adds to it and must be budgeted at the chip level. The
+capture memories along the south edge are the densest load of the block.
+
+
+Hand-off views
+--------------
+
+The views are built by make from the final routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - the layout of the block
+   * - LEF
+     - outline, pins, routing obstructions and power pins on the top straps
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - Verilog netlist
+     - the routed netlist, scan chains included
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints of the functional and shift modes
+   * - crossing-skew table
+     - each crossing, its register pairs and the worst skew per corner and mode
+   * - power figures
+     - full-load and idle power, estimates
+
+The SRAMs have typical-only abstract views. Their layout is not part of the
+hand-off, their timing is derated by 10%, and every figure that rests on them is an
+estimate.
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - port
+     - dir
+     - bits
+     - use
+   * - test_mode
+     - in
+     - 1
+     - 1 for the whole test session. It selects ``scan_clk`` for every clock tree,
+       bypasses the divider and holds the clock gates open. 0 in function.
+   * - scan_clk
+     - in
+     - 1
+     - shift clock, 100 MHz
+   * - scan_en
+     - in
+     - 1
+     - 1 to shift. 0 in function.
+   * - scan_in
+     - in
+     - 16
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - chain outputs, meaningless in function
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The 16 chains have equal
+length within one flop, and their length is measured after stitching and recorded
+in the run table. The shift mode is timed with 40% of the 10 ns period for the scan
+inputs and outputs. The reset synchronizers, the two-flop synchronizers and the
+divider are not on the chains.

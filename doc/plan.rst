@@ -1,0 +1,685 @@
+Napier-TSQ design
+=================
+
+Napier-TSQ is the cross-device trigger sequencer of the emulation debug chip, built
+as one flat ASAP7 block, ``napier_tsq``, at 1.2 GHz (SS, 0.63 V, 100 C). Each debug
+chip carries one, and up to four chips form a trigger group. In each trigger step,
+one clk_qtr cycle, four sequencers advance on a 256-bit condition vector that the
+whole group applies in the same step.
+
+Probe beats of 256 bits arrive on clk_fast and are paired into 512-bit samples on
+clk_half. Every condition unit sees one sample per clk_half cycle. Each unit is a
+masked two-bound 32-bit comparator on a selected lane and a saturating 32-bit event
+counter, and 64 programmable selects turn the unit bits into 64 local condition bits
+per step. Three virtual-wire links carry these bits to the partner chips in four
+16-bit beats per step and bring back theirs. The exchange assembles the group vector
+from the four 64-bit slots, aligned to one programmed group latency, and each
+sequencer makes one transition per clk_qtr cycle without stalls. A capture ring
+stores eight selected lanes of every sample in sixteen SRAMs, and a 32-bit packet
+port carries configuration and capture readout.
+
+What is seen at the ports and registers is specified in the Napier-TSQ interface
+document. This document covers the structure behind it, the clocking, the floorplan
+and the power grid.
+
+
+Units
+-----
+
+The number of condition units is the top-level parameter ``NUM_COND``, 32 as
+planned and 16 to 40 as accepted. It is set after the first synthesis to bring the
+synthesized cell count nearest 85,000. The local vector stays 64 bits for any value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 36
+
+   * - instance
+     - module
+     - clock
+     - contents
+   * - u_clocks
+     - tsq_clock_control
+     - clk_fast root and leaves
+     - root mux, divider, bypass delays and muxes, root gates, forwarded clock
+       drivers, gate-enable register, phase counter and flags
+   * - u_resets
+     - tsq_reset_control
+     - each domain
+     - one synchronizer per reset and domain, early port resets
+   * - u_ingress
+     - tsq_probe_ingress
+     - clk_fast probe, clk_half data
+     - input registers, low-half hold, 512-bit sample register, validity
+   * - g_cond[i].u_cond
+     - tsq_condition_unit
+     - clk_half data and control
+     - shadow and active configuration, 16:1 lane select, mask and bounds, event
+       counter and threshold
+   * - u_local
+     - tsq_local_select
+     - clk_half data
+     - step combine, 64 selects, local select register
+   * - g_link[k].u_link_tx
+     - tsq_link_tx
+     - clk_fast
+     - frame register, four-beat serializer, output registers, training frame
+   * - g_link[k].u_link_rx
+     - tsq_link_rx
+     - clk_fast
+     - input registers, deserializer, frame hold, alignment status
+   * - u_exchange
+     - tsq_exchange
+     - clk_qtr
+     - local delay line, slot placement, four copies of the vector register
+   * - g_seq[j].u_seq
+     - tsq_sequencer
+     - clk_qtr
+     - state register, eight 256:1 literal selectors, two branches, actions, and
+       u_program (fakeram7_64x256)
+   * - u_trigger
+     - tsq_trigger_out
+     - clk_qtr
+     - trigger and capture trigger OR, ``trig_out`` and ``trig_in`` registers
+   * - u_capture
+     - tsq_capture
+     - clk_half data
+     - eight 16:1 lane selects, pointers and trigger position, and
+       g_bank[b].g_macro[m].u_mem (fakeram_256x64)
+   * - u_packet
+     - tsq_packet_port
+     - clk_half control
+     - framing, decode, permission, responses, write strobes, request bridge to
+       clk_qtr
+   * - u_config
+     - tsq_config_regs
+     - clk_half control
+     - global registers
+
+SRAMs, clock gates, clock muxes, clock buffers and synchronizers are instantiated
+through the wrappers tsq_program_ram, tsq_capture_ram, tsq_clock_gate,
+tsq_clock_mux, tsq_clock_delay, tsq_clock_buffer, tsq_sync and tsq_reset_sync.
+
+Each sequencer has its own copy of the vector register, because its two branches
+hold eight 256:1 literal selectors and the four sequencers together hold the 32
+selectors that the vector fans into. The fan-out of the 512-bit sample into the
+condition units is buffered inside the lane-select stage.
+
+
+Pipeline and latencies
+----------------------
+
+The stages below give the budget of the two fixed latencies. The edge at which each
+stage loads is given in the Napier-TSQ interface document, section Latencies. No
+clk_half stage can be added to either path without taking one out.
+
+.. list-table:: Probe beat to east pins (worst case, low beat of the first sample of a step)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - clock
+     - clk_fast cycles
+   * - input register, low-half hold, sample register
+     - clk_fast, clk_half
+     - 3
+   * - lane select register
+     - clk_half
+     - 2
+   * - mask and bounds, match register
+     - clk_half
+     - 2
+   * - second sample of the step
+     - clk_half
+     - 2
+   * - step combine, counter threshold, local select register
+     - clk_half
+     - 2
+   * - transmit frame register
+     - clk_fast
+     - 1
+   * - output register, four beats
+     - clk_fast
+     - 4
+   * - total, against the specification's 17
+     -
+     - 16
+
+.. list-table:: Remote beat to sequencer state
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - clock
+     - clk_fast cycles
+   * - input register
+     - clk_fast
+     - 1
+   * - three further beats
+     - clk_fast
+     - 3
+   * - frame hold
+     - clk_fast
+     - 1
+   * - wait for the next step boundary, vector register
+     - clk_qtr
+     - 1 + (4⌈L/4⌉ − L)
+   * - sequencer transition
+     - clk_qtr
+     - 4
+   * - total, against the specification's 14 plus the alignment
+     -
+     - 10 + (4⌈L/4⌉ − L)
+
+The local bits are delayed by D = 2 + ⌈L/4⌉ steps in the local delay line, so that
+they reach the vector register with the partners' bits of the same step. The delay
+line has nine stages for L up to 31. The sequencer reads its program memory with the
+next-state value, so the word of the new state is at the macro output one
+clock-to-output after each clk_qtr edge, and the literal selectors and branch logic
+take the rest of the 3,333 ps cycle.
+
+The capture path takes the sample register into a lane-select register on the next
+clk_half edge and writes the bank on the edge after that. The capture macros sit on
+the south edge, so the second stage carries the distance from the sample register.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 20 15
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - mode
+   * - clk_fast
+     - port ``clk_fast``, chip PLL
+     - 833.3 ps
+     - 25 ps / 10 ps
+     - func
+   * - clk_half
+     - divide-by-2 of clk_fast
+     - 1666.7 ps
+     - 50 ps / 10 ps
+     - func
+   * - clk_qtr
+     - divide-by-4 of clk_fast
+     - 3333.3 ps
+     - 100 ps / 10 ps
+     - func
+   * - scan_clk
+     - port ``scan_clk``, test controller
+     - 10 ns
+     - 300 ps / 10 ps
+     - shift
+
+Setup uncertainty is 3% of the period, and each crossing is timed with the
+uncertainty of its capture clock. Every clock that the constraints create, generated
+and forwarded clocks included, has a name that starts with one of these four.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The slow domains are divided rather than enabled, to save clock tree power. The
+clock controller sits at the die centre and holds only the following cells at the
+clk_fast root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - instance in u_clocks
+     - function
+   * - u_fast_mux
+     - selects ``clk_fast`` (func) or ``scan_clk`` (``test_mode`` = 1) as the
+       clk_fast root
+   * - divider_q[1:0]
+     - two-bit counter 00, 11, 10, 01. Bit 0 is the clk_half root and bit 1 the
+       clk_qtr root, so both rise on the step from 00 to 11. It drives nothing but
+       the two bypass muxes.
+   * - u_half_delay, u_qtr_delay
+     - buffer chains on the clk_fast root matched to the divider's clock-to-output
+       (74 to 78 ps at SS), the bypass legs of the shift mode
+   * - u_half_mux, u_qtr_mux
+     - select the divider bit (func) or the delayed root (shift)
+   * - u_probe_gate
+     - clk_fast root gate of the probe ingress, enable probe_run
+   * - u_half_ctrl_gate
+     - clk_half control branch, always enabled, kept so that both clk_half
+       branches have the same insertion
+   * - u_half_data_gate
+     - clk_half data branch, enable half_run or clk_half reset
+   * - u_qtr_gate
+     - clk_qtr branch, enable qtr_run or clk_qtr reset
+   * - u_pkt_clk_buf
+     - drives ``pkt_clk`` from a leaf of the clk_half control tree
+   * - u_trig_clk_buf
+     - drives ``trig_clk`` from a leaf of the clk_qtr tree
+
+The test enable of each gate is ``test_mode``, so shifted data can never close a
+tree. The generated clocks are defined on the mux and gate outputs, never on the
+divider register itself. ``pkt_clk`` and ``trig_clk`` are generated clocks on their
+output ports, and the north ports are timed against them.
+
+Every crossing among clk_fast, clk_half and clk_qtr is timed as synchronous, with no
+false path, clock group or multicycle path. A path from a divided clock into
+clk_fast therefore has one 833 ps period. Phase flags come from a second two-bit
+counter on clk_fast leaves, reset with the divider and counting in step with it,
+and are registered in each domain. Every pulse that crosses between clocks is
+qualified by these flags in the receiving domain, so that it is taken once.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - interface
+     - direction
+     - launch and capture
+   * - probe input registers into the sample register
+     - clk_fast to clk_half
+     - u_ingress
+   * - local select register into the transmit frame registers
+     - clk_half to clk_fast
+     - u_local, g_link[k].u_link_tx
+   * - local select register into the local delay line
+     - clk_half to clk_qtr
+     - u_local, u_exchange
+   * - frame holds into the vector registers
+     - clk_fast to clk_qtr
+     - g_link[k].u_link_rx, u_exchange
+   * - local-live flag into the delay line
+     - clk_fast to clk_qtr
+     - u_clocks, u_exchange
+   * - ``trig_in`` register into the local selects
+     - clk_qtr to clk_half
+     - u_trigger, u_local
+   * - capture trigger into the capture ring
+     - clk_qtr to clk_half
+     - u_trigger, u_capture
+   * - request bridge, both directions
+     - clk_half and clk_qtr
+     - u_packet, g_seq[j].u_seq
+   * - link configuration and status
+     - clk_half and clk_fast
+     - u_config, g_link[k]
+   * - gate-enable write and gate state
+     - clk_half and clk_fast
+     - u_config, u_clocks
+   * - phase flags
+     - clk_fast to each domain
+     - u_clocks, every flag register
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The divided trees start later than the clk_fast tree by the divider, mux and gate
+delays, about 175 ps at the slow corner, so the clk_fast tree is padded to meet them.
+The budget is set per crossing, at the slow corner and from the ``clk_fast`` port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - leaves
+     - arrival
+   * - clk_fast registers
+     - 340 to 380 ps
+   * - divided registers that launch or capture a crossing
+     - within 60 ps of their clk_fast partners, at most 440 ps
+   * - other divided registers and the macros
+     - at most 450 ps
+
+The divided trunks run on M5 and M6 with strong buffers. After the tree is built, a
+scripted step measures the register pairs of each crossing and adds delay buffers on
+the trunk of the early side. The insertion delay, the skew within each domain and
+the crossing-skew table (each crossing, its register pairs, and the worst
+launch-to-capture skew at every corner in both modes) are measured by the project's
+own scripts. A trial tree is measured at placement, before the outline is frozen.
+The figures are recorded in the run table.
+
+
+Gating and idle
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - branch
+     - root gate enable
+     - runs in idle
+   * - clk_fast, clock controller
+     - none
+     - yes
+   * - clk_fast, links
+     - none, once-per-step registers gated by beat phase
+     - yes
+   * - clk_fast, probe ingress
+     - probe_run
+     - no
+   * - clk_half control (packet port, configuration, ``pkt_clk``)
+     - always enabled in func
+     - yes, without traffic
+   * - clk_half data (sample path, condition units, local select, capture)
+     - half_run, or the clk_half reset
+     - no
+   * - clk_qtr (exchange, sequencers, program memories, triggers, ``trig_clk``)
+     - qtr_run, or the clk_qtr reset
+     - no
+
+Idle means links up and all else stopped, and idle standard-cell power must be at
+most 15% of full load. The gate-enable register sits on clk_fast leaves, is written
+over the packet port and is open after reset. A write changes all three enables at
+one step boundary. Configuration registers are clock-gated by their write enables.
+A request that needs a stopped branch is refused with STOPPED and never waits on a
+stopped clock. One step-aligned local-live flag on clk_fast zeroes the local bits
+of a step in the transmit frames and in the block's own slot when the data branch did
+not run, and the ingress marks a sample invalid unless the probe branch ran for both
+beats.
+
+Full-load power and idle power are taken from the workload run of the testbench
+(its measured window and its idle phase), with the macros at the figures of the
+section Power grid. Both rest on abstract SRAM views and are estimates.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - reset
+     - kind
+     - clears
+   * - rst_fast_n
+     - synchronous, registered at the pin on clk_fast with a 420 ps budget
+     - the whole block, through the divided domains' synchronizers
+   * - rst_half_n
+     - asynchronous, three-stage synchronizer on the clk_half root
+     - packet port, configuration registers, condition units, local select,
+       capture ring
+   * - rst_qtr_n
+     - asynchronous, three-stage synchronizer on the clk_qtr root
+     - exchange, sequencers, trigger registers. The program memories keep their
+       contents.
+
+The minimum lengths and the behaviour at the ports are given in the Napier-TSQ
+interface document, section Resets. The logic uses synchronous resets, so every
+functional flop can be a scan flop. The synchronizers of the divided domains are
+clocked ahead of their root gates, and a synchronized reset holds its branch gate
+open, so a reset applied in idle still clears the logic behind a closed gate.
+
+Each synchronizer has an early output one stage ahead of the logic reset. The port
+registers (``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_last``, ``pkt_out_data``,
+``trig_out``) are ordinary synchronous-reset flops cleared from it, so they change
+only at their own clock edges and are low one edge before the logic enters reset.
+Under ``rst_fast_n`` the divided clocks drain for eight clk_fast cycles with their
+resets asserted before the divider stops, so these registers are already low when
+the forwarded clocks stop.
+
+The clk_qtr side of the request bridge completes an access within two clk_qtr
+cycles of taking it. The minimum length of ``rst_half_n`` with the synchronizer's
+three release edges covers this, so a completion of an access cut by the reset
+never reaches a new request.
+
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The probe enters on the west
+edge, the condition units lie west and centre, the links on the east edge, and the
+macros at the edges with their pins facing the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - place
+   * - capture memories
+     - two rows of eight along the south edge, in mirrored pairs whose pins share a
+       channel, split at the die centre by the clock channel
+   * - capture logic
+     - north of the capture rows
+   * - program memories
+     - a 2 x 2 group at the north-east corner, both columns facing one channel
+   * - sequencers, exchange
+     - west and south of the program group
+   * - condition units
+     - west and centre, fed from the west
+   * - probe ingress
+     - a strip along the west edge
+   * - links
+     - a strip along the east edge, between the program group and the capture rows
+   * - packet port
+     - north edge, west of centre, above the configuration registers
+   * - trigger pins and registers
+     - north edge, just west of the program group
+   * - clock controller
+     - die centre
+
+Macros
+~~~~~~
+
+Both macros have all their signal pins on the west edge on M4, power pins on M4
+across their width, and obstructions on M1 to M4 only, so M5 to M7 route over them.
+Their views are typical-only, so their timing is derated by 10%. Each macro input
+needs a hold buffer, 2,240 in all (4 x 264 program inputs and 16 x 74 capture
+inputs), and these are placed in the pin channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 48
+
+   * - macro
+     - count
+     - size (um)
+     - placement and orientation
+   * - fakeram7_64x256
+     - 4
+     - 33.25 x 46.80
+     - two columns of two at the north-east corner. The west column is mirrored
+       (MY) and the east column is not (R0), so all pins face a 17.28 um channel
+       between them that opens south towards the sequencers.
+   * - fakeram_256x64
+     - 16
+     - 16.72 x 42.00
+     - two abutting rows on the south core edge. Each row has two pairs west and
+       two pairs east of a 10.80 um clock channel at the die centre. In each pair
+       the west macro is mirrored (MY) and the east macro is not (R0), with a
+       12.96 um pin channel between them, and pairs stand back to back. One bank
+       of four macros is one half row.
+
+Main sizes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - quantity
+     - value
+   * - program macro area, 4 x 33.25 x 46.80
+     - 6,224.40 um²
+   * - capture macro area, 16 x 16.72 x 42.00
+     - 11,235.84 um²
+   * - macro area
+     - 17,460.24 um²
+   * - standard-cell and tap area, A\ :sub:`cells`
+     - to be measured, cells by the first synthesis run and taps by its floorplan
+   * - core area at 62% utilization
+     - (A\ :sub:`cells` + 17,460.24) / 0.62
+   * - capture row width, 8 x 16.72 + 4 x 12.96 + 10.80
+     - 196.40 um
+   * - least core width, row plus two 14.00 um side strips, on the 0.432 um grid
+     - 224.64 um
+   * - program group, 2 x 33.25 + 17.28 by 2 x 46.80
+     - 83.78 x 93.60 um
+   * - capture rows, height
+     - 84.00 um
+   * - east edge left for the links
+     - core height − 177.60 um
+   * - core to die margin
+     - 4.32 um
+   * - macro halo for rows and taps
+     - 1.08 um
+
+The core is near square, at 62% utilization with cells, taps and macros counted,
+and its width is at least 224.64 um because of the capture rows. The side strips
+beside the rows are at least 14 um wide so that their rows are wide enough to carry
+tap cells. With that width the aspect limit of 1.3 holds for any A\ :sub:`cells`
+above 6,607 um², and the core becomes square for A\ :sub:`cells` above
+13,827 um². For orientation, 12,500 um² of cells and taps would give a core of
+224.64 x 215.1 um, aspect 1.04, and leave 37.5 um of the east edge for the links.
+The outline is fixed from the measured area at the first synthesis and frozen after
+the trial tree.
+
+The x coordinates of the outline lie on a 0.432 um grid (whole tap pitches of sites
+and tracks) and the y coordinates on a 2.16 um grid (whole pairs of rows and
+tracks). The taps are placed every 25 um along each row. During global placement the
+pin channels are limited to 30% density, so that the hold buffers still find room
+there after the clock tree.
+
+Pins and routing
+~~~~~~~~~~~~~~~~
+
+East and west pins are on the horizontal layers M4 and M6, north and south pins on
+the vertical layers M5 and M7. Signal routing uses M2 to M7 (M1 inside the cells)
+and the clock trees M4 to M7. The pin groups are listed in the Napier-TSQ
+integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - west
+     - ``probe_data``, ``probe_valid``, along the edge above the capture rows
+   * - east
+     - ``link_rx*``, ``link_tx*``, between the program group and the capture rows
+   * - north
+     - packet port and ``pkt_clk`` west of centre, ``trig_in``, ``trig_out`` and
+       ``trig_clk`` just west of the program group
+   * - south
+     - ``clk_fast`` at the middle in the clock channel, resets, ``test_mode`` and
+       scan ports beside it in the same channel
+
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - layers
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - rails along every cell row
+   * - M5
+     - vertical
+     - straps over the core, tied to the rails through via stacks
+   * - M6
+     - horizontal
+     - straps over the core
+   * - M8
+     - horizontal
+     - top straps
+   * - M9
+     - vertical
+     - top straps, carrying the feed points
+   * - M5, M6 over macros
+     - both
+     - macro grids, tied to the macros' M4 power pins and to the core straps
+
+The core straps keep clear of the macro pin edges by the halo, so that pin access
+and the hold buffers in the channels are not blocked.
+
+Static IR drop is at most 3% on each rail, 18.9 mV at 0.63 V. The block is one
+level, so this budget is its own. The drop in the chip's grid up to the feed points
+adds to it and is budgeted by the chip. The grid is sized to this split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part of the path
+     - share per rail
+   * - M8 and M9 top straps from the feed points, with their vias
+     - 6.0 mV
+   * - M5 and M6 straps
+     - 6.0 mV
+   * - M1 and M2 rails and the via stacks to M5
+     - 5.0 mV
+   * - reserve
+     - 1.9 mV
+
+.. list-table:: Macro power taken for IR analysis (estimates, abstract views)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - each
+     - total
+     - current at 0.63 V
+   * - fakeram_256x64, taken as written
+     - 3.0 mW
+     - 48.0 mW
+     - 76.2 mA
+   * - fakeram7_64x256, taken as read
+     - 1.5 mW
+     - 6.0 mW
+     - 9.5 mA
+   * - macros together
+     -
+     - 54.0 mW
+     - 85.7 mA
+
+Only one capture bank of four macros is written in a clk_half cycle, 12 mW, but the
+analysis sets power per macro and cannot tell banks apart, so every capture macro is
+taken at the figure of a written one. The capture rows are then the densest load,
+48.0 mW on 11,236 um² at the south edge, and the top straps over them may be placed
+closer if the analysis asks for it. The standard-cell power comes from the activity
+of the workload run and is measured by it. The static IR drop is measured by
+sign-off and recorded in the run table.
+
+
+Test mode
+---------
+
+In the shift mode ``test_mode`` selects ``scan_clk`` at the clk_fast root mux, and
+the bypass muxes feed the divided trees from the clk_fast root through the delays
+matched to the divider, so the three trees keep their functional balance. The gates
+are held open by their test enables. The skew of each tree is measured in both
+modes.
+
+The scan chains number 16, of equal length within one flop, from ``scan_in[i]`` to
+``scan_out[i]``. They are stitched by location after a first global placement, with
+a lockup latch wherever a chain passes from one clock branch to another, and
+``scan_en`` gets its own buffer tree. The chain length is the number of scan flops
+divided by 16 and is measured after stitching. Only the reset and two-flop
+synchronizers and the divider stay out of the chains. The flop swap and stitching
+are scripts on the database in the flow, and the RTL carries the scan ports with
+``scan_out`` tied low.
+
+Equivalence holds ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs
+out of the comparison. The shift mode is timed at 100 MHz with 40% of the period
+for the scan inputs and outputs.
+
+
+Threshold voltages
+------------------
+
+LVT is the primary threshold for flops and clock buffers. RVT and SLVT are available
+to the mapper and to repair, and SLVT is held to at most 35% of cells, as measured
+by the project's own script.
