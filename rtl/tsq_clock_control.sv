@@ -1,0 +1,258 @@
+module tsq_clock_control (
+  input  logic       clk_fast,
+  input  logic       scan_clk,
+  input  logic       test_mode,
+  input  logic       rst_fast_n,
+
+  input  logic       gates_write,
+  input  logic [2:0] gates_wdata,
+  input  logic       half_gate_hold,
+  input  logic       qtr_gate_hold,
+
+  output logic       clk_fast_clock,
+  output logic       clk_probe_clock,
+  output logic       clk_half_ctrl_clock,
+  output logic       clk_half_data_clock,
+  output logic       clk_qtr_clock,
+  output logic       pkt_clk,
+  output logic       trig_clk,
+
+  output logic       fast_reset,
+  output logic       half_hold,
+  output logic       qtr_hold,
+  output logic [1:0] fast_phase,
+  output logic       half_step_phase,
+  output logic [2:0] gates_state,
+  output logic       local_live
+);
+
+  logic fast_root;
+  logic half_root;
+  logic qtr_root;
+  logic half_bypass;
+  logic qtr_bypass;
+
+  // fast root
+  tsq_clock_mux u_fast_mux (
+    .clk0(clk_fast),
+    .clk1(scan_clk),
+    .select(test_mode),
+    .clk_out(fast_root)
+  );
+
+  assign clk_fast_clock = fast_root;
+
+  // divider
+  logic [1:0] divider_q;
+  logic       stop_q;
+
+  // counts 00, 11, 10, 01 so that both divided clocks rise together
+  always_ff @(posedge fast_root) begin
+    if (stop_q) begin
+      divider_q <= 2'b00;
+    end else begin
+      divider_q <= divider_q - 2'd1;
+    end
+  end
+
+  // bypass legs
+  tsq_clock_delay u_half_delay (
+    .clk_in(fast_root),
+    .clk_out(half_bypass)
+  );
+
+  tsq_clock_delay u_qtr_delay (
+    .clk_in(fast_root),
+    .clk_out(qtr_bypass)
+  );
+
+  tsq_clock_mux u_half_mux (
+    .clk0(divider_q[0]),
+    .clk1(half_bypass),
+    .select(test_mode),
+    .clk_out(half_root)
+  );
+
+  tsq_clock_mux u_qtr_mux (
+    .clk0(divider_q[1]),
+    .clk1(qtr_bypass),
+    .select(test_mode),
+    .clk_out(qtr_root)
+  );
+
+  // root gates
+  logic [2:0] gates_q;
+
+  tsq_clock_gate u_probe_gate (
+    .clk(fast_root),
+    .enable(gates_q[0]),
+    .test_enable(test_mode),
+    .gated_clk(clk_probe_clock)
+  );
+
+  // always open, so that both clk_half branches see the same cells
+  tsq_clock_gate u_half_ctrl_gate (
+    .clk(half_root),
+    .enable(1'b1),
+    .test_enable(test_mode),
+    .gated_clk(clk_half_ctrl_clock)
+  );
+
+  tsq_clock_gate u_half_data_gate (
+    .clk(half_root),
+    .enable(gates_q[1] | half_gate_hold),
+    .test_enable(test_mode),
+    .gated_clk(clk_half_data_clock)
+  );
+
+  tsq_clock_gate u_qtr_gate (
+    .clk(qtr_root),
+    .enable(gates_q[2] | qtr_gate_hold),
+    .test_enable(test_mode),
+    .gated_clk(clk_qtr_clock)
+  );
+
+  // forwarded clocks
+  tsq_clock_buffer u_pkt_clk_buf (
+    .clk_in(clk_half_ctrl_clock),
+    .clk_out(pkt_clk)
+  );
+
+  tsq_clock_buffer u_trig_clk_buf (
+    .clk_in(clk_qtr_clock),
+    .clk_out(trig_clk)
+  );
+
+  // reset pin and release count
+  logic        reset_pin_q;
+  logic [3:0]  release_count_q;
+  logic [13:0] drain_q;
+  logic        fast_reset_q;
+  logic        half_hold_q;
+  logic        qtr_hold_q;
+  logic [1:0]  phase_q;
+  logic        odd_edge;
+
+  // Every clk_fast register that divided logic reads changes only at odd edges, where
+  // no divided clock rises, or while the divider is stopped.
+  assign odd_edge = ~phase_q[0] | stop_q;
+
+  always_ff @(posedge clk_fast_clock) begin
+    reset_pin_q <= rst_fast_n;
+  end
+
+  // the count is cleared while the pin is low and reads n after the nth edge of the release
+  always_ff @(posedge clk_fast_clock) begin
+    if (!reset_pin_q) begin
+      release_count_q <= '0;
+    end else if (release_count_q != 4'd10) begin
+      release_count_q <= release_count_q + 4'd1;
+    end
+  end
+
+  // drain before the divided clocks stop
+  always_ff @(posedge clk_fast_clock) begin
+    if (reset_pin_q) begin
+      drain_q <= '0;
+    end else begin
+      drain_q <= {drain_q[12:0], 1'b1};
+    end
+  end
+
+  // Stop at the end of a step once the divided resets have reached the port registers.
+  // The last drain stage only settles a start from unknown, as the step end comes earlier.
+  always_ff @(posedge clk_fast_clock) begin
+    stop_q <= (release_count_q < 4'd2) & (stop_q | (drain_q[9] & (phase_q == 2'd2)) | drain_q[13]);
+  end
+
+  // release edges: divided clocks at 4, clk_qtr logic at 12, clk_half logic at 12, clk_fast logic at 12
+  always_ff @(posedge clk_fast_clock) begin
+    if (odd_edge) begin
+      qtr_hold_q <= release_count_q < 4'd2;
+      half_hold_q <= release_count_q < 4'd6;
+      fast_reset_q <= release_count_q < 4'd10;
+    end
+  end
+
+  assign fast_reset = fast_reset_q;
+  assign half_hold = half_hold_q;
+  assign qtr_hold = qtr_hold_q;
+
+  // leaf phase counter, phase 0 follows each clk_qtr rising edge
+  always_ff @(posedge clk_fast_clock) begin
+    if (stop_q) begin
+      phase_q <= 2'd3;
+    end else begin
+      phase_q <= phase_q + 2'd1;
+    end
+  end
+
+  assign fast_phase = phase_q;
+
+  // high in the clk_half cycle that ends at a clk_qtr rising edge, copied from a flag
+  // that changes at odd edges
+  logic half_phase_q;
+  logic half_step_phase_q;
+
+  always_ff @(posedge clk_fast_clock) begin
+    if (odd_edge) begin
+      half_phase_q <= ~phase_q[1] & ~stop_q;
+    end
+  end
+
+  always_ff @(posedge clk_half_ctrl_clock) begin
+    half_step_phase_q <= half_phase_q;
+  end
+
+  assign half_step_phase = half_step_phase_q;
+
+  // gate enables
+  logic       gates_request_q;
+  logic [2:0] gates_pending_q;
+
+  // A write seen after a clk_half edge is applied in the last cycle of the step, so that
+  // every gate changes while both divided roots are low.
+  always_ff @(posedge clk_fast_clock) begin
+    if (fast_reset_q) begin
+      if (phase_q == 2'd2 || stop_q) begin
+        gates_q <= 3'b111;
+      end
+      gates_pending_q <= 3'b111;
+      gates_request_q <= 1'b0;
+    end else if (phase_q == 2'd2) begin
+      if (gates_write) begin
+        gates_q <= gates_wdata;
+      end else if (gates_request_q) begin
+        gates_q <= gates_pending_q;
+      end
+      gates_request_q <= 1'b0;
+    end else if (phase_q == 2'd0 && gates_write) begin
+      gates_pending_q <= gates_wdata;
+      gates_request_q <= 1'b1;
+    end
+  end
+
+  assign gates_state = gates_q;
+
+  // local bits live
+  logic [2:0] half_run_history_q;
+  logic       local_live_q;
+
+  // The local bits loaded at the last step boundary passed the data branch in the last
+  // four steps. The flag changes one edge after that boundary, never at a clk_qtr edge,
+  // and the exchange samples it at the next one.
+  always_ff @(posedge clk_fast_clock) begin
+    if (phase_q == 2'd0) begin
+      if (fast_reset_q) begin
+        half_run_history_q <= '0;
+        local_live_q <= 1'b0;
+      end else begin
+        half_run_history_q <= {half_run_history_q[1:0], gates_q[1]};
+        local_live_q <= gates_q[1] & (&half_run_history_q);
+      end
+    end
+  end
+
+  assign local_live = local_live_q;
+
+endmodule

@@ -1,0 +1,83 @@
+module tsq_link_rx (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_mode,
+  input  logic [1:0]  fast_phase,
+
+  input  logic [15:0] link_rx,
+  input  logic [1:0]  group_latency,
+  input  logic        link_enable,
+  input  logic        link_training,
+
+  output logic [63:0] rx_frame,
+  output logic [1:0]  link_status
+);
+
+  localparam logic [63:0] TRAINING_FRAME = 64'h3C87_E12D_5A1E_B4C3;
+
+  // input register and deserializer
+  logic [15:0] rx_q;
+  logic [63:0] deserializer_q;
+
+  always_ff @(posedge clk) begin
+    rx_q <= link_rx;
+    deserializer_q <= {rx_q, deserializer_q[63:16]};
+  end
+
+  // Beat 3 is in the input register in phase (group_latency + 2) mod 4, and the frame
+  // hold takes it with the three beats before. The exchange samples the hold at clk_qtr
+  // edges, so where that edge would be one, the hold loads one edge later from the
+  // deserializer alone.
+  logic        late;
+  logic        hold_phase;
+  logic        hold_clock;
+  logic [63:0] incoming;
+
+  assign late = group_latency == 2'd1;
+  assign hold_phase = late ? fast_phase == 2'd0 : fast_phase == group_latency + 2'd2;
+  assign incoming = late ? deserializer_q : {rx_q, deserializer_q[63:16]};
+
+  tsq_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_phase),
+    .test_enable(test_mode),
+    .gated_clk(hold_clock)
+  );
+
+  // frame hold
+  logic [63:0] frame_q;
+
+  always_ff @(posedge hold_clock) begin
+    if (reset) begin
+      frame_q <= '0;
+    end else begin
+      frame_q <= incoming;
+    end
+  end
+
+  assign rx_frame = frame_q;
+
+  // status, taken from the hold at the next odd edge for the clk_half readers
+  logic status_phase;
+  logic aligned_q;
+  logic seen_q;
+  logic training_match;
+
+  assign status_phase = fast_phase == (group_latency == 2'd0 ? 2'd0 : 2'd2);
+  assign training_match = link_enable & link_training & (frame_q == TRAINING_FRAME);
+
+  always_ff @(posedge clk) begin
+    if (status_phase) begin
+      if (reset) begin
+        aligned_q <= 1'b0;
+        seen_q <= 1'b0;
+      end else begin
+        aligned_q <= training_match;
+        seen_q <= link_enable & (seen_q | training_match);
+      end
+    end
+  end
+
+  assign link_status = {seen_q, aligned_q};
+
+endmodule

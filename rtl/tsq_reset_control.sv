@@ -1,0 +1,72 @@
+module tsq_reset_control (
+  input  logic clk_half_ctrl_clock,
+  input  logic clk_qtr_clock,
+  input  logic rst_half_n,
+  input  logic rst_qtr_n,
+  input  logic half_hold,
+  input  logic qtr_hold,
+
+  output logic half_reset,
+  output logic half_port_reset,
+  output logic qtr_reset,
+  output logic qtr_port_reset,
+  output logic qtr_reset_for_half,
+  output logic half_gate_hold,
+  output logic qtr_gate_hold
+);
+
+  // clk_half from its pin
+  logic half_pin_early;
+  logic half_pin_reset;
+
+  tsq_reset_sync u_half_sync (
+    .clk(clk_half_ctrl_clock),
+    .reset_n_in(rst_half_n),
+    .reset_early(half_pin_early),
+    .reset_out(half_pin_reset)
+  );
+
+  // The clk_qtr pin is synchronized on the clk_half control branch, which never stops,
+  // so that a reset in idle can open the clk_qtr gate.
+  logic qtr_pin_early;
+  logic qtr_pin_reset;
+
+  tsq_reset_sync u_qtr_sync (
+    .clk(clk_half_ctrl_clock),
+    .reset_n_in(rst_qtr_n),
+    .reset_early(qtr_pin_early),
+    .reset_out(qtr_pin_reset)
+  );
+
+  // clk_half from rst_fast_n
+  logic [1:0] half_hold_q;
+
+  always_ff @(posedge clk_half_ctrl_clock) begin
+    half_hold_q <= {half_hold_q[0], half_hold};
+  end
+
+  assign half_reset = half_pin_reset | half_hold_q[1];
+  assign half_port_reset = half_pin_early | half_pin_reset | half_hold_q[0] | half_hold_q[1];
+  assign half_gate_hold = half_reset;
+
+  // clk_qtr
+  logic [1:0] qtr_stage_q;
+
+  always_ff @(posedge clk_qtr_clock) begin
+    qtr_stage_q <= {qtr_stage_q[0], qtr_hold | qtr_pin_reset};
+  end
+
+  assign qtr_reset = qtr_stage_q[1];
+  assign qtr_port_reset = qtr_stage_q[0] | qtr_stage_q[1];
+  assign qtr_gate_hold = qtr_pin_reset | qtr_stage_q[0] | qtr_stage_q[1];
+
+  // clk_qtr reset as seen in clk_half, from the synchronized pin to the clk_qtr release
+  logic qtr_reset_for_half_q;
+
+  always_ff @(posedge clk_half_ctrl_clock) begin
+    qtr_reset_for_half_q <= qtr_pin_early | qtr_pin_reset | qtr_stage_q[1];
+  end
+
+  assign qtr_reset_for_half = qtr_reset_for_half_q;
+
+endmodule
