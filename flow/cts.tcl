@@ -1,0 +1,122 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+
+proc db_inst {name} {
+  set cells [get_cells $name]
+  if {[llength $cells] != 1} {
+    error "clock root: $name matches [llength $cells] cells"
+  }
+  return [sta::sta_to_db_inst $cells]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# root cells
+set fast_mux [db_inst u_clocks/u_fast_mux/u_mux_cell]
+set fast_root [output_net $fast_mux]
+set dividers [lmap cell [get_cells u_clocks/divider_q*] { sta::sta_to_db_inst $cell }]
+set bypass_delays [lmap cell [get_cells u_clocks/u_*_delay/u_delay_*] { sta::sta_to_db_inst $cell }]
+set root_gates [lmap cell [get_cells u_clocks/u_*_gate/u_icg] { sta::sta_to_db_inst $cell }]
+set root_muxes [lmap cell [get_cells {u_clocks/u_half_mux/u_* u_clocks/u_qtr_mux/u_*}] { sta::sta_to_db_inst $cell }]
+if {[llength $dividers] != 2 || [llength $root_gates] != 4} {
+  error "clock root: found [llength $dividers] divider registers and [llength $root_gates] root gates"
+}
+
+# Both bypass legs must keep their two delay cells, since shift mode balances the trees only through them.
+if {[llength $bypass_delays] != 4} {
+  error "clock root: found [llength $bypass_delays] of the four bypass delay cells; keep them through placement"
+}
+
+# each divider output passes one inverter to its mux
+set divider_inverters {}
+foreach divider $dividers {
+  foreach iterm [[output_net $divider] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match INV* [$master getName]]} {
+      lappend divider_inverters [$iterm getInst]
+    }
+  }
+}
+
+# strong root cells
+foreach divider $dividers {
+  $divider swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_L]
+}
+foreach inverter $divider_inverters {
+  $inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+}
+foreach gate $root_gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+}
+
+# The root sits at the die centre, in one cluster, so that the divider, the bypass legs and
+# the root gates see the same root net.
+set column 0
+foreach inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delays $root_muxes $root_gates] {
+  set x [expr {$centre_x - 4000 + 1000 * ($column % 8)}]
+  set y [expr {$centre_y + $row_height * ($column / 8 - 1)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr column
+}
+
+# Pins held off the tree while it is built: the divider and the bypass legs stay on the
+# root net, the macros and forwarded clocks are hung on leaves of their trees afterwards.
+set ::clock_held {}
+proc hold_pin {iterm role} {
+  lappend ::clock_held [list $role [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+foreach divider $dividers {
+  hold_pin [$divider findITerm CLK] root
+}
+foreach delay $bypass_delays {
+  set input [$delay findITerm A]
+  if {[$input getNet] eq $fast_root} {
+    hold_pin $input root
+  }
+}
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+foreach master $macro_masters {
+  foreach macro [get_cells * -quiet -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $macro] {
+      if {[sta::is_clock $pin]} {
+        hold_pin [[sta::sta_to_db_inst $macro] findITerm [get_property $pin lib_pin_name]] macro
+      }
+    }
+  }
+}
+foreach port {pkt_clk trig_clk} {
+  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  hold_pin [[$driver getInst] findITerm A] forward
+}
+puts "clock root: [llength $::clock_held] pins held off the tree"
+
+# The tree builder moves gates and muxes toward their loads unless they are fixed, so the
+# root stays fixed until the held pins are hung on again.
+detailed_placement
+foreach inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delays $root_muxes $root_gates] {
+  $inst setPlacementStatus FIRM
+}
+set ::clock_root_cells [lmap inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delays $root_muxes $root_gates] { $inst getName }]
+
+# trunk wires
+set_wire_rc -clock -layers {M5 M6}
