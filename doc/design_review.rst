@@ -270,10 +270,13 @@ Second review
        ``rst_fast_n`` the forwarded clocks stopped before the outputs were low.
      - serious
      - The port registers are synchronous-reset flops cleared one edge ahead of the
-       logic. The divided clocks drain for eight clk_fast cycles with their resets
-       asserted before the divider stops.
-     - reset_fast, reset_all (outputs change only at forwarded clock edges, low at
-       the last edge before the clocks stop)
+       logic. A later random-start simulation showed that the divided clocks may
+       not run at all during a power-up reset, so the forwarded clocks are now
+       gated: they stop at the first edge that samples ``rst_fast_n`` low and first
+       rise at edge 8 after release, when the port registers have been cleared.
+     - reset_fast, reset_all, four-state and random-start reset simulation
+       (outputs change only at forwarded clock edges, no offer at a forwarded edge
+       while the logic behind is in reset)
    * - C3
      - With probe_run cleared the input registers held their last beats and the
        sample register kept pairing them, so counters kept counting and the

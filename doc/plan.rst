@@ -420,9 +420,12 @@ Each synchronizer has an early output one stage ahead of the logic reset. The po
 registers (``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_last``, ``pkt_out_data``,
 ``trig_out``) are ordinary synchronous-reset flops cleared from it, so they change
 only at their own clock edges and are low one edge before the logic enters reset.
-Under ``rst_fast_n`` the divided clocks drain for eight clk_fast cycles with their
-resets asserted before the divider stops, so these registers are already low when
-the forwarded clocks stop.
+Under ``rst_fast_n`` the forwarded clocks ``pkt_clk`` and ``trig_clk`` stop at the
+first clk_fast edge that samples the pin low, through a clock gate in front of each
+forwarding buffer, and first rise again at edge 8 after the release. The port
+registers are cleared by the divided resets at edges 4 and 6, so the network never
+sees an edge at which they hold a value from before the reset, even after a
+power-up from an unknown state in which the divided clocks never ran.
 
 The clk_qtr side of the request bridge completes an access within two clk_qtr
 cycles of taking it. The minimum length of ``rst_half_n`` with the synchronizer's

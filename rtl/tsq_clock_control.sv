@@ -113,13 +113,31 @@ module tsq_clock_control (
   );
 
   // forwarded clocks
+  logic forward_run_q;
+  logic pkt_gated_clock;
+  logic trig_gated_clock;
+
+  tsq_clock_gate u_pkt_clk_gate (
+    .clk(clk_half_ctrl_clock),
+    .enable(forward_run_q),
+    .test_enable(test_mode),
+    .gated_clk(pkt_gated_clock)
+  );
+
+  tsq_clock_gate u_trig_clk_gate (
+    .clk(clk_qtr_clock),
+    .enable(forward_run_q),
+    .test_enable(test_mode),
+    .gated_clk(trig_gated_clock)
+  );
+
   tsq_clock_buffer u_pkt_clk_buf (
-    .clk_in(clk_half_ctrl_clock),
+    .clk_in(pkt_gated_clock),
     .clk_out(pkt_clk)
   );
 
   tsq_clock_buffer u_trig_clk_buf (
-    .clk_in(clk_qtr_clock),
+    .clk_in(trig_gated_clock),
     .clk_out(trig_clk)
   );
 
@@ -165,12 +183,21 @@ module tsq_clock_control (
     stop_q <= (release_count_q < 4'd2) & (stop_q | (drain_q[9] & (phase_q == 2'd2)) | drain_q[13]);
   end
 
-  // release edges: divided clocks at 4, clk_qtr logic at 12, clk_half logic at 12, clk_fast logic at 12
+  // release edges: divided clocks at 4, forwarded clocks at 8, all logic at 12
   always_ff @(posedge clk_fast_clock) begin
     if (odd_edge) begin
-      qtr_hold_q <= release_count_q < 4'd2;
+      qtr_hold_q <= release_count_q < 4'd10;
       half_hold_q <= release_count_q < 4'd6;
       fast_reset_q <= release_count_q < 4'd10;
+    end
+  end
+
+  // The port registers may keep their power-up values until the first divided edge after
+  // the release, so the forwarded clocks stop from the edge at which the pin is sampled
+  // low and restart at edge 8, once those registers have been cleared.
+  always_ff @(posedge clk_fast_clock) begin
+    if (odd_edge) begin
+      forward_run_q <= rst_fast_n & (release_count_q > 4'd5);
     end
   end
 

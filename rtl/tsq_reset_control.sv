@@ -52,19 +52,27 @@ module tsq_reset_control (
   // clk_qtr
   logic [1:0] qtr_stage_q;
 
+  // After a release the stages are loaded twice, as the divided clocks may not have run
+  // since power-up: first with 1, then at edge 8 with the early stage of the pin
+  // synchronizer, the first stage that is known by then.
   always_ff @(posedge clk_qtr_clock) begin
-    qtr_stage_q <= {qtr_stage_q[0], qtr_hold | qtr_pin_reset};
+    if (qtr_hold) begin
+      qtr_stage_q <= {2{half_hold | qtr_pin_early}};
+    end else begin
+      qtr_stage_q <= {qtr_stage_q[0], qtr_pin_reset};
+    end
   end
 
+  // the hold clears trig_out at edge 4, ahead of the first trig_clk edge
   assign qtr_reset = qtr_stage_q[1];
-  assign qtr_port_reset = qtr_stage_q[0] | qtr_stage_q[1];
+  assign qtr_port_reset = qtr_hold | qtr_stage_q[0] | qtr_stage_q[1];
   assign qtr_gate_hold = qtr_pin_reset | qtr_stage_q[0] | qtr_stage_q[1];
 
   // clk_qtr reset as seen in clk_half, from the synchronized pin to the clk_qtr release
   logic qtr_reset_for_half_q;
 
   always_ff @(posedge clk_half_ctrl_clock) begin
-    qtr_reset_for_half_q <= qtr_pin_early | qtr_pin_reset | qtr_stage_q[1];
+    qtr_reset_for_half_q <= qtr_hold | qtr_pin_early | qtr_pin_reset | qtr_stage_q[1];
   end
 
   assign qtr_reset_for_half = qtr_reset_for_half_q;
