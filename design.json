@@ -29,7 +29,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk_fast", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_fast_n", "active": "low", "sync": true},
   "more_resets": [
@@ -60,7 +60,7 @@
   "model": "tb/tsq_model.sv",
   "macros": ["fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/napier_tsq_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/napier_tsq_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

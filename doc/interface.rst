@@ -236,7 +236,9 @@ The divided clocks are synchronous to clk_fast, with their rising edges on risin
 edges of clk_fast. The divider counts 00, 11, 10, 01, with clk_half on its low bit
 and clk_qtr on its high bit, so clk_qtr rises together with every other rising edge
 of clk_half. ``pkt_clk`` carries clk_half and ``trig_clk`` carries clk_qtr. Every
-rising edge of ``trig_clk`` coincides with a rising edge of ``pkt_clk``.
+rising edge of ``trig_clk`` coincides with a rising edge of ``pkt_clk``. Both
+forwarded clocks are held low through ``rst_fast_n`` and restart together, one step
+after the divided clocks (section Resets).
 
 Edges, steps and phases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +249,8 @@ Cycle *c* is the clk_fast cycle from edge *c* to edge *c* + 1, and a value prese
 on an input pin in cycle *c* is sampled at edge *c* + 1.
 
 clk_half and clk_qtr first rise at edge 4. From then on clk_half rises at every even
-edge and clk_qtr at edges 4 + 4k. A trigger step is one clk_qtr cycle. Step *s*
+edge and clk_qtr at edges 4 + 4k. ``pkt_clk`` and ``trig_clk`` first rise at edge 8
+and then follow clk_half and clk_qtr. A trigger step is one clk_qtr cycle. Step *s*
 starts at edge
 
    E(s) = 4 + 4s
@@ -468,9 +471,9 @@ latencies follow from the same edges:
    * - sequencer transition
      - V(s) + 4
    * - ``trig_out`` holds the trigger bits of that transition
-     - V(s) + 8 to V(s) + 12
+     - V(s) + 4 to V(s) + 8
    * - capture ring takes the capture trigger of that transition
-     - V(s) + 12
+     - V(s) + 6
 
 
 Sequencers
@@ -530,7 +533,8 @@ step *s*. A halt bit stops the sequencer after it has moved to the next state, a
 its trigger and capture bits still take effect.
 
 ``trig_out[t]`` is the OR over the four sequencers of trigger bit *t* of their taken
-branches, and it is held for one ``trig_clk`` cycle. The capture trigger is the OR
+branches. It is registered at the edge of the transition and held for one
+``trig_clk`` cycle. The capture trigger is the OR
 of the taken branches' capture bits.
 
 Commands
@@ -539,7 +543,9 @@ Commands
 SEQ_CTRL takes two commands. ``run`` loads the state from SEQ_START and starts the
 sequencer, and ``halt`` stops it with its state kept. A command takes effect at the
 clk_qtr edge at which it reaches the sequencer, and the sequencer makes no
-transition at that edge. When both bits are written as 1, ``halt`` applies. ``run``
+transition at that edge. A SEQ_CTRL data word that moves at ``pkt_clk`` edge W
+reaches the sequencer at the first clk_qtr edge after W + 6, which is W + 8 or
+W + 10. When both bits are written as 1, ``halt`` applies. ``run``
 on a running sequencer restarts it from SEQ_START. The response to a SEQ_CTRL write
 is sent after the command has taken effect.
 
@@ -566,9 +572,9 @@ The first capture trigger taken while the capture is running and not yet trigger
 sets ``triggered``. The sample written at the edge that takes the trigger, or the
 next valid sample if none is written there, is the trigger sample. Its entry is
 recorded in CAP_TRIG_PTR. After it, CAP_POST further valid samples are stored and
-the capture stops. For the vector of step *s*, the trigger is taken at V(s) + 12, so
-the trigger sample is the first valid sample of step s + 6 + ⌈L/4⌉ or later. Other
-triggers are ignored.
+the capture stops. For the vector of step *s*, the trigger is taken at clk_half edge
+V(s) + 6, so the trigger sample is the second sample of step s + 4 + ⌈L/4⌉ or the
+first valid sample after it. Other triggers are ignored.
 
 The write pointer in CAP_STATUS is the entry that the next sample will use. Capture
 data are read at address 0x10000 + 8·entry + word, and only while the capture is
@@ -960,7 +966,7 @@ they leave reset at the same edge as the logic.
      - packet port and program line staging, GROUP_POS, GROUP_LATENCY, LINK_CTRL,
        unit registers and counters, local selects, capture registers and state
    * - rst_qtr_n
-     - asynchronous, synchronized in clk_qtr
+     - asynchronous, synchronized in clk_half, then in clk_qtr
      - 4 clk_qtr cycles (16 clk_fast cycles)
      - exchange, sequencers (halted, state 0, SEQ_START 0), ``trig_out``, capture
        trigger, ``trig_in`` register. Program memories keep their contents.
@@ -968,16 +974,28 @@ they leave reset at the same edge as the logic.
 rst_fast_n
 ~~~~~~~~~~
 
-At the first edge at which the pin is sampled low, the divided domains enter reset
-and their port registers clear. The divided clocks run on for a drain of eight
+Let edge R be the first edge at which the pin is sampled low. ``pkt_clk`` and
+``trig_clk`` may rise at edge R, and they do not rise again until the release. A
+word that moves at edge R or earlier is taken by logic that is not yet in reset, and
+the reset then cuts its packet as ``rst_half_n`` does (section Transfers cut by a
+reset). The links send zeros from edge R + 3 or R + 4.
+
+Behind the stopped forwarded clocks, the port registers of the divided domains and
+then their logic enter reset. The divided clocks run on for a drain of eight
 clk_fast cycles, which gives at least two clk_qtr edges with the divided resets
-asserted, and then stop low with ``pkt_clk`` and ``trig_clk``. They have stopped by
-the last edge of a minimum-length pulse. The links send zeros.
+asserted, and then stop low. They have stopped by the last edge of a minimum-length
+pulse.
 
 After release the divided clocks first rise at edge 4. The clk_half logic is held in
-reset at edges 4, 6, 8 and 10, and the clk_qtr logic at edges 4 and 8. All logic
-works from edge 12, the start of step 2, where ``pkt_in_ready`` rises, so a request
-word presented in the first ``pkt_clk`` cycle is taken at edge 14.
+reset at edges 4, 6, 8 and 10, and the clk_qtr logic at edges 4 and 8. When the pin
+has been low since power-up, the divided clocks may not have run before the release,
+so the logic is certain to be in reset only from edge 8, and the port registers from
+edge 6 (clk_half) and edge 4 (clk_qtr). ``pkt_clk`` and ``trig_clk`` first rise at
+edge 8, the start of step 1, so they never carry the power-up values of the port
+registers. At their edges 8 and 10, ``pkt_in_ready`` and ``pkt_out_valid`` are 0,
+and at edge 8 ``trig_out`` is 0. All logic works from edge 12, the start of step 2,
+where ``pkt_in_ready`` rises, so a request word presented in the first ``pkt_clk``
+cycle after that edge is taken at edge 14.
 
 The release is a timed event that aligns the dividers of a group. Every chip of the
 group must release ``rst_fast_n`` in the same clk_fast cycle. A ``rst_fast_n`` of
@@ -987,22 +1005,35 @@ then be reset together.
 rst_half_n and rst_qtr_n
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pin passes a three-stage synchronizer on its domain's clock ahead of the root
-gate. Counting rising edges of that clock from the pin's change, with one edge of
-uncertainty from the first stage:
+Both pins pass a three-stage synchronizer on the clk_half control branch, which
+never stops. The synchronized ``rst_qtr_n`` then passes two further stages on
+clk_qtr. Edge H1 is the first rising edge of ``pkt_clk`` at which the first stage
+takes the new value of the pin. That is the first edge after the change, or the next
+one when the change falls within the setup window of the first stage. H2, H3 and so
+on are the following rising edges of ``pkt_clk``. For ``rst_qtr_n``, edge Q1 is the
+first rising edge of clk_qtr after H3, which is H4 or H5, and Q2 and Q3 are the
+clk_qtr rising edges that follow. A fall and a rise of the pin are counted in the
+same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - event
-     - edge after the pin changes
+     - rst_half_n
+     - rst_qtr_n
    * - port registers cleared (pin falls)
-     - 3rd or 4th
+     - H3
+     - Q2
    * - logic in reset (pin falls)
-     - 4th or 5th
+     - from H4
+     - from Q3
+   * - logic in reset (pin rises)
+     - up to H3
+     - up to Q2
    * - logic and port registers work again (pin rises)
-     - 4th or 5th
+     - H4
+     - Q3
 
 For ``rst_half_n``, ``pkt_in_ready`` rises at the edge at which the logic works
 again. GATES, LINK_STATUS and the clk_qtr domain are not affected. Because LINK_CTRL and the local selects are

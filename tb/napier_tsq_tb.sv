@@ -135,6 +135,7 @@ module napier_tsq_tb;
     forever #(period_ns / 2.0) clk_fast = ~clk_fast;
   end
 
+  bit scan_phase = 0;
   bit trace = 0;
   int watchdog_cycles = 200000;
   initial begin
@@ -187,7 +188,7 @@ module napier_tsq_tb;
   logic neg_pkt_clk;
   logic neg_trig_clk;
 
-  always @(negedge clk_fast) begin
+  always @(negedge clk_fast) if (!scan_phase) begin
     neg_ready = pkt_in_ready;
     neg_out_valid = pkt_out_valid;
     neg_out_last = pkt_out_last;
@@ -220,36 +221,29 @@ module napier_tsq_tb;
     if (total_edges > 20)
       trig_posedges++;
 
-  // reset windows seen from the pins
+  // Reset windows seen from the pins. Edge H1 is the first pkt_clk rise after a pin
+  // changes, Q1 the first trig_clk rise after H3 of rst_qtr_n.
   bit half_pin_low = 1;
   bit qtr_pin_low = 1;
-  int half_assert_rises = 0;
-  int half_release_rises = NEVER;
-  int qtr_assert_rises = 0;
-  int qtr_release_rises = NEVER;
-  int fast_release_edge_seen = 0;
-  bit last_pkt_rise_busy = 0;
-  bit last_trig_rise_busy = 0;
-  bit stop_checked = 0;
+  real half_change_ns = 0;
+  real qtr_change_ns = 0;
+  int half_rises = 0;
+  int qtr_half_rises = 0;
+  real qtr_h3_ns = 0;
+  int qtr_rises = NEVER;
 
+  // clk_half logic: in reset from H4 of the fall to H3 of the rise
   function automatic bit half_logic_in_reset_at_rise();
     if (edge_count >= 0 && edge_count <= 10 || edge_count < 0 && reset_edges >= 8)
       return 1;
-    if (half_pin_low && half_assert_rises >= 4)
-      return 1;
-    if (!half_pin_low && half_release_rises <= 3)
-      return 1;
-    return 0;
+    return half_pin_low ? half_rises >= 4 : half_rises <= 3;
   endfunction
 
+  // clk_qtr logic: in reset from Q3 of the fall to Q2 of the rise
   function automatic bit qtr_logic_in_reset_at_rise();
     if (edge_count >= 0 && edge_count <= 8)
       return 1;
-    if (qtr_pin_low && qtr_assert_rises >= 4)
-      return 1;
-    if (!qtr_pin_low && qtr_release_rises <= 3)
-      return 1;
-    return 0;
+    return qtr_pin_low ? qtr_rises != NEVER && qtr_rises >= 3 : qtr_rises == NEVER || qtr_rises <= 2;
   endfunction
 
   // probe source
@@ -263,6 +257,7 @@ module napier_tsq_tb;
   bit [511:0] forced_sample;
   int forced_step = -1;
   bit probe_zero = 0;
+  bit first_sample_value = 0;
 
   function automatic bit [511:0] new_sample();
     bit [511:0] value;
@@ -281,16 +276,17 @@ module napier_tsq_tb;
   typedef struct {
     bit [1:0][511:0] sample;
     bit [1:0] valid;
+    bit [2*MAX_COND-1:0] unit_bits;
     bit [63:0] local_value;
     bit live;
     bit [NUM_LINKS-1:0][63:0] frame;
-    bit [63:0] trig_mask;
   } step_record_t;
 
   step_record_t steps[int];
   bit [63:0] observed_frame[NUM_LINKS][int];
-  bit [3:0] trig_at_step[int];
   bit [3:0] trig_drive = 0;
+  bit [3:0] trig_sampled = 0;
+  bit [3:0] trig_register = 0;
 
   // steps whose expectations are unknown because configuration moved
   int unknown_low[$];
@@ -319,17 +315,6 @@ module napier_tsq_tb;
         break;
       end
     unknown_open--;
-  endfunction
-
-  function automatic bit [63:0] step_care(int s);
-    return trig_stable(s) ? '1 : ~steps[s].trig_mask;
-  endfunction
-
-  function automatic bit trig_stable(int s);
-    for (int i = s - 3; i <= s + 3; i++)
-      if (!trig_at_step.exists(i) || trig_at_step[i] != trig_at_step[s])
-        return 0;
-    return 1;
   endfunction
 
   // partner chips
@@ -381,6 +366,7 @@ module napier_tsq_tb;
   bit capture_logging = 0;
   bit [511:0] capture_history[$];
   int capture_history_step[$];
+  int capture_history_half[$];
 
   // outputs seen in the current cycle
   bit pkt_level = 0;
@@ -411,30 +397,68 @@ module napier_tsq_tb;
     bit [2*MAX_COND-1:0] unit_bits;
     bit valid0;
     bit valid1;
-    bit [3:0] trig;
     step_record_t record;
     record = steps[s];
     valid0 = record.valid[0] && model.gates[0] && model.gates[1];
     valid1 = record.valid[1] && model.gates[0] && model.gates[1];
     unit_bits = model.step_units(record.sample[0], valid0, record.sample[1], valid1);
-    trig = trig_at_step.exists(s) ? trig_at_step[s] : 4'h0;
-    record.local_value = model.local_bits(unit_bits, trig);
+    record.unit_bits = unit_bits;
     record.live = model.gates[1];
-    record.trig_mask = model.trig_select_mask();
-    for (int k = 0; k < NUM_LINKS; k++)
-      record.frame[k] = model.tx_frame(k, record.local_value, record.live);
     steps[s] = record;
     if (capture_logging && model.gates[1]) begin
       for (int i = 0; i < 2; i++)
         if (valid0 && i == 0 || valid1 && i == 1) begin
           capture_history.push_back(record.sample[i]);
           capture_history_step.push_back(s);
+          capture_history_half.push_back(i);
         end
     end
   endfunction
 
+  // the local bits of step s take the trig_in register of clk_qtr edge E_s+8
+  function automatic void step_local(int s);
+    step_record_t record;
+    if (!steps.exists(s))
+      return;
+    record = steps[s];
+    record.local_value = model.local_bits(record.unit_bits, trig_register);
+    for (int k = 0; k < NUM_LINKS; k++)
+      record.frame[k] = model.tx_frame(k, record.local_value, record.live);
+    steps[s] = record;
+  endfunction
+
+  // SEQ_CTRL commands waiting for the clk_qtr edge at which they reach their sequencer
+  int command_edge[$];
+  int command_code[$];
+
+  // a command word that moves at pkt_clk edge w reaches the sequencer at the first clk_qtr edge after w + 6
+  function automatic void command_moved(int code, int w);
+    command_edge.push_back((w + 6) % 4 == 0 ? w + 10 : w + 8);
+    command_code.push_back(code);
+  endfunction
+
+  // commands for the clk_qtr edge t replace the transitions of their sequencers there
+  function automatic bit [NUM_SEQ-1:0] commands_at(int t);
+    bit [NUM_SEQ-1:0] hold;
+    hold = 0;
+    for (int i = 0; i < command_edge.size(); i++)
+      if (command_edge[i] <= t) begin
+        if (command_edge[i] < t)
+          fail($sformatf("SEQ_CTRL command for clk_fast edge %0d modelled late, at %0d", command_edge[i], t));
+        hold[command_code[i] / 4] = 1;
+        model.seq_command(command_code[i] / 4, 2'(command_code[i] % 4));
+        if (trace)
+          $display("trace %s: SEQ_CTRL %0d to sequencer %0d at edge %0d", now(), command_code[i] % 4,
+                   command_code[i] / 4, t);
+        command_edge.delete(i);
+        command_code.delete(i);
+        i--;
+      end
+    return hold;
+  endfunction
+
   // the sequencer step that uses vector(s), at the clk_qtr edge that loads it
-  function automatic void sequencer_step(int s);
+  function automatic void sequencer_step(int s, bit [NUM_SEQ-1:0] hold);
     bit [63:0] rx[NUM_LINKS];
     bit [255:0] value;
     bit [3:0] trig;
@@ -443,7 +467,7 @@ module napier_tsq_tb;
       trig_checkable[s] = 0;
       return;
     end
-    if (!step_known(s) || step_care(s) != '1) begin
+    if (!step_known(s)) begin
       seq_tracking = 0;
       trig_checkable[s] = 0;
       $display("note %s: sequencer tracking stopped at step %0d", now(), s);
@@ -464,7 +488,7 @@ module napier_tsq_tb;
           $display("trace: halted sequencer %0d in state %0d would give %h", q, model.seq_state[q],
                    model.branch_fires(word, 0, value) ? word[90:87] : model.branch_fires(word, 1, value) ? word[103:100] : 4'h0);
         end
-    model.step_sequencers(value, trig, capture);
+    model.step_sequencers(value, hold, trig, capture);
     trig_expected[s] = trig;
     trig_checkable[s] = 1;
     if (capture && !cap_trigger_seen) begin
@@ -498,36 +522,48 @@ module napier_tsq_tb;
     if (edge_count >= 0) begin
       bit want_pkt;
       bit want_trig;
-      want_pkt = edge_count >= 4 && (edge_count - 4) % 2 == 0;
-      want_trig = edge_count >= 4 && (edge_count - 4) % 4 < 2;
+      want_pkt = edge_count >= 8 && edge_count % 2 == 0;
+      want_trig = edge_count >= 8 && edge_count % 4 < 2;
       checks++;
       if (pkt_now !== want_pkt || trig_now === 1'b1 && !want_trig || trig_now === 1'bx)
-        fail($sformatf("divider phase at edge %0d after release: pkt_clk %b trig_clk %b, expected %b %b",
+        fail($sformatf("forwarded clocks at edge %0d after release: pkt_clk %b trig_clk %b, expected %b %b",
                        edge_count, pkt_now, trig_now, want_pkt, want_trig));
     end
 
     // handshake and trigger outputs while the logic behind is in reset
     if (pkt_rise) begin
-      if (half_pin_low)
-        half_assert_rises++;
-      else if (half_release_rises != NEVER)
-        half_release_rises++;
-      last_pkt_rise_busy = neg_ready || neg_out_valid;
+      real edge_ns;
+      edge_ns = $realtime - drive_ns;
+      if (edge_ns > half_change_ns && half_rises != NEVER)
+        half_rises++;
+      if (edge_ns > qtr_change_ns && qtr_half_rises != NEVER) begin
+        qtr_half_rises++;
+        if (qtr_half_rises == 3) begin
+          qtr_h3_ns = edge_ns;
+          qtr_rises = 0;
+        end
+      end
       checks++;
       if (half_logic_in_reset_at_rise() && (neg_ready || neg_out_valid))
-        fail($sformatf("pkt_in_ready %b pkt_out_valid %b at a pkt_clk edge while clk_half logic is in reset (edge %0d after the pin fell, %0d after it rose, clk_fast edge %0d)",
-                       neg_ready, neg_out_valid, half_assert_rises, half_release_rises, edge_count));
+        fail($sformatf("pkt_in_ready %b pkt_out_valid %b at a pkt_clk edge while clk_half logic is in reset (edge H%0d after rst_half_n %s, clk_fast edge %0d)",
+                       neg_ready, neg_out_valid, half_rises, half_pin_low ? "fell" : "rose", edge_count));
+
+      // the port works again at H4 of the rise, where pkt_in_ready rises
+      if (!half_pin_low && half_rises == 5 && edge_count >= 14) begin
+        checks++;
+        if (neg_ready !== 1'b1 || neg_out_valid !== 1'b0)
+          fail($sformatf("pkt_in_ready %b pkt_out_valid %b after H4 of the rst_half_n release, expected 1 and 0",
+                         neg_ready, neg_out_valid));
+      end
     end
     if (trig_rise) begin
-      if (qtr_pin_low)
-        qtr_assert_rises++;
-      else if (qtr_release_rises != NEVER)
-        qtr_release_rises++;
-      last_trig_rise_busy = neg_trig_out != 0;
+      if (qtr_rises != NEVER && $realtime - drive_ns > qtr_h3_ns)
+        qtr_rises++;
       checks++;
       if (qtr_logic_in_reset_at_rise() && neg_trig_out != 0)
-        fail($sformatf("trig_out %h at a trig_clk edge while clk_qtr logic is in reset (edge %0d after the pin fell, %0d after it rose, clk_fast edge %0d)",
-                       neg_trig_out, qtr_assert_rises, qtr_release_rises, edge_count));
+        fail($sformatf("trig_out %h at a trig_clk edge while clk_qtr logic is in reset (edge Q%0d after rst_qtr_n %s, clk_fast edge %0d)",
+                       neg_trig_out, qtr_rises, qtr_pin_low ? "fell" : "rose", edge_count));
+      trig_register = qtr_logic_in_reset_at_rise() ? 4'h0 : trig_sampled;
     end
 
     // divided clocks drain and stop low during rst_fast_n
@@ -537,14 +573,11 @@ module napier_tsq_tb;
         fail("divided clocks still running 16 cycles into rst_fast_n");
       if (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0 || trig_out !== 4'h0)
         fail("handshake or trigger outputs high while the divided clocks are stopped in reset");
-      if (!stop_checked && fast_assert_edge_total > 0) begin
-        stop_checked = 1;
-        if (last_pkt_rise_busy)
-          fail("last pkt_clk edge before the stop saw a handshake output high");
-        if (last_trig_rise_busy)
-          fail("last trig_clk edge before the stop saw trig_out nonzero");
-      end
     end
+
+    // the forwarded clocks may rise at the edge that first samples rst_fast_n low, and not after it
+    if (edge_count < 0 && reset_edges >= 2 && epoch > 0 && (pkt_rise || trig_rise))
+      fail($sformatf("pkt_clk or trig_clk rose %0d edges into rst_fast_n", reset_edges - 1));
     pkt_level = pkt_now;
     trig_level = trig_now;
   endtask
@@ -579,15 +612,12 @@ module napier_tsq_tb;
         if (tx_zero_required)
           expect_equal($sformatf("link_tx%0d beat %0d of step %0d must be zero", k, b, s), tx_now[k], 0);
         if (step_known(s)) begin
-          bit [15:0] care;
           bit [15:0] want;
-          care = step_care(s)[16*b +: 16];
           want = steps[s].frame[k][16*b +: 16];
           tx_checks++;
           checks++;
-          if ((tx_now[k] & care) != (want & care))
-            fail($sformatf("link_tx%0d beat %0d of step %0d: got %h, expected %h (care %h)",
-                           k, b, s, tx_now[k], want, care));
+          if (tx_now[k] != want)
+            fail($sformatf("link_tx%0d beat %0d of step %0d: got %h, expected %h", k, b, s, tx_now[k], want));
         end
       end
     end
@@ -624,7 +654,12 @@ module napier_tsq_tb;
     s = (edge_count - 5) / 4;
     k = p / 2;
     if (p % 2 == 0) begin
-      sample_now[k] = s == forced_step && k == 0 ? forced_sample : new_sample();
+      if (s == forced_step && k == 0)
+        sample_now[k] = forced_sample;
+      else if (first_sample_value && k == 0)
+        sample_now[k] = {NUM_LANES{pool[0]}};
+      else
+        sample_now[k] = new_sample();
       valid_low_now[k] = probe_on && chance(valid_percent);
       valid_high_now[k] = probe_on && (valid_percent == 100 || chance(valid_percent + (100 - valid_percent) / 2));
       probe_data = sample_now[k][255:0];
@@ -665,22 +700,27 @@ module napier_tsq_tb;
       end else begin
         if (edge_count >= 0 || total_edges == 1) begin
           fast_assert_edge_total = total_edges;
-          stop_checked = 0;
         end
         edge_count = -1;
         reset_edges++;
       end
       #(drive_ns);
+      if (scan_phase)
+        continue;
       clock_checks();
       link_checks();
       trigger_checks();
       drive_probe();
       drive_links();
+      if (edge_count >= 12 && (edge_count - 12) % 4 == 0)
+        step_local((edge_count - 12) / 4);
       if (edge_count >= 24 && (edge_count - 24) % 4 == 0) begin
         int s;
+        bit [NUM_SEQ-1:0] hold;
+        hold = commands_at(edge_count + 4);
         s = (edge_count - 24) / 4 - align_steps();
         if (s >= 0)
-          sequencer_step(s);
+          sequencer_step(s, hold);
       end
     end
   end
@@ -688,8 +728,9 @@ module napier_tsq_tb;
   function automatic void new_timebase();
     epoch++;
     steps.delete();
-    trig_at_step.delete();
     trig_expected.delete();
+    command_edge.delete();
+    command_code.delete();
     trig_checkable.delete();
     for (int k = 0; k < NUM_LINKS; k++) begin
       partner_frame[k].delete();
@@ -705,16 +746,16 @@ module napier_tsq_tb;
   initial begin
     forever begin
       @(posedge trig_clk);
+      trig_sampled = trig_in;
       #(drive_ns / 2.0);
       trig_in = trig_drive;
-      if (current_step() >= 0)
-        trig_at_step[current_step()] = trig_drive;
     end
   end
 
   // packet port master, launched from pkt_clk
   bit [31:0] tx_words[$];
   bit tx_last[$];
+  int tx_command[$];
   int tx_gap_percent = 0;
   int rx_stall_percent = 0;
   tsq_packet rx_current;
@@ -733,6 +774,8 @@ module napier_tsq_tb;
     forever begin
       @(posedge pkt_clk);
       #(drive_ns);
+      if (scan_phase)
+        continue;
       if (neg_in_valid && neg_ready) begin
         words_in++;
         if (first_accept_edge < 0)
@@ -740,6 +783,9 @@ module napier_tsq_tb;
         if (tx_words.size() > 0) begin
           void'(tx_words.pop_front());
           void'(tx_last.pop_front());
+          if (tx_command[0] >= 0)
+            command_moved(tx_command[0], edge_count);
+          void'(tx_command.pop_front());
         end else
           fail("packet word taken while the master offered none");
       end
@@ -775,6 +821,7 @@ module napier_tsq_tb;
     pkt_epoch++;
     tx_words.delete();
     tx_last.delete();
+    tx_command.delete();
     rx_done.delete();
     rx_current = new();
     submitted = 0;
@@ -788,6 +835,7 @@ module napier_tsq_tb;
     foreach (request.words[i]) begin
       tx_words.push_back(request.words[i]);
       tx_last.push_back(request.last[i]);
+      tx_command.push_back(request.command.size() > i ? request.command[i] : -1);
     end
     ticket = submitted;
     submitted++;
@@ -975,39 +1023,64 @@ module napier_tsq_tb;
     rx_discard = 0;
   endtask
 
+  // reset pins change between clk_fast edges, so that the edge that first samples them is known
+  real last_edge_ns = 0;
+  always @(posedge clk_fast)
+    last_edge_ns = $realtime;
+
+  task automatic off_edge();
+    real phase;
+    phase = $realtime - last_edge_ns;
+    if (phase < 0.05 || phase > period_ns - 0.05)
+      #(0.1);
+  endtask
+
   task automatic half_reset_assert();
+    off_edge();
     pkt_abort();
     seq_tracking = 0;
     unknown_begin();
     rst_half_n = 0;
-    half_pin_low = 1;
-    half_assert_rises = 0;
-    half_release_rises = NEVER;
+    half_pin_changed(1);
   endtask
 
+  function automatic void half_pin_changed(bit low);
+    half_pin_low = low;
+    half_change_ns = $realtime;
+    half_rises = 0;
+  endfunction
+
+  function automatic void qtr_pin_changed(bit low);
+    qtr_pin_low = low;
+    qtr_change_ns = $realtime;
+    qtr_half_rises = 0;
+    qtr_rises = NEVER;
+  endfunction
+
   task automatic half_reset_release();
+    off_edge();
     rst_half_n = 1;
-    half_pin_low = 0;
-    half_release_rises = 0;
+    half_pin_changed(0);
     model.reset_half();
     rx_discard = 0;
     unknown_end(6);
   endtask
 
   task automatic qtr_reset_assert();
+    off_edge();
     rst_qtr_n = 0;
-    qtr_pin_low = 1;
-    qtr_assert_rises = 0;
-    qtr_release_rises = NEVER;
+    qtr_pin_changed(1);
     model.qtr_in_reset = 1;
     seq_tracking = 0;
   endtask
 
   task automatic qtr_reset_release();
+    off_edge();
     rst_qtr_n = 1;
-    qtr_pin_low = 0;
-    qtr_release_rises = 0;
+    qtr_pin_changed(0);
     model.reset_qtr();
+    command_edge.delete();
+    command_code.delete();
   endtask
 
   // power-on: every reset low, then released with the group
@@ -1019,10 +1092,8 @@ module napier_tsq_tb;
     #(drive_ns);
     rst_half_n = 1;
     rst_qtr_n = 1;
-    half_pin_low = 0;
-    qtr_pin_low = 0;
-    half_release_rises = NEVER;
-    qtr_release_rises = NEVER;
+    half_pin_changed(0);
+    qtr_pin_changed(0);
     repeat (2) @(posedge clk_fast);
     #(drive_ns);
     rst_fast_n = 1;
@@ -1205,11 +1276,15 @@ module napier_tsq_tb;
     for (int k = 0; k < NUM_LINKS; k++)
       set_link(k, chance(50), chance(50), urange(0, 3));
     for (int u = 0; u < num_cond; u++) begin
+      write_reg(A_UNIT + 20'(8 * u + U_CTRL), {24'h0, 4'(rand32()), 3'b000, 1'b0});
       words = '{rand32(), rand32(), rand32(), rand32()};
       write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
+    end
+    for (int u = 0; u < num_cond; u++)
+      read_words(A_UNIT + 20'(8 * u), 5, words, status);
+    for (int u = 0; u < num_cond; u++)
       if (chance(50))
         write_reg(A_UNIT + 20'(8 * u + U_CTRL), {24'h0, 4'(rand32()), 3'b000, 1'b0});
-    end
     for (int u = 0; u < num_cond; u++)
       read_words(A_UNIT + 20'(8 * u), 5, words, status);
     begin
@@ -1424,6 +1499,8 @@ module napier_tsq_tb;
       for (int i = 0; i < steps_per_round; i++) begin
         if (i % 9 == 0)
           trig_drive = 4'(rand32());
+        if (round % 2 == 0 && i == steps_per_round / 2)
+          shadow_writes();
         wait_steps(1);
       end
       probe_pause();
@@ -1431,6 +1508,58 @@ module napier_tsq_tb;
       for (int u = 0; u < num_cond; u++)
         check_reg(A_UNIT + 20'(8 * u + U_COUNT));
     end
+  endtask
+
+  // shadow values that would match everything, written without UNIT_CTRL, change no step
+  task automatic shadow_writes();
+    bit [31:0] words[$];
+    bit [3:0] status;
+    config_write_marks = 0;
+    for (int u = 0; u < num_cond; u++) begin
+      words = '{rand32(), 32'h0, 32'hFFFF_FFFF, 32'h0};
+      write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
+    end
+    config_write_marks = 1;
+  endtask
+
+  // every unit matches every sample, and each reached bit rises at its own threshold
+  task automatic reached_sweep();
+    probe_pause();
+    for (int u = 0; u < num_cond; u++)
+      program_unit(u, 1, u % 16, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF, 32'(2 + 2 * (u % 12)));
+    for (int u = 0; u < num_cond; u++)
+      write_reg(A_UNIT + 20'(8 * u + U_COUNT), 0);
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = 7'(2 + 2 * j);
+    for (int j = num_cond; j < NUM_SELECTS; j++)
+      select_values[j] = 7'(1 + 2 * (j - num_cond));
+    write_selects();
+    pool_percent = 0;
+    valid_percent = 100;
+    probe_resume();
+    wait_steps(20);
+    probe_pause();
+    wait_steps(4);
+    for (int u = 0; u < num_cond; u++)
+      check_reg(A_UNIT + 20'(8 * u + U_COUNT));
+
+    // only the first sample of each step matches, and every matched bit shows it
+    pool[0] = rand32();
+    for (int u = 0; u < num_cond; u++)
+      program_unit(u, 1, urange(0, 15), 32'hFFFF_FFFF, pool[0], pool[0], 32'(urange(1, 30)));
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = 7'(1 + 2 * j);
+    for (int j = num_cond; j < NUM_SELECTS; j++)
+      select_values[j] = 7'(2 + 2 * (j - num_cond));
+    write_selects();
+    first_sample_value = 1;
+    probe_resume();
+    wait_steps(12);
+    probe_pause();
+    first_sample_value = 0;
+    wait_steps(4);
+    for (int u = 0; u < num_cond; u++)
+      check_reg(A_UNIT + 20'(8 * u + U_COUNT));
   endtask
 
   // one matching beat, then the first cycle its bit completes on the east pins
@@ -1494,6 +1623,7 @@ module napier_tsq_tb;
     random_units(40, 6);
     probe_latency();
     random_units(30, 2);
+    reached_sweep();
   endtask
 
   // exchange at one group latency, partners at the other positions
@@ -1698,10 +1828,12 @@ module napier_tsq_tb;
     if (triggered) begin
       int estimate;
       int index;
-      estimate = 0;
-      foreach (capture_history_step[i])
-        if (4 + 4 * capture_history_step[i] + 4 <= cap_trigger_cycle)
-          estimate = i + 1;
+
+      // taken at the clk_half edge after the transition: the first sample written there or later
+      estimate = capture_history.size();
+      for (int i = capture_history.size() - 1; i >= 0; i--)
+        if (4 + 4 * capture_history_step[i] + 8 + 2 * capture_history_half[i] >= cap_trigger_cycle + 2)
+          estimate = i;
       index = estimate - (estimate % 1024) + int'(trig_ptr[9:0]);
       if (index > estimate + 512)
         index -= 1024;
@@ -1709,8 +1841,8 @@ module napier_tsq_tb;
         index += 1024;
       $display("FIGURE capture_trigger_offset_samples %0d", index - estimate);
       checks++;
-      if (index < estimate - 12 || index > estimate + 12)
-        fail($sformatf("capture trigger at sample %0d, expected near %0d", index, estimate));
+      if (index != estimate)
+        fail($sformatf("capture trigger at sample %0d, expected %0d", index, estimate));
       total = index + 1 + post;
       if (total > capture_history.size()) begin
         fail($sformatf("capture stored %0d samples, more than the %0d driven", total, capture_history.size()));
@@ -1755,6 +1887,7 @@ module napier_tsq_tb;
     wait_steps(3);
     capture_history.delete();
     capture_history_step.delete();
+    capture_history_half.delete();
     capture_logging = 1;
     cap_trigger_seen = 0;
     cap_trigger_cycle = -1;
@@ -2500,6 +2633,7 @@ module napier_tsq_tb;
           word[19:0] = 20'(rand32() % 32'h00A10);
         tx_words.push_back(word);
         tx_last.push_back(chance(30));
+        tx_command.push_back(-1);
       end
       trig_drive = 4'(rand32());
       probe_on = chance(80);
@@ -2536,6 +2670,7 @@ module napier_tsq_tb;
       fork
         begin
           #(period_ns * ((rand32() % 400) / 100.0));
+          off_edge();
           rst_fast_n = 0;
           seq_tracking = 0;
           repeat (16) @(posedge clk_fast);
@@ -2591,6 +2726,22 @@ module napier_tsq_tb;
     end
   endtask
 
+  // in test mode the bypass legs feed both forwarded clocks from scan_clk
+  task automatic scan_clock_check();
+    scan_phase = 1;
+    #(period_ns * 2.0);
+    test_mode = 1;
+    for (int i = 0; i < 16; i++) begin
+      scan_clk = ~scan_clk;
+      #2.5;
+      checks++;
+      if (pkt_clk !== scan_clk || trig_clk !== scan_clk)
+        fail($sformatf("test mode: pkt_clk %b trig_clk %b with scan_clk %b", pkt_clk, trig_clk, scan_clk));
+      #2.5;
+    end
+    test_mode = 0;
+  endtask
+
   // run: each test is its own process, so each compiles on its own
   bit started = 0;
   bit finished = 0;
@@ -2610,6 +2761,7 @@ module napier_tsq_tb;
     if (pkt_posedges - pkt_rises != edge_slip_pkt || trig_posedges - trig_rises != edge_slip_trig)
       fail($sformatf("forwarded clock edges %0d and %0d, but %0d and %0d seen at clk_fast edges", pkt_posedges,
                      trig_posedges, pkt_rises, trig_rises));
+    scan_clock_check();
     $display("note: test %s seed %0d, %0d checks, %0d frame beats and %0d trigger cycles compared, %0d packet words in, %0d out",
              test_name, seed, checks, tx_checks, trig_checks, words_in, words_out);
     if (errors > 0)

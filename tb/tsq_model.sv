@@ -99,6 +99,8 @@ package tsq_model_pkg;
   class tsq_packet;
     bit [31:0] words[$];
     bit last[$];
+    // per word: a SEQ_CTRL command (4q + run/halt bits) that the word carries, else -1
+    int command[$];
 
     function void add(bit [31:0] word, bit is_last);
       words.push_back(word);
@@ -267,15 +269,6 @@ package tsq_model_pkg;
       return bits;
     endfunction
 
-    // selects that read the trigger inputs
-    function bit [63:0] trig_select_mask();
-      bit [63:0] mask;
-      mask = '0;
-      for (int j = 0; j < NUM_SELECTS; j++)
-        mask[j] = (select[j] > 2 * num_cond) && (select[j] <= 2 * num_cond + 4);
-      return mask;
-    endfunction
-
     // links and exchange
     function bit [63:0] tx_frame(int k, bit [63:0] local_value, bit live);
       if (!link_enable[k])
@@ -318,13 +311,15 @@ package tsq_model_pkg;
       return result;
     endfunction
 
-    function void step_sequencers(bit [255:0] value, output bit [3:0] trigger, output bit capture);
+    // a sequencer in hold takes a command at this edge instead of its transition
+    function void step_sequencers(bit [255:0] value, bit [NUM_SEQ-1:0] hold, output bit [3:0] trigger,
+                                  output bit capture);
       trigger = 0;
       capture = 0;
       for (int q = 0; q < NUM_SEQ; q++) begin
         bit [255:0] word;
         bit [12:0] taken;
-        if (!seq_running[q])
+        if (!seq_running[q] || hold[q])
           continue;
         word = program_mem[q][seq_state[q]];
         if (branch_fires(word, 0, value))
@@ -389,7 +384,7 @@ package tsq_model_pkg;
         offset = address[2:0];
         if (offset > U_COUNT)
           return ST_ADDRESS;
-        if (offset == U_COUNT && !is_write && !gates[1])
+        if (offset == U_COUNT && !gates[1])
           return ST_STOPPED;
         return ST_OK;
       end
@@ -446,15 +441,21 @@ package tsq_model_pkg;
     endfunction
 
     // the window that a burst must stay within
-    function void window(bit [19:0] address, output int base, output int size);
+    function bit window(bit [19:0] address, output int base, output int size);
       base = address;
       size = 1;
-      if (address >= A_UNIT && address < A_UNIT + 8 * MAX_COND) begin
+      if (address < 20'h00020) begin
+        base = 0;
+        size = 32;
+      end else if (address >= A_UNIT && address < A_UNIT + 8 * MAX_COND) begin
         base = address & ~20'h7;
         size = 8;
       end else if (address >= A_SELECT && address < A_SELECT + NUM_SELECTS) begin
         base = A_SELECT;
         size = NUM_SELECTS;
+      end else if (address >= A_SEQ && address < A_SEQ + 16 * NUM_SEQ) begin
+        base = address & ~20'hF;
+        size = 16;
       end else if (address >= A_CAPTURE && address < A_CAPTURE + 16) begin
         base = A_CAPTURE;
         size = 16;
@@ -464,10 +465,9 @@ package tsq_model_pkg;
       end else if (address >= A_CAPTURE_DATA && address < A_CAPTURE_DATA + 8 * CAPTURE_DEPTH) begin
         base = A_CAPTURE_DATA;
         size = 8 * CAPTURE_DEPTH;
-      end else if (address < 20'h00020) begin
-        base = 0;
-        size = 32;
-      end
+      end else
+        return 0;
+      return 1;
     endfunction
 
     function bit [31:0] read_register(bit [19:0] address);
@@ -583,14 +583,6 @@ package tsq_model_pkg;
         int q;
         q = (address - A_SEQ) / 16;
         case (int'(address[3:0]))
-          S_CTRL: begin
-            if (data[1])
-              seq_running[q] = 0;
-            else if (data[0]) begin
-              seq_running[q] = 1;
-              seq_state[q] = seq_start[q];
-            end
-          end
           S_START: seq_start[q] = data[5:0];
           default: ;
         endcase
@@ -632,7 +624,17 @@ package tsq_model_pkg;
       end
     endfunction
 
-    // expected response to one request; writes take effect in the model
+    // a SEQ_CTRL command, applied at the clk_qtr edge at which it reaches the sequencer
+    function void seq_command(int q, bit [1:0] data);
+      if (data[1])
+        seq_running[q] = 0;
+      else if (data[0]) begin
+        seq_running[q] = 1;
+        seq_state[q] = seq_start[q];
+      end
+    endfunction
+
+    // expected response to one request; writes other than SEQ_CTRL take effect in the model
     function void request(tsq_packet packet, output tsq_packet response);
       bit [31:0] head;
       bit [3:0] opcode;
@@ -641,9 +643,12 @@ package tsq_model_pkg;
       bit [3:0] status;
       int base;
       int size;
-      int kind;
       int data_words;
-      bit format_error;
+      bit is_write;
+      bit stopped;
+      bit in_reset;
+      bit busy;
+      bit unmapped;
 
       response = new();
       head = packet.words[0];
@@ -651,47 +656,64 @@ package tsq_model_pkg;
       count = int'(head[27:20]) + 1;
       address = head[19:0];
       data_words = packet.words.size() - 1;
+      is_write = opcode == OP_WRITE;
+      packet.command.delete();
+      foreach (packet.words[i])
+        packet.command.push_back(-1);
 
-      format_error = 0;
-      for (int i = 0; i < packet.words.size() - 1; i++)
-        if (packet.last[i])
-          format_error = 1;
-      if (!packet.last[packet.words.size()-1])
-        format_error = 1;
-      if (opcode == OP_WRITE && data_words != count)
-        format_error = 1;
-      else if (opcode == OP_READ && data_words != 0)
-        format_error = 1;
-      else if (opcode != OP_WRITE && opcode != OP_READ)
-        format_error = 1;
-      window(address, base, size);
-      if (int'(address) + count > base + size)
-        format_error = 1;
-
-      if (format_error)
+      // decided at the header for the whole burst
+      unmapped = 0;
+      stopped = 0;
+      in_reset = 0;
+      busy = 0;
+      for (int i = 0; i < count; i++) begin
+        int kind;
+        bit [3:0] word_status;
+        word_status = access_status(address + 20'(i), is_write, kind);
+        unmapped |= word_status == ST_ADDRESS;
+        stopped |= word_status == ST_STOPPED;
+        in_reset |= word_status == ST_RESET;
+        busy |= word_status == ST_BUSY;
+      end
+      if (!is_write && opcode != OP_READ)
         status = ST_FORMAT;
-      else begin
-        status = access_status(address, opcode == OP_WRITE, kind);
-        for (int i = 1; i < count && status == ST_OK; i++) begin
-          int other_kind;
-          bit [3:0] other;
-          other = access_status(address + 20'(i), opcode == OP_WRITE, other_kind);
-          if (other == ST_ADDRESS)
-            status = ST_ADDRESS;
+      else if (!window(address, base, size))
+        status = ST_ADDRESS;
+      else if (int'(address) + count > base + size)
+        status = ST_FORMAT;
+      else if (unmapped)
+        status = ST_ADDRESS;
+      else if (stopped)
+        status = ST_STOPPED;
+      else if (in_reset)
+        status = ST_RESET;
+      else if (busy)
+        status = ST_BUSY;
+      else
+        status = ST_OK;
+      if (packet.last[0] == is_write)
+        status = ST_FORMAT;
+
+      // a length error is seen as the words arrive: the words received are written
+      if (is_write && status == ST_OK) begin
+        for (int i = 0; i < count && i < data_words; i++) begin
+          bit [19:0] target;
+          target = address + 20'(i);
+          if (target >= A_SEQ && target < A_SEQ + 16 * NUM_SEQ && target[3:0] == 4'(S_CTRL))
+            packet.command[1+i] = 4 * int'((target - A_SEQ) / 16) + int'(packet.words[1+i][1:0]);
+          else
+            write_register(target, packet.words[1+i]);
         end
       end
+      if (is_write && data_words != count)
+        status = ST_FORMAT;
 
       response.add({opcode, status, 4'h0, address}, 1);
-      if (status != ST_OK)
+      if (status != ST_OK || is_write)
         return;
-      if (opcode == OP_WRITE) begin
-        for (int i = 0; i < count; i++)
-          write_register(address + 20'(i), packet.words[1+i]);
-      end else begin
-        response.last[0] = 0;
-        for (int i = 0; i < count; i++)
-          response.add(read_register(address + 20'(i)), i == count - 1);
-      end
+      response.last[0] = 0;
+      for (int i = 0; i < count; i++)
+        response.add(read_register(address + 20'(i)), i == count - 1);
     endfunction
 
   endclass
