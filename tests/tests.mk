@@ -1,0 +1,104 @@
+include tools/sim.mk
+
+.PHONY: scan-sim scan-chains reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows idle-ratio \
+  test-idle-ratio
+
+DFT := build/dft
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+
+# kit cells from their typical Liberty, and the clock gates that it leaves out
+CELL_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+CELL_MODELS := $(DFT)/cells/cell_models.v $(sort $(wildcard tests/models/*.v))
+
+$(DFT)/cells/cell_models.v: $(CELL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$^,read_liberty -overwrite -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# scan shift through every chain of the placed netlist
+SCAN_DB ?= $(BUILD)/place/$(DESIGN).odb
+SCAN_NETLIST ?= $(DFT)/$(DESIGN).v
+SCAN_CHAINS ?= $(basename $(SCAN_NETLIST)).chains
+
+$(DFT)/$(DESIGN).v: $(SCAN_DB)
+	@mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(DFT_WRITE_NETLIST) > $(DFT)/write_netlist.log 2>&1 || { cat $(DFT)/write_netlist.log; exit 1; }
+
+%.chains: %.v tests/scan/scan_chains.py
+	@python3 tests/scan/scan_chains.py $< --plusargs $@.new > $(basename $@)_chains.log; status=$$?; \
+	  cat $(basename $@)_chains.log; [ $$status -eq 0 ] && mv $@.new $@
+
+scan-chains: $(SCAN_CHAINS)
+
+SCAN_FILES = $(CELL_MODELS) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv
+SCAN_LOG = $(basename $(SCAN_NETLIST))_scan.log
+
+scan-sim: $(SCAN_CHAINS) $(SCAN_NETLIST) $(CELL_MODELS)
+	@$(scan_shift_sim) $$(cat $(SCAN_CHAINS)) > $(SCAN_LOG) 2>&1; status=$$?; \
+	  grep -v -e " 0 wrong" -e "warning" $(SCAN_LOG) | tail -20; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SCAN_LOG)
+
+# the resets at their minimum lengths from power-up, on the RTL
+RESET_X_RTL ?= rtl
+RESET_X_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(RESET_X_RTL)/%,$(DESIGN_FILES)) \
+  tests/reset_x/reset_x_tb.sv
+RESET_X_LOGS := $(DFT)/reset_x/$(subst /,_,$(RESET_X_RTL))
+RESET_RANDOM_SEEDS := 1 2 3 4 5 6
+
+reset-x-sim: $(CELL_MODELS)
+	@mkdir -p $(RESET_X_LOGS)
+	@failed=0; for order in together staged; do \
+	  $(call reset_x_four_state,$$order) > $(RESET_X_LOGS)/$$order.log 2>&1; status=$$?; \
+	  grep -v "warning" $(RESET_X_LOGS)/$$order.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(RESET_X_LOGS)/$$order.log; then failed=1; fi; \
+	done; exit $$failed
+
+reset-random-sim: $(CELL_MODELS)
+	@mkdir -p $(RESET_X_LOGS)
+	@failed=0; for seed in $(RESET_RANDOM_SEEDS); do \
+	  $(call reset_x_random_start,$$seed) > $(RESET_X_LOGS)/random_$$seed.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(RESET_X_LOGS)/random_$$seed.log; then \
+	    failed=1; echo "random start $$seed: FAIL"; grep -m 3 "FAIL" $(RESET_X_LOGS)/random_$$seed.log; \
+	  else echo "random start $$seed: PASS"; fi; \
+	done; exit $$failed
+
+# SLVT share of the standard cells, taps, fill and decap left out
+SLVT_DESIGN ?= $(BUILD)/final/$(DESIGN).def
+
+slvt-share:
+	python3 flow/slvt_share.py $(SLVT_DESIGN)
+
+# four SLVT cells of ten must fail
+test-slvt-share:
+	@mkdir -p $(DFT)
+	@if python3 flow/slvt_share.py tests/cases/slvt_share_over.def > $(DFT)/slvt_share_case.log; then \
+	  cat $(DFT)/slvt_share_case.log; echo "SLVT share check passed a bad design"; exit 1; fi
+	@grep -q "FAIL slvt share 40.00% over 35%" $(DFT)/slvt_share_case.log || \
+	  { cat $(DFT)/slvt_share_case.log; echo "SLVT share check failed for another reason"; exit 1; }
+	@echo "SLVT share check fails on tests/cases/slvt_share_over.def, as expected"
+
+# idle over full-load standard-cell power, from the power reports of the two windows
+POWER_CORES ?= 4
+IDLE_FULL_REPORT ?= build/power/full/report.json
+IDLE_IDLE_REPORT ?= build/power/idle/report.json
+
+# the workload's windows, named by the FIGURE lines that it prints
+power-windows:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_FULL_REPORT)) \
+	  -D power_from=full_start_ns -D power_to=full_end_ns
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_IDLE_REPORT)) \
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns
+
+idle-ratio:
+	python3 flow/idle_ratio.py $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
+
+# a report without the macros' power must fail
+test-idle-ratio:
+	@mkdir -p $(DFT)
+	@if python3 flow/idle_ratio.py tests/cases/power_report_missing_figure.json $(IDLE_IDLE_REPORT) \
+	  > $(DFT)/idle_ratio_case.log; then \
+	  cat $(DFT)/idle_ratio_case.log; echo "idle ratio check passed a bad report"; exit 1; fi
+	@grep -q "figure macro_power_mw missing" $(DFT)/idle_ratio_case.log || \
+	  { cat $(DFT)/idle_ratio_case.log; echo "idle ratio check failed for another reason"; exit 1; }
+	@echo "idle ratio check fails on tests/cases/power_report_missing_figure.json, as expected"
