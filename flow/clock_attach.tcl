@@ -108,11 +108,12 @@ foreach {gate mux} {
 # held pins
 set leaves {}
 foreach held $::clock_held {
-  lassign $held role inst_name pin_name net_name
+  lassign $held role inst_name pin_name net_name kept
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   if {$role eq "root"} {
     $iterm connect $fast_root
+    $inst setDoNotTouch $kept
     continue
   }
   if {![dict exists $leaves $net_name]} {
@@ -123,5 +124,6 @@ foreach held $::clock_held {
     error "clock attach: no leaf under $net_name for $inst_name"
   }
   $iterm connect $leaf
+  $inst setDoNotTouch $kept
   puts "clock attach: $inst_name/$pin_name on [$leaf getName]"
 }

@@ -27,7 +27,7 @@ set fast_mux [db_inst u_clocks/u_fast_mux/u_mux_cell]
 set fast_root [output_net $fast_mux]
 set dividers [lmap cell [get_cells u_clocks/divider_q*] { sta::sta_to_db_inst $cell }]
 set bypass_delays [lmap cell [get_cells u_clocks/u_*_delay/u_delay_*] { sta::sta_to_db_inst $cell }]
-set root_gates [lmap cell [get_cells u_clocks/u_*_gate/u_icg] { sta::sta_to_db_inst $cell }]
+set root_gates [lmap cell [get_cells {u_clocks/u_probe_gate/u_icg u_clocks/u_half_ctrl_gate/u_icg u_clocks/u_half_data_gate/u_icg u_clocks/u_qtr_gate/u_icg}] { sta::sta_to_db_inst $cell }]
 set root_muxes [lmap cell [get_cells {u_clocks/u_half_mux/u_* u_clocks/u_qtr_mux/u_*}] { sta::sta_to_db_inst $cell }]
 if {[llength $dividers] != 2 || [llength $root_gates] != 4} {
   error "clock root: found [llength $dividers] divider registers and [llength $root_gates] root gates"
@@ -75,7 +75,9 @@ foreach inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delay
 # root net, the macros and forwarded clocks are hung on leaves of their trees afterwards.
 set ::clock_held {}
 proc hold_pin {iterm role} {
-  lappend ::clock_held [list $role [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+  set inst [$iterm getInst]
+  lappend ::clock_held [list $role [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$inst isDoNotTouch]]
+  $inst setDoNotTouch 0
   $iterm disconnect
 }
 foreach divider $dividers {
@@ -104,9 +106,9 @@ foreach master $macro_masters {
     }
   }
 }
-foreach port {pkt_clk trig_clk} {
-  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
-  hold_pin [[$driver getInst] findITerm A] forward
+# each forwarded clock leaves through its own gate, which is hung on a leaf
+foreach gate {u_clocks/u_pkt_clk_gate/u_icg u_clocks/u_trig_clk_gate/u_icg} {
+  hold_pin [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK] forward
 }
 puts "clock root: [llength $::clock_held] pins held off the tree"
 

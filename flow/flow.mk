@@ -18,9 +18,24 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.68
+# Cells take 45% of the rows beside the macros. A density of 0.6 leaves room
+# for the repair buffers of the later stages at the capture channel mouths,
+# where 0.68 overflowed the global route.
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/clock_keep.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/release_channels.tcl
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_overflow.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report_rc.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 30 -no_timing
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
+export CTS_SDC_FILE = $(PROJECT_ROOT)/constraints/napier_tsq_func.sdc

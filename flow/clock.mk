@@ -1,0 +1,40 @@
+CLOCK_DEF ?= $(BUILD)/cts/$(DESIGN).def
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+CLOCK_CASES := func-slow func-fast shift-slow shift-fast
+
+clock_libs = $(foreach vt,LVT RVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+clock_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# one timer session per mode and corner, so that no corner's latency mixes into another's
+clock_case = CLOCK_MODE=$(word 1,$(subst -, ,$(1))) CLOCK_CORNER=$(word 2,$(subst -, ,$(1))) \
+  CLOCK_LIBS="$(call clock_libs,$(if $(filter slow,$(word 2,$(subst -, ,$(1)))),SS,FF))" \
+  CLOCK_LEFS="$(clock_lefs)" CLOCK_DEF=$(CLOCK_DEF) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+  CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN)_$(word 1,$(subst -, ,$(1))).sdc \
+  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/$(1).txt
+
+.PHONY: clock-report test-clock-report
+clock-report:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; for case in $(CLOCK_CASES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report-$$case CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) || status=1; \
+	done; \
+	cat $(foreach case,$(CLOCK_CASES),$(CLOCK_REPORT_DIR)/$(case).txt) > $(CLOCK_REPORT_DIR)/clock_skew.txt; \
+	cat $(CLOCK_REPORT_DIR)/clock_skew.txt; exit $$status
+
+clock-report-%:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	$(call clock_case,$*) openroad -no_splash -exit flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1
+
+# a placed design has no tree, so every insertion delay misses
+test-clock-report:
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report-func-slow CLOCK_DEF=$(BUILD)/place/$(DESIGN).def \
+	  CLOCK_REPORT_DIR=$(BUILD)/clock_report_test
+	grep -q MISS $(BUILD)/clock_report_test/func-slow.txt
