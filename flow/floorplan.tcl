@@ -165,7 +165,10 @@ set east_start [expr {$die_centre_x + $clock_channel / 2.0}]
 set pair_starts [list $west_start [expr {$west_start + $pair_width}] \
   $east_start [expr {$east_start + $pair_width}]]
 
-set capture_row_y [list $core_ly [expr {$core_ly + $capture_height}]]
+# Stacked macros stand a few M4 pitches apart, since the supply pins along
+# their edges break the M4 spacing rules where the macros abut.
+set macro_stack_gap 0.288
+set capture_row_y [list $core_ly [snap_up [expr {$core_ly + $capture_height + $macro_stack_gap}] $macro_y_grid]]
 set index 0
 foreach inst $capture_macros {
   set row [expr {$index / 8}]
@@ -190,7 +193,7 @@ foreach inst $capture_macros {
 set program_east_x [expr {$core_ux - $program_width}]
 set program_west_x [expr {$program_east_x - $program_channel - $program_width}]
 set program_top_y [snap [expr {$core_uy - $program_height}] $macro_y_grid]
-set program_bottom_y [snap [expr {$program_top_y - $program_height}] $macro_y_grid]
+set program_bottom_y [snap [expr {$program_top_y - $program_height - $macro_stack_gap}] $macro_y_grid]
 set index 0
 foreach inst $program_macros {
   set y [expr {$index < 2 ? $program_top_y : $program_bottom_y}]
@@ -214,7 +217,7 @@ foreach inst [concat $capture_macros $program_macros] {
 # Global placement keeps logic thin in the pin channels so that the hold
 # buffers at the macro inputs still find room there after the clock tree.
 set channel_density 30
-set capture_top [expr {$core_ly + 2 * $capture_height}]
+set capture_top [expr {[lindex $capture_row_y 1] + $capture_height}]
 foreach start $pair_starts {
   set x1 [expr {$start + $capture_width}]
   set blockage [odb::dbBlockage_create $block \

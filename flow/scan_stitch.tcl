@@ -125,7 +125,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       place_beside $latch $previous_flop
       [$latch findITerm D] connect $source
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set source [new_net "scan_lockup_${chain}_$lockups"]
+      set source [new_net "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $source
       incr lockups
     }
