@@ -18,6 +18,7 @@ PNR_THREADS := 8
 PNR = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 ORFS_WORK := $(PROJECT_ROOT)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 
 # the platform sets its own list, so this one goes on the command line
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHLx* DLLx* \
