@@ -50,6 +50,8 @@ module tsq_capture (
   logic        store;
   logic        take_trigger;
   logic        triggered_now;
+  logic        sample_written;
+  logic        post_done;
   logic [10:0] post_left_now;
   logic        running_q;
   logic        triggered_q;
@@ -57,23 +59,28 @@ module tsq_capture (
   logic [9:0]  write_pointer_q;
   logic [9:0]  trigger_pointer_q;
   logic [10:0] post_left_q;
+  logic [3:0]  write_enable_q;
 
   assign ctrl_write = cfg_write & (cfg_addr == OFFSET_CTRL);
   assign stop = ctrl_write & cfg_wdata[1];
   assign start = ctrl_write & cfg_wdata[0] & ~cfg_wdata[1];
-  assign store = running_q & sample_valid & ~ctrl_write;
+  assign store = running_q & sample_valid & ~ctrl_write & ~post_done;
 
   // the trigger is a clk_qtr level, taken at the clk_half edge in the middle of its cycle
   assign take_trigger = capture_trigger & ~half_step_phase & running_q & ~triggered_q;
   assign triggered_now = triggered_q | take_trigger;
-  assign post_left_now = take_trigger ? 11'(post_q) + 11'd1 : post_left_q;
+
+  // the sample reaching the memories at the taking edge, if any, is the trigger sample
+  assign sample_written = |write_enable_q;
+  assign post_left_now = !take_trigger ? post_left_q : sample_written ? 11'(post_q) : 11'(post_q) + 11'd1;
+  assign post_done = triggered_now & (post_left_now == 11'd0);
 
   always_ff @(posedge data_clock) begin
     if (reset || stop) begin
       running_q <= 1'b0;
     end else if (start) begin
       running_q <= 1'b1;
-    end else if (store && triggered_now && post_left_now == 11'd1) begin
+    end else if (post_done || store && triggered_now && post_left_now == 11'd1) begin
       running_q <= 1'b0;
     end
   end
@@ -94,7 +101,7 @@ module tsq_capture (
     end else if (!stop) begin
       triggered_q <= triggered_now;
       if (take_trigger) begin
-        trigger_pointer_q <= write_pointer_q;
+        trigger_pointer_q <= write_pointer_q - 10'(sample_written);
       end
       if (store) begin
         write_pointer_q <= write_pointer_q + 10'd1;
@@ -119,7 +126,6 @@ module tsq_capture (
 
   // memory controls, a bank of four takes a whole entry
   logic [3:0][3:0] chip_enable_q;
-  logic [3:0]      write_enable_q;
   logic [7:0]      address_q;
 
   always_ff @(posedge data_clock) begin
