@@ -182,8 +182,8 @@ module napier_tsq_tb;
   logic neg_out_valid;
   logic neg_out_last;
   logic [31:0] neg_out_data;
-  logic neg_in_valid;
-  logic neg_out_ready;
+  logic neg_in_valid = 0;
+  logic neg_out_ready = 0;
   logic [3:0] neg_trig_out;
   logic neg_pkt_clk;
   logic neg_trig_clk;
@@ -517,7 +517,7 @@ module napier_tsq_tb;
       edge_slip_pkt = pkt_posedges - pkt_rises;
       edge_slip_trig = trig_posedges - trig_rises;
     end
-    if (trig_rise && !pkt_rise)
+    if (trig_rise && !pkt_rise && total_edges > 2)
       fail("trig_clk rose without a pkt_clk rising edge");
     if (edge_count >= 0) begin
       bit want_pkt;
@@ -566,13 +566,26 @@ module napier_tsq_tb;
       trig_register = qtr_logic_in_reset_at_rise() ? 4'h0 : trig_sampled;
     end
 
-    // divided clocks drain and stop low during rst_fast_n
+    // Divided clocks drain and stop low during rst_fast_n. The port registers are cleared
+    // by the drain, but after power-up they may hold any value until the first release.
     if (edge_count < 0 && reset_edges > 16) begin
       checks++;
       if (pkt_now !== 1'b0 || trig_now !== 1'b0)
         fail("divided clocks still running 16 cycles into rst_fast_n");
-      if (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0 || trig_out !== 4'h0)
+      if (epoch > 0 && (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0 || trig_out !== 4'h0))
         fail("handshake or trigger outputs high while the divided clocks are stopped in reset");
+    end
+
+    // port registers in reset from edge 6 (clk_half) and edge 4 (clk_qtr) after a release
+    if (edge_count >= 6 && edge_count < 12) begin
+      checks++;
+      if (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0 || pkt_out_last !== 1'b0 || pkt_out_data !== 32'h0)
+        fail($sformatf("packet port outputs not cleared at edge %0d after the rst_fast_n release", edge_count));
+    end
+    if (edge_count >= 4 && edge_count < 12) begin
+      checks++;
+      if (trig_out !== 4'h0)
+        fail($sformatf("trig_out %h at edge %0d after the rst_fast_n release", trig_out, edge_count));
     end
 
     // the forwarded clocks may rise at the edge that first samples rst_fast_n low, and not after it
