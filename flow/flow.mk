@@ -25,6 +25,7 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/clock_keep.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/release_channels.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/test_nets.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
@@ -37,5 +38,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report_rc.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 30 -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
+# the router's wires end hold a few ps short of the placement estimate at FF
+export HOLD_SLACK_MARGIN = 10
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 export CTS_SDC_FILE = $(PROJECT_ROOT)/constraints/napier_tsq_func.sdc

@@ -12,4 +12,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(IMAGE_FILE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
