@@ -1,6 +1,7 @@
 include tools/tools.mk
+include tools/equiv.mk
 
-.PHONY: all synth floorplan place cts route final gds early
+.PHONY: all synth floorplan place cts route final gds early ci
 all: final
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -20,9 +21,12 @@ inputs_cts = $(BUILD)/place/$(DESIGN).odb $(flow_files)
 inputs_route = $(BUILD)/cts/$(DESIGN).odb $(flow_files)
 inputs_final = $(BUILD)/route/$(DESIGN).odb $(flow_files)
 
-# the stamp is rewritten only when the inputs' hashes change, after the inputs are built
+# The stamp is rewritten only when the inputs' hashes change, after the inputs
+# are built. The rules are static patterns, since make uses an implicit rule
+# only once in a chain and each stage builds on the one before.
+layout_stages = floorplan place cts route final
 .SECONDEXPANSION:
-$(BUILD)/%/inputs.sha256: FORCE $$(inputs_$$*)
+$(foreach stage,synth $(layout_stages),$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/%/inputs.sha256: FORCE $$(inputs_$$*)
 	@mkdir -p $(@D)
 	@sha256sum $(inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -55,19 +59,72 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(BUILD)/synth/$(DESIGN).v constraints/$(DESIGN)_fu
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(ORFS_RESULTS)/1_2_yosys.v
 
-$(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.sha256
+$(foreach stage,$(layout_stages),$(BUILD)/$(stage)/$(DESIGN).odb): $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.sha256
 	$(ORFS) $(orfs_steps_$*) || { rm -f $<; exit 1; }
 	cp $(ORFS_RESULTS)/$(orfs_db_$*).odb $@
 
-$(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb
+$(foreach stage,$(layout_stages),$(BUILD)/$(stage)/$(DESIGN).def): $(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb
 	DB_FILE=$< DEF_FILE=$@ $(PNR_WRITE_DEF) > $(@D)/write_def.log 2>&1
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# slack by clock after routing, on extracted wires
+$(BUILD)/route/timing.txt: $(BUILD)/route/$(DESIGN).odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_route \
+	  REPORT_DB=5_route.odb REPORT_SDC=5_route.sdc REPORT_PARASITICS=extract REPORT_SPEF=$(abspath $(@D))/$(DESIGN).spef \
+	  > $(@D)/report_clocks.log 2>&1
+	grep '^clocks:' $(@D)/report_clocks.log > $@
+
 # constraints and taps on the placed design, before routing
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out $(BUILD)/early
 
 -include flow/check.mk
+
+# continuous integration
+# Every step runs, even after a failure, and prints one line. Its log is in build/ci/.
+ci_steps = lock function route early floorplan route-check equiv own-checks
+ci_lock = $(SIGNOFF) lock
+ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/function
+ci_route = $(MAKE) --no-print-directory route
+ci_early = $(MAKE) --no-print-directory place && $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
+ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
+ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
+ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
+ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
+ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-slvt-share test-idle-ratio && echo "reset simulation and own checks pass"
+
+ci_step = start=$$(date +%s); \
+  if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/ci/$(1).log)" | tee -a build/ci/summary.txt;
+
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/summary.txt
+	@$(foreach step,$(ci_steps),$(call ci_step,$(step))) \
+	passed=$$(grep -c '^PASS' build/ci/summary.txt); failed=$$(grep -c '^FAIL' build/ci/summary.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+-include flow/clock.mk
+-include tests/tests.mk
+
+# sign-off: the command on the final layout, then the project's own scripts
+# Every part runs; the target fails if any part failed.
+signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
+signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
+signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
+signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
+signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/final/$(DESIGN).def
+signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
+
+.PHONY: signoff
+signoff: gds
+	@mkdir -p build/signoff
+	@rm -f build/signoff/summary.txt
+	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
+	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" | tee -a build/signoff/summary.txt;) \
+	test $$(grep -c '^FAIL' build/signoff/summary.txt) -eq 0

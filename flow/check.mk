@@ -14,3 +14,23 @@ test-check-floorplan:
 floorplan-image: $(BUILD)/floorplan/$(DESIGN).def
 	DEF_FILE=$< IMAGE_FILE=$(abspath $(BUILD)/floorplan/$(DESIGN).png) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl
+
+.PHONY: check-route test-check-route
+
+# the router's own count, and slack by clock on extracted wires
+check-route: $(BUILD)/route/$(DESIGN).def $(BUILD)/route/timing.txt
+	python3 flow/check_route.py --def $(BUILD)/route/$(DESIGN).def --drc $(ORFS_REPORTS)/5_route_drc.rpt \
+	  --timing $(BUILD)/route/timing.txt --pending signoff/pending
+
+# an open net, a short and negative slack must each fail, and pass once pending
+test-check-route:
+	@mkdir -p $(BUILD)
+	@if python3 flow/check_route.py --def tests/cases/route_unrouted.def --drc tests/cases/route_violations.rpt \
+	  --timing tests/cases/route_negative_slack.txt --pending /dev/null > $(BUILD)/check_route_case.log; then \
+	  cat $(BUILD)/check_route_case.log; echo "route check passed a bad route"; exit 1; fi
+	@test $$(grep -c "^FAIL flow_" $(BUILD)/check_route_case.log) -eq 4 || \
+	  { cat $(BUILD)/check_route_case.log; echo "route check missed a fault of the case"; exit 1; }
+	@python3 flow/check_route.py --def tests/cases/route_unrouted.def --drc tests/cases/route_violations.rpt \
+	  --timing tests/cases/route_negative_slack.txt --pending tests/cases/route_pending > $(BUILD)/check_route_pending.log || \
+	  { cat $(BUILD)/check_route_pending.log; echo "route check failed on faults that are pending"; exit 1; }
+	@echo "route check fails on the cases in tests/cases, and passes them once pending"
