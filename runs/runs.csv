@@ -1,0 +1,8 @@
+run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,utilization %,note
+002-stock-tree-hold,2026-12-23,af23461 and uncommitted flow fixes,global route,-798.5,-24777,0.0,40,,34681.0,67.6,stock tree; 20608 hold buffers for the offset of the divided trees; detailed route not started; slack and area after the tree
+003-route-overflow,2026-12-23,af23461 and uncommitted flow fixes,detailed route,-979.2,-101417,-1075.7,43,16,32686.9,63.7,no repair after the tree; violations where stacked macros abut; macro gap and overflow check added
+003-route-overflow,2026-12-23,af23461 and uncommitted flow fixes,global route,-863.9,-31497,-0.1,23,,34945.6,68.1,M4-M7 reserve 0.10; west capture channel mouth at 68% cell density
+003-route-overflow,2026-12-23,af23461 and uncommitted flow fixes,global route,-813.4,-29618,-8.3,2,,37010.2,70.7,placement density 0.60; hold repair stopped at its buffer limit in this run only
+004-stock-tree-final,2026-12-23,af23461 and uncommitted flow fixes,GDS,-836.6,-42540,0.4,0,0,35060.4,68.3,stock tree; M2-M3 reserve 0.20; 24244 hold buffers; setup misses at scan_out ports
+005-equivalence,2026-12-24,af23461 and uncommitted flow fixes,route,-836.6,-42540,0.4,0,0,35060.4,68.3,equivalence of the routed netlist with the RTL: no answer (exit 2) within 1200 s; 1836 clock gates unpaired
+006-first-signoff,2026-12-24,632518f and uncommitted flow,signoff,43.8,,-99.4,0,0,16392,66.4,first whole sign-off: 22 checks pass; hold in shift on scan_en; clock slew 183 ps at one leaf; equiv and rtl on clock-gate test pins; gatesim capture offset
