@@ -1,5 +1,6 @@
 run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,utilization %,note
 000-first-synthesis,2026-12-23,RTL of 22:13 and NUM_COND trials,synthesis,-9,,,,,11698.8,,first synthesis 78453 cells at NUM_COND 32; NUM_COND 36 gives 84924 and is chosen
+001-clock-tree,2026-12-23,placed database of 23:01,clock tree trial,,,,,,,,crossing skew after balancing 35 to 451 ps by the clock report against 60; divided leaves up to 835 ps; targets missed
 002-stock-tree-hold,2026-12-23,af23461 and uncommitted flow fixes,global route,-798.5,-24777,0.0,40,,34681.0,67.6,stock tree; 20608 hold buffers for the offset of the divided trees; detailed route not started; slack and area after the tree
 003-route-overflow,2026-12-23,af23461 and uncommitted flow fixes,detailed route,-979.2,-101417,-1075.7,43,16,32686.9,63.7,no repair after the tree; violations where stacked macros abut; macro gap and overflow check added
 003-route-overflow,2026-12-23,af23461 and uncommitted flow fixes,global route,-863.9,-31497,-0.1,23,,34945.6,68.1,M4-M7 reserve 0.10; west capture channel mouth at 68% cell density
