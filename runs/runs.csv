@@ -8,3 +8,4 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 004-stock-tree-final,2026-12-23,af23461 and uncommitted flow fixes,GDS,-836.6,-42540,0.4,0,0,35060.4,68.3,stock tree; M2-M3 reserve 0.20; 24244 hold buffers; setup misses at scan_out ports
 005-equivalence,2026-12-24,af23461 and uncommitted flow fixes,route,-836.6,-42540,0.4,0,0,35060.4,68.3,equivalence of the routed netlist with the RTL: no answer (exit 2) within 1200 s; 1836 clock gates unpaired
 006-first-signoff,2026-12-24,632518f and uncommitted flow,signoff,43.8,,-99.4,0,0,16392,66.4,first whole sign-off: 22 checks pass; hold in shift on scan_en; clock slew 183 ps at one leaf; equiv and rtl on clock-gate test pins; gatesim capture offset
+007-second-signoff,2026-12-24,58393fd,signoff,65.7,,-17.0,0,0,16683,66.8,22 checks pass; gatesim equiv rtl electrical now pass; hold -1.8 ps func and -17 ps shift; clock slew 154 ps
