@@ -303,6 +303,11 @@ module napier_tsq_tb;
   endfunction
 
   function automatic void unknown_begin();
+    for (int i = unknown_high.size() - 1; i >= 0; i--)
+      if (unknown_high[i] < current_step() - 64) begin
+        unknown_low.delete(i);
+        unknown_high.delete(i);
+      end
     unknown_low.push_back(current_step() - 14);
     unknown_high.push_back(NEVER);
     unknown_open++;
@@ -1575,6 +1580,103 @@ module napier_tsq_tb;
       check_reg(A_UNIT + 20'(8 * u + U_COUNT));
   endtask
 
+  // single-word writes queued together, answered in order
+  task automatic write_queue(bit [19:0] addresses[$], bit [31:0] values[$]);
+    tsq_packet requests[$];
+    tsq_packet expected[$];
+    tsq_packet response;
+    bit aborted;
+    int ticket;
+    int ticket_epoch;
+    ticket_epoch = pkt_epoch;
+    foreach (addresses[i]) begin
+      tsq_packet request;
+      tsq_packet wanted;
+      request = new();
+      request.add(header(OP_WRITE, 0, addresses[i]), 0);
+      request.add(values[i], 1);
+      model.request(request, wanted);
+      submit(request, ticket);
+      requests.push_back(request);
+      expected.push_back(wanted);
+    end
+    foreach (requests[i]) begin
+      collect(i, ticket_epoch, response, aborted);
+      if (!aborted)
+        compare_response(requests[i], response, expected[i], 1, 1);
+    end
+  endtask
+
+  // the clk_fast edge that starts clk_half cycle half of a step
+  task automatic align_half(int half);
+    while (edge_count < 4 || (edge_count - 4) % 4 != 2 * half) begin
+      @(posedge clk_fast);
+      #(drive_ns / 2.0);
+    end
+  endtask
+
+  // shadow writes change no step until UNIT_CTRL commits them, from either clk_half cycle
+  task automatic commit_timing();
+    bit [31:0] words[$];
+    bit [3:0] status;
+    probe_pause();
+    for (int u = 0; u < num_cond; u++)
+      program_unit(u, 1, u % 16, 32'h0, 32'h1, 32'h1, 32'hFFFF_FFFF);
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = j < num_cond ? 7'(2 + 2 * j) : 7'(1 + 2 * (j - num_cond));
+    write_selects();
+    pool_percent = 0;
+    valid_percent = 100;
+    probe_resume();
+    for (int pass = 0; pass < 2; pass++) begin
+      config_write_marks = 0;
+      for (int u = 0; u < num_cond; u++) begin
+        words = pass == 0 ? '{32'h0, 32'h0, 32'h0, 32'h0} : '{32'h0, 32'h1, 32'h1, 32'hFFFF_FFFF};
+        align_half((u + pass) % 2);
+        write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
+      end
+      config_write_marks = 1;
+      wait_steps(8);
+      for (int u = 0; u < num_cond; u++) begin
+        align_half((u + pass) % 2);
+        write_reg(A_UNIT + 20'(8 * u + U_CTRL), {24'h0, 4'(u % 16), 3'b000, 1'b1});
+      end
+      wait_steps(8);
+    end
+  endtask
+
+  // single-bit thresholds with the counters at 0, every bit in every unit
+  task automatic threshold_sweep(int rounds);
+    bit [19:0] addresses[$];
+    bit [31:0] values[$];
+    probe_pause();
+    for (int u = 0; u < num_cond; u++)
+      program_unit(u, 1, 0, 32'h0, 32'h0, 32'h0, 32'h0);
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = j < num_cond ? 7'(2 + 2 * j) : 7'(1 + 2 * (j - num_cond));
+    write_selects();
+    wait_steps(6);
+    for (int round = 0; round < rounds; round++) begin
+      addresses.delete();
+      values.delete();
+      for (int u = 0; u < num_cond; u++) begin
+        addresses.push_back(A_UNIT + 20'(8 * u + U_THRESHOLD));
+        values.push_back(32'h1 << ((u + round) % 32));
+      end
+      write_queue(addresses, values);
+      addresses.delete();
+      values.delete();
+      for (int u = 0; u < num_cond; u++) begin
+        addresses.push_back(A_UNIT + 20'(8 * u + U_CTRL));
+        values.push_back(32'h1);
+      end
+      unknown_begin();
+      write_queue(addresses, values);
+      unknown_end(4);
+    end
+    wait_steps(10);
+  endtask
+
   // one matching beat, then the first cycle its bit completes on the east pins
   task automatic probe_latency();
     int inject_cycle;
@@ -1637,6 +1739,8 @@ module napier_tsq_tb;
     probe_latency();
     random_units(30, 2);
     reached_sweep();
+    commit_timing();
+    threshold_sweep(32);
   endtask
 
   // exchange at one group latency, partners at the other positions
