@@ -117,7 +117,8 @@ signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DE
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
 signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
-signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/final/$(DESIGN).def
+signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
+  CLOCK_SPEF_slow=build/signoff/$(DESIGN)/parasitics/SS.spef CLOCK_SPEF_fast=build/signoff/$(DESIGN)/parasitics/FF.spef
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 
 .PHONY: signoff

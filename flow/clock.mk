@@ -1,6 +1,9 @@
 CLOCK_DEF ?= $(BUILD)/cts/$(DESIGN).def
 CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
 CLOCK_CASES := func-slow func-fast shift-slow shift-fast
+# extracted wires by corner, where a sign-off run has written them; placement estimates otherwise
+CLOCK_SPEF_slow ?=
+CLOCK_SPEF_fast ?=
 
 clock_libs = $(foreach vt,LVT RVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -18,13 +21,14 @@ clock_case = CLOCK_MODE=$(word 1,$(subst -, ,$(1))) CLOCK_CORNER=$(word 2,$(subs
   CLOCK_LIBS="$(call clock_libs,$(if $(filter slow,$(word 2,$(subst -, ,$(1)))),SS,FF))" \
   CLOCK_LEFS="$(clock_lefs)" CLOCK_DEF=$(CLOCK_DEF) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
   CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN)_$(word 1,$(subst -, ,$(1))).sdc \
-  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/$(1).txt
+  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/$(1).txt CLOCK_SPEF=$(CLOCK_SPEF_$(word 2,$(subst -, ,$(1))))
 
 .PHONY: clock-report test-clock-report
 clock-report:
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@status=0; for case in $(CLOCK_CASES); do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report-$$case CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) || status=1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report-$$case CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	    CLOCK_SPEF_slow=$(CLOCK_SPEF_slow) CLOCK_SPEF_fast=$(CLOCK_SPEF_fast) || status=1; \
 	done; \
 	cat $(foreach case,$(CLOCK_CASES),$(CLOCK_REPORT_DIR)/$(case).txt) > $(CLOCK_REPORT_DIR)/clock_skew.txt; \
 	cat $(CLOCK_REPORT_DIR)/clock_skew.txt; exit $$status

@@ -15,7 +15,7 @@ proc pin_tree {pin} {
   return ""
 }
 
-# Register clock pins by tree, leaving out registers that drive a clock (the divider).
+# Register clock pins by tree, leaving out the divider, which drives the divided roots.
 proc tree_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -27,7 +27,7 @@ proc tree_sinks {} {
         set drives_clock 1
       }
     }
-    if {!$drives_clock} {
+    if {!$drives_clock && ![string match {u_clocks/divider_q*} [get_full_name $pin]]} {
       dict lappend sinks $tree $pin
     }
   }

@@ -8,10 +8,33 @@ foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 read_def $::env(CLOCK_DEF)
+
+# A timer passes no clock edge through a gate whose enable or test enable is held at 1,
+# which held the control tree in both modes and every gated register in shift. In this
+# session only, which writes no database, every test enable and every tied enable is
+# taken off.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  [$inst findITerm SE] disconnect
+  set enable [$inst findITerm ENA]
+  set net [$enable getNet]
+  if {$net eq "NULL"} continue
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      $enable disconnect
+      break
+    }
+  }
+}
+
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC)
 source $::env(CLOCK_RC)
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 source [file join [file dirname [info script]] clock_pairs.tcl]
 

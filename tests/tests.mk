@@ -83,12 +83,16 @@ POWER_CORES ?= 4
 IDLE_FULL_REPORT ?= build/power/full/report.json
 IDLE_IDLE_REPORT ?= build/power/idle/report.json
 
-# the workload's windows, named by the FIGURE lines that it prints
+# the workload's windows, named by the FIGURE lines that it prints, side by side
 power-windows:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_FULL_REPORT)) \
-	  -D power_from=full_start_ns -D power_to=full_end_ns
+	@mkdir -p $(dir $(IDLE_FULL_REPORT)) $(dir $(IDLE_IDLE_REPORT))
+	@$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_FULL_REPORT)) \
+	  -D power_from=full_start_ns -D power_to=full_end_ns > $(patsubst %/,%.log,$(dir $(IDLE_FULL_REPORT))) 2>&1 & full=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_IDLE_REPORT)) \
-	  -D power_from=idle_start_ns -D power_to=idle_end_ns
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns > $(patsubst %/,%.log,$(dir $(IDLE_IDLE_REPORT))) 2>&1 & idle=$$!; \
+	wait $$full; full_status=$$?; wait $$idle; idle_status=$$?; \
+	tail -n 3 $(patsubst %/,%.log,$(dir $(IDLE_FULL_REPORT))) $(patsubst %/,%.log,$(dir $(IDLE_IDLE_REPORT))); \
+	[ $$full_status -eq 0 ] && [ $$idle_status -eq 0 ]
 
 idle-ratio:
 	python3 flow/idle_ratio.py $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
