@@ -70,8 +70,7 @@ proc leaf_nets {top} {
   return $found
 }
 
-proc nearest_leaf {leaves inst} {
-  lassign [$inst getLocation] x y
+proc nearest_leaf {leaves x y} {
   set best NULL
   set best_distance inf
   foreach leaf $leaves {
@@ -83,6 +82,15 @@ proc nearest_leaf {leaves inst} {
     }
   }
   return $best
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
 }
 
 # root cells movable again
@@ -119,11 +127,88 @@ foreach held $::clock_held {
   if {![dict exists $leaves $net_name]} {
     dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
   }
-  set leaf [nearest_leaf [dict get $leaves $net_name] $inst]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set leaf [nearest_leaf [dict get $leaves $net_name] $x $y]
   if {$leaf eq "NULL"} {
     error "clock attach: no leaf under $net_name for $inst_name"
   }
-  $iterm connect $leaf
+  if {$role ne "macro"} {
+    $iterm connect $leaf
+    $inst setDoNotTouch $kept
+    puts "clock attach: $inst_name/$pin_name on [$leaf getName]"
+    continue
+  }
+
+  # Each macro gets a buffer of its own beside its clock pin, in parallel with the nearest
+  # leaf buffer, since several macros on one leaf overloaded it and broke the clock slew.
+  set leaf_driver [driver_of $leaf]
+  set name "clock_macro_[string map {/ _ . _ [ _ ] _ \\ {}} $inst_name]"
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [input_net $leaf_driver]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set offset [expr {[[$leaf_driver getMaster] getWidth] + 1000}]
+  set left [[$inst getBBox] xMin]
+  $buffer setLocation [expr {$x < $left + 1000 ? $left - $offset : $x}] $y
+  $buffer setPlacementStatus PLACED
   $inst setDoNotTouch $kept
-  puts "clock attach: $inst_name/$pin_name on [$leaf getName]"
+  puts "clock attach: $inst_name/$pin_name on $name beside [$leaf_driver getName]"
 }
+
+# low-threshold divided trees
+# The divided trees start a divider and a gate later than clk_fast, which is padded to meet
+# them, so their buffers and clock gates take the fastest threshold. So does the port buffer
+# that every tree shares.
+proc tree_cells {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {!([is_tree_cell $inst] || ([string match ICG* $master] && $pin eq "CLK"))} continue
+      lappend found $inst
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
+  }
+  return $found
+}
+proc to_low_threshold {inst} {
+  regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name
+  if {$name eq [[$inst getMaster] getName]} {
+    return 0
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  $inst setDoNotTouch $kept
+  return 1
+}
+set swapped 0
+foreach gate {u_clocks/u_half_ctrl_gate/u_icg u_clocks/u_half_data_gate/u_icg u_clocks/u_qtr_gate/u_icg} {
+  foreach inst [tree_cells [output_net [sta::sta_to_db_inst [get_cells $gate]]]] {
+    incr swapped [to_low_threshold $inst]
+  }
+}
+set port_net [[[$block findBTerm clk_fast] getNet] getName]
+foreach inst [tree_cells [$block findNet $port_net]] {
+  if {[string match u_clocks* [$inst getName]]} continue
+  incr swapped [to_low_threshold $inst]
+
+  # the port buffer drives the long trunk from the south pin to the root at the centre
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  }
+}
+puts "clock attach: $swapped tree cells of the divided trees and the port swapped to low threshold"

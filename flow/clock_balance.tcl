@@ -55,8 +55,9 @@ proc print_spread {title spread} {
   }
 }
 
-# Delay each tree needs so that the middle of every crossing's spread comes to zero,
-# found by relaxation and then shifted so that the latest tree gets none.
+# Delay each tree needs so that the middle of every crossing's spread comes to the lead
+# that the budget gives the launching tree over the capturing one, found by relaxation and
+# then shifted so that the latest tree gets none.
 proc tree_delays {spread} {
   set trees [lsort -unique [concat {*}[dict keys $spread]]]
   set delay [dict create {*}[concat {*}[lmap tree $trees { list $tree 0.0 }]]]
@@ -66,7 +67,7 @@ proc tree_delays {spread} {
       dict for {key value} $spread {
         lassign $key launch capture
         lassign $value low high
-        set middle [expr {($low + $high) / 2.0}]
+        set middle [expr {($low + $high) / 2.0 - [tree_lead $capture] + [tree_lead $launch]}]
         if {$launch eq $tree && $capture ne $tree} {
           lappend wants [expr {[dict get $delay $capture] - $middle}]
         } elseif {$capture eq $tree && $launch ne $tree} {
@@ -85,12 +86,36 @@ proc tree_delays {spread} {
   return $delay
 }
 
+# The clk_fast leaves must stay at 380 ps while the divided ones may reach 440, so the
+# clk_fast trees are set this much ahead of the divided trees that they meet. The probe
+# tree meets only the data tree, and a shorter probe tree needs less hold padding at
+# the probe pins.
+proc tree_lead {tree} {
+  dict get {fast 30.0 probe 40.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
+}
+
 proc mean_tree_arrival {sinks tree} {
   set total 0.0
   foreach pin [dict get $sinks $tree] {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength [dict get $sinks $tree]]}]
+}
+
+# The control gate's enable is tied high, and a timer passes no clock edge through a gate
+# whose enable is constant, so the tie is taken off while the trees are measured.
+set tied_enables {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match {u_clocks*} [$inst getName]]} continue
+  set enable [$inst findITerm ENA]
+  set net [$enable getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tied_enables [list $enable $net]
+      $enable disconnect
+    }
+  }
 }
 
 estimate_parasitics -placement
@@ -123,3 +148,8 @@ for {set round 0} {$round < 2} {incr round} {
   set spread [crossing_spread $pairs]
 }
 print_spread "after" $spread
+
+foreach tied $tied_enables {
+  lassign $tied enable net
+  $enable connect $net
+}

@@ -49,15 +49,43 @@ foreach divider $dividers {
   }
 }
 
-# strong root cells
+# strong, low-threshold root cells
+# Every divided leaf waits for the mux, divider, inverter, bypass mux and root gate in
+# series, so these few cells take the fastest threshold. Each bypass leg stands in for
+# the divider and its inverter in shift, about 130 ps at the slow corner, and takes the
+# two regular-threshold delay cells that come nearest.
+proc swap_master {inst master} {
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL"} {
+    error "clock root: no cell $master"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $found
+  $inst setDoNotTouch $kept
+}
+proc low_threshold {inst} {
+  regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name
+  swap_master $inst $name
+}
 foreach divider $dividers {
-  $divider swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_L]
+  swap_master $divider DFFHQNx3_ASAP7_75t_SL
 }
 foreach inverter $divider_inverters {
-  $inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+  swap_master $inverter INVx4_ASAP7_75t_SL
 }
 foreach gate $root_gates {
-  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  swap_master $gate ICGx4_ASAP7_75t_SL
+}
+foreach inst [concat [list $fast_mux] $root_muxes] {
+  low_threshold $inst
+}
+foreach delay $bypass_delays {
+  if {[string match *u_delay_0 [$delay getName]]} {
+    swap_master $delay HB3xp67_ASAP7_75t_R
+  } else {
+    swap_master $delay HB1xp67_ASAP7_75t_R
+  }
 }
 
 # The root sits at the die centre, in one cluster, so that the divider, the bypass legs and

@@ -7,6 +7,12 @@ source $::env(CTS_SDC_FILE)
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# hold delay cells
+# Port inputs timed from the mean clock arrival need some 70 ps of hold padding at the
+# fast corner, and the probe bus toggles in idle too. Chains of buffers there took most
+# of the idle hold power, so the regular-threshold delay cells are freed for hold repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
@@ -20,7 +26,29 @@ unset_case_analysis [get_ports scan_en]
 set scan_clock [at_mean_arrival clk_fast]
 set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$scan_clock -max 333 [get_ports scan_en]
+
+# The north ports are timed against their forwarded clocks here, but against the mean
+# arrival in shift, where they missed hold by 17 ps. They get that check here, and with
+# the scan inputs, whose long wires ran 12 ps short of the extracted hold, another 10 ps.
+# So do the links, which met hold here but missed it by 1 ps against the mean of shift.
+set shift_inputs [get_ports {pkt_in_data[*] pkt_in_valid pkt_in_last pkt_out_ready trig_in[*] scan_in[*]
+  link_rx0[*] link_rx1[*] link_rx2[*]}]
+set_input_delay {*}$scan_clock -min -add_delay -10 $shift_inputs
+
+# The domain resets have no hold check here, being asynchronous, but shift times them
+# like every other input.
+set domain_resets [get_ports {rst_half_n rst_qtr_n}]
+unset_path_exceptions -hold -from $domain_resets
+set_input_delay {*}$scan_clock -min -add_delay -10 $domain_resets
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_false_path -hold -from $domain_resets
 set_case_analysis 0 [get_ports scan_en]
+
+# test nets again
+# Repair after the tree left a test_mode branch at 335 ps of slew against 320 after
+# routing, and the flow's own repair passes over nets under case analysis.
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin 10
 detailed_placement

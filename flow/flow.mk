@@ -21,7 +21,7 @@ export MAX_ROUTING_LAYER = M7
 # Cells take 45% of the rows beside the macros. A density of 0.6 leaves room
 # for the repair buffers of the later stages at the capture channel mouths,
 # where 0.68 overflowed the global route.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.58
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/clock_keep.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/release_channels.tcl

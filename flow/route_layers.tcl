@@ -13,3 +13,6 @@ set_global_routing_layer_adjustment M7 0.05
 
 # reports of an earlier run would count in the overflow check after this stage
 file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+
+# hold delay cells, as after the clock tree
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
