@@ -301,3 +301,37 @@ Second review
      - Such requests are answered RESET at the header, and a pending write ends
        with RESET when the reset asserts.
      - reset_qtr (requests in each cycle around the reset)
+
+Findings from the layout
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first power windows on the routed layout gave an idle ratio of 27.6%
+       against 15%. In idle the control branch of clk_half still toggled its whole
+       tree, which reached 1,656 inferred gates in the condition units and 448
+       ungated select registers across the die. That tree took 2.7 mW of the
+       6.8 mW of idle standard-cell power.
+     - serious
+     - The configuration registers are gated below the control root: a gate for
+       all condition units, a unit gate and one gate for each register group in
+       each unit, one gate for the select registers, and a gate for the bridge's
+       staged words with one for each word. The control tree in idle then reaches
+       the packet port, the configuration registers and these few gates.
+     - idle ratio script on the two power windows, conditions (shadow writes
+       commit only with the control write, threshold bits), registers
+
+The unit and group gates and the select gate were worked through as the plan was.
+The previous and the gated units were run side by side on random inputs in every
+cycle, with writes on consecutive cycles, control writes during a pending commit
+and resets in every cycle of the commit pipeline, and no difference was found. The
+gate in front of all units and the bridge gates came later and were checked only by
+the bench and the four-state reset simulation.

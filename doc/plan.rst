@@ -376,7 +376,15 @@ Gating and idle
 Idle means links up and all else stopped, and idle standard-cell power must be at
 most 15% of full load. The gate-enable register sits on clk_fast leaves, is written
 over the packet port and is open after reset. A write changes all three enables at
-one step boundary. Configuration registers are clock-gated by their write enables.
+one step boundary. The control branch reaches every configuration register, so it
+is gated below its root as well. One gate in front of all condition units opens for
+a write to any unit, a commit under way in any unit, or the clk_half reset. Behind it
+each unit has a unit gate, open for a write to the unit, its own commit or the reset,
+and behind that one gate for each group of registers that loads together. The local
+select registers have one gate, open for a write or the reset. The bridge's staged
+program words have a gate for all words and one for each word. These gates are
+instantiated, since synthesis infers no gate behind an instantiated one. The other
+control registers are gated by synthesis from their enables.
 A request that needs a stopped branch is refused with STOPPED and never waits on a
 stopped clock. One step-aligned local-live flag on clk_fast zeroes the local bits
 of a step in the transmit frames and in the block's own slot when the data branch did

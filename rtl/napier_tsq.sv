@@ -144,13 +144,25 @@ module napier_tsq
   logic                         cap_running;
 
   // condition units
+  // One gate in front of all units keeps the idle control tree out of the unit area.
+  // It opens for a write to any unit, a commit under way in any unit, or the reset.
   logic [NUM_COND-1:0][1:0] unit_bits;
+  logic [NUM_COND-1:0]      unit_busy;
+  logic                     units_clock;
+
+  tsq_clock_gate u_units_gate (
+    .clk(clk_half_ctrl_clock),
+    .enable(half_reset | (|cond_write) | (|unit_busy)),
+    .test_enable(test_mode),
+    .gated_clk(units_clock)
+  );
 
   for (genvar i = 0; i < NUM_COND; i++) begin : g_cond
     tsq_condition_unit u_cond (
-      .ctrl_clock      (clk_half_ctrl_clock),
+      .ctrl_clock      (units_clock),
       .data_clock      (clk_half_data_clock),
       .reset           (half_reset),
+      .test_mode       (test_mode),
       .half_step_phase (half_step_phase),
       .cfg_write       (cond_write[i]),
       .cfg_addr        (cfg_addr[2:0]),
@@ -158,7 +170,8 @@ module napier_tsq
       .cfg_rdata       (cond_rdata[i]),
       .sample          (sample),
       .sample_valid    (sample_valid),
-      .unit_bits       (unit_bits[i])
+      .unit_bits       (unit_bits[i]),
+      .config_busy     (unit_busy[i])
     );
   end
 
@@ -172,6 +185,7 @@ module napier_tsq
     .ctrl_clock      (clk_half_ctrl_clock),
     .data_clock      (clk_half_data_clock),
     .reset           (half_reset),
+    .test_mode       (test_mode),
     .half_step_phase (half_step_phase),
     .cfg_write       (local_write),
     .cfg_addr        (cfg_addr[5:0]),
@@ -362,6 +376,7 @@ module napier_tsq
   tsq_qtr_bridge u_bridge (
     .half_clock         (clk_half_ctrl_clock),
     .half_reset         (half_reset),
+    .test_mode          (test_mode),
     .qtr_clock          (clk_qtr_clock),
     .qtr_reset          (qtr_reset),
     .qtr_reset_for_half (qtr_reset_for_half),

@@ -4,6 +4,7 @@ module tsq_local_select #(
   input  logic                  ctrl_clock,
   input  logic                  data_clock,
   input  logic                  reset,
+  input  logic                  test_mode,
   input  logic                  half_step_phase,
 
   input  logic                  cfg_write,
@@ -21,9 +22,18 @@ module tsq_local_select #(
   localparam int TRIGGER_BASE = 1 + 2 * NUM_COND;
 
   // select registers, zero chooses the constant 0
+  // Their clock runs only for a write or a reset, to save the control tree's idle power.
   logic [63:0][6:0] select_q;
+  logic             select_clock;
 
-  always_ff @(posedge ctrl_clock) begin
+  tsq_clock_gate u_select_gate (
+    .clk(ctrl_clock),
+    .enable(reset | cfg_write),
+    .test_enable(test_mode),
+    .gated_clk(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
     if (reset) begin
       select_q <= '0;
     end else if (cfg_write) begin

@@ -3,6 +3,7 @@ module tsq_qtr_bridge
 (
   input  logic                              half_clock,
   input  logic                              half_reset,
+  input  logic                              test_mode,
   input  logic                              qtr_clock,
   input  logic                              qtr_reset,
   input  logic                              qtr_reset_for_half,
@@ -60,16 +61,30 @@ module tsq_qtr_bridge
   end
 
   // program line staging, one per sequencer
-  always_ff @(posedge half_clock) begin
-    if (half_reset) begin
-      stage_q <= '0;
-    end else if (stage_write) begin
-      for (int q = 0; q < SEQUENCERS; q++) begin
-        for (int w = 0; w < 7; w++) begin
-          if ((request_sequencer == 2'(q)) && (request_address[2:0] == 3'(w))) begin
-            stage_q[q][w] <= request_wdata;
-          end
-        end
+  // The staging registers have a gate for all words and one for each word, open for a
+  // write or the reset, so that the control tree reaches one gate here.
+  logic stage_clock;
+
+  tsq_clock_gate u_stage_gate (
+    .clk(half_clock),
+    .enable(half_reset | stage_write),
+    .test_enable(test_mode),
+    .gated_clk(stage_clock)
+  );
+
+  for (genvar q = 0; q < SEQUENCERS; q++) begin : g_stage
+    for (genvar w = 0; w < 7; w++) begin : g_word
+      logic word_clock;
+
+      tsq_clock_gate u_word_gate (
+        .clk(stage_clock),
+        .enable(half_reset | (stage_write & (request_sequencer == 2'(q)) & (request_address[2:0] == 3'(w)))),
+        .test_enable(test_mode),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        stage_q[q][w] <= half_reset ? '0 : request_wdata;
       end
     end
   end
