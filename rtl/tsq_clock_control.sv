@@ -113,20 +113,25 @@ module tsq_clock_control (
   );
 
   // forwarded clocks
+  // The gates also take the pin itself, since at power-up forward_run_q may start at 1
+  // and pass the first divided edge, with the port registers at their power-up values.
   logic forward_run_q;
+  logic forward_enable;
   logic pkt_gated_clock;
   logic trig_gated_clock;
 
+  assign forward_enable = forward_run_q & rst_fast_n;
+
   tsq_clock_gate u_pkt_clk_gate (
     .clk(clk_half_ctrl_clock),
-    .enable(forward_run_q),
+    .enable(forward_enable),
     .test_enable(test_mode),
     .gated_clk(pkt_gated_clock)
   );
 
   tsq_clock_gate u_trig_clk_gate (
     .clk(clk_qtr_clock),
-    .enable(forward_run_q),
+    .enable(forward_enable),
     .test_enable(test_mode),
     .gated_clk(trig_gated_clock)
   );
