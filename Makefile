@@ -113,7 +113,7 @@ ci:
 # sign-off: the command on the final layout, then the project's own scripts
 # Every part runs; the target fails if any part failed.
 signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
-signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
 signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
@@ -122,7 +122,7 @@ signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUI
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 
 .PHONY: signoff
-signoff: gds
+signoff: final gds
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary.txt
 	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
