@@ -52,3 +52,29 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin 10
 detailed_placement
+
+# The test nets carry no timing in this mode, so later timing repair once put a single
+# INVx1 at the head of a 116 um test_mode branch (467 ps of slew). Their buffer trees
+# are kept as repaired here.
+set kept 0
+foreach port {test_mode scan_en} {
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    $net setDoNotTouch 1
+    incr kept
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {!([string match BUF* $master] || [string match INV* $master])} continue
+      $inst setDoNotTouch 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+}
+puts "test nets: $kept nets kept as repaired"
