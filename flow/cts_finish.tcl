@@ -35,6 +35,11 @@ set shift_inputs [get_ports {pkt_in_data[*] pkt_in_valid pkt_in_last pkt_out_rea
   link_rx0[*] link_rx1[*] link_rx2[*]}]
 set_input_delay {*}$scan_clock -min -add_delay -10 $shift_inputs
 
+# The probe bus toggles in idle, so its hold padding costs idle power, and it gets only
+# the 5 ps by which one of its pins missed hold at FF after extraction.
+set probe_inputs [get_ports {probe_data[*] probe_valid}]
+set_input_delay {*}[at_mean_arrival clk_fast_probe] -min -add_delay -5 $probe_inputs
+
 # The domain resets have no hold check here, being asynchronous, but shift times them
 # like every other input.
 set domain_resets [get_ports {rst_half_n rst_qtr_n}]
@@ -48,33 +53,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # test nets again
 # Repair after the tree left a test_mode branch at 335 ps of slew against 320 after
-# routing, and the flow's own repair passes over nets under case analysis.
+# routing. The timer reports no slew on nets held by case analysis, so the case is
+# lifted while they are repaired.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 10
+repair_design -slew_margin 10
+set_case_analysis 0 $test_ports
 detailed_placement
-
-# The test nets carry no timing in this mode, so later timing repair once put a single
-# INVx1 at the head of a 116 um test_mode branch (467 ps of slew). Their buffer trees
-# are kept as repaired here.
-set kept 0
-foreach port {test_mode scan_en} {
-  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    $net setDoNotTouch 1
-    incr kept
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {!([string match BUF* $master] || [string match INV* $master])} continue
-      $inst setDoNotTouch 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-}
-puts "test nets: $kept nets kept as repaired"

@@ -29,7 +29,7 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/test_nets.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_overflow.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_finish.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report_rc.tcl

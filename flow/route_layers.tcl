@@ -2,10 +2,12 @@
 # The stock reserve of a quarter of each layer overflowed on M2 and M4 beside
 # the probe and link pins and at the mouths of the capture pin channels, where
 # the detailed router then closed every wire. M2 and M3, which pin access crowds
-# most, keep a fifth in reserve and M4 a tenth. Over the capture rows M6 is the
+# most, kept a fifth in reserve, but with the hold padding of the ports two edges
+# among the condition units came out a track over that reserve with free tracks
+# left, so M2 and M3 keep 18%. M4 keeps a tenth. Over the capture rows M6 is the
 # only horizontal layer, and with any reserve there one edge above the rows came
 # out a track short, so M6 keeps none and M5 and M7 a twentieth.
-set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M2-M3 0.18
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.0
