@@ -335,9 +335,14 @@ The budget is set per crossing, at the slow corner and from the ``clk_fast`` por
    * - other divided registers and the macros
      - at most 450 ps
 
-The divided trunks run on M5 and M6 with strong buffers. After the tree is built, a
+The divided trunks run on M5 and M6 with strong buffers. The root cells in series
+ahead of the divided trees (fast mux, divider, its inverter, bypass mux and root
+gate), the port buffer and the divided trees themselves take SLVT cells, and each
+bypass leg takes delay cells that match the divider and inverter in shift. Each SRAM
+clock pin has a leaf buffer of its own beside the pin. After the tree is built, a
 scripted step measures the register pairs of each crossing and adds delay buffers on
-the trunk of the early side. The insertion delay, the skew within each domain and
+the trunk of the early side, so that the clk_fast tree lands 30 ps and the probe tree
+40 ps ahead of the divided trees that they meet. The insertion delay, the skew within each domain and
 the crossing-skew table (each crossing, its register pairs, and the worst
 launch-to-capture skew at every corner in both modes) are measured by the project's
 own scripts. A trial tree is measured at placement, before the outline is frozen.
