@@ -9,3 +9,8 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 005-equivalence,2026-12-24,af23461 and uncommitted flow fixes,route,-836.6,-42540,0.4,0,0,35060.4,68.3,equivalence of the routed netlist with the RTL: no answer (exit 2) within 1200 s; 1836 clock gates unpaired
 006-first-signoff,2026-12-24,632518f and uncommitted flow,signoff,43.8,,-99.4,0,0,16392,66.4,first whole sign-off: 22 checks pass; hold in shift on scan_en; clock slew 183 ps at one leaf; equiv and rtl on clock-gate test pins; gatesim capture offset
 007-second-signoff,2026-12-24,58393fd,signoff,65.7,,-17.0,0,0,16683,66.8,22 checks pass; gatesim equiv rtl electrical now pass; hold -1.8 ps func and -17 ps shift; clock slew 154 ps
+008-clock-root-and-idle,2026-12-24,trial x1 (flow of 00b1143 without later fixes),signoff --only slack,98.9,,-31.6,0,0,,,SLVT root and divided trees; SRAM leaf buffers; clock slew met; hold in shift on rst_half_n
+008-clock-root-and-idle,2026-12-24,trial x3,signoff --only slack,96.2,,5.1,0,0,,,unit group select and bridge word gates; idle ratio 15.8%; test_mode slew 335 ps
+008-clock-root-and-idle,2026-12-24,trial x5 (3934051 at density 0.58),signoff --only slack,,,-1.3,0,0,,,gates for all units; idle ratio 13.5%; crossings within 54 ps; insertion up to 511 ps
+009-signoff-pass,2026-12-24,c928dbe,signoff,,,,0,0,,,full3: gatesim and LVS pass after the forwarded gate fix; electrical 467 ps on test_mode; stale pending rows
+009-signoff-pass,2026-12-24,dc2502b,signoff,0.8,0,7.6,0,0,15919.1,66.3,full5: SIGNOFF PASS; idle ratio 14.1%; crossings within 57.5 ps; insertion 444 to 517 ps open
