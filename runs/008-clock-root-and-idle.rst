@@ -45,7 +45,7 @@ x1          SLVT root cells and divided trees, SRAM leaf buffers,       1 fail  
 x2          unit and group gates, select gate (RTL)                     1 fail      18.6%       (not run)
 x3          word gates in the bridge, delay cells for hold, bypass      pass        15.8%       446 to 482
             legs matched, margin only on north and scan ports
-x4          tree builder without waits between trees                    (same tree as x3)
+x4          tree builder without waits between trees, same tree as x3   (no run)    (no run)    (no run)
 x5          gate for all units and for the bridge words, second         1 fail      13.5%       457 to 511
             test_mode repair, placement density 0.58
 ==========  ==========================================================  ==========  ==========  ===========
