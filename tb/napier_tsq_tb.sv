@@ -786,6 +786,8 @@ module napier_tsq_tb;
   int words_in = 0;
   int words_out = 0;
   int first_accept_edge = -1;
+  int last_accept_edge = -1;
+  int last_response_edge = -1;
 
   initial begin
     rx_current = new();
@@ -798,6 +800,7 @@ module napier_tsq_tb;
         words_in++;
         if (first_accept_edge < 0)
           first_accept_edge = edge_count;
+        last_accept_edge = edge_count;
         if (tx_words.size() > 0) begin
           void'(tx_words.pop_front());
           void'(tx_last.pop_front());
@@ -809,6 +812,8 @@ module napier_tsq_tb;
       end
       if (neg_out_valid && neg_out_ready) begin
         words_out++;
+        if (neg_out_last)
+          last_response_edge = edge_count;
         if (!rx_discard) begin
           rx_current.add(neg_out_data, neg_out_last);
           if (neg_out_last) begin
@@ -889,6 +894,7 @@ module napier_tsq_tb;
 
   // one request against the model; returns the status seen
   bit config_write_marks = 1;
+  int write_settle = 4;
 
   function automatic bit affects_frames(bit [19:0] address);
     return address < A_SEQ;
@@ -960,7 +966,7 @@ module napier_tsq_tb;
       submit(job.request, ticket);
       collect(ticket, ticket_epoch, job.response, job.aborted);
       if (marks)
-        unknown_end(4);
+        unknown_end(write_settle);
       if (!job.aborted)
         compare_response(job.request, job.response, expected, job.check_data, job.check_status);
       job.done = 1;
@@ -1645,6 +1651,91 @@ module napier_tsq_tb;
     end
   endtask
 
+  // One UNIT_CTRL write with no other traffic, its data word in either clk_half cycle of
+  // a step. Every step is evaluated with the old or the new set, the switch is made once,
+  // and no later than the second step boundary after the response. A step that ended
+  // before the data word moved must use the old set.
+  task automatic single_commits();
+    bit [31:0] words[$];
+    bit [3:0] status;
+    int data_phase_count[2];
+    data_phase_count = '{0, 0};
+    probe_pause();
+    for (int u = 0; u < num_cond; u++)
+      program_unit(u, 1, u % 16, 32'h0, 32'h1, 32'h1, 32'hFFFF_FFFF);
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = j < num_cond ? 7'(2 + 2 * j) : 7'(1 + 2 * (j - num_cond));
+    write_selects();
+    pool_percent = 0;
+    valid_percent = 100;
+    probe_resume();
+    wait_steps(4);
+    for (int pass = 0; pass < 2; pass++)
+      for (int u = 0; u < num_cond; u++) begin
+        bit [1:0] old_bits;
+        bit [1:0] new_bits;
+        int data_step;
+        int response_step;
+        int switch_step;
+        int data_phase;
+        old_bits = pass == 0 ? 2'b00 : 2'b11;
+        new_bits = ~old_bits;
+
+        // shadow set only, then the unit is left alone
+        config_write_marks = 0;
+        words = pass == 0 ? '{32'h0, 32'h0, 32'h0, 32'h0} : '{32'h0, 32'h1, 32'h1, 32'hFFFF_FFFF};
+        write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
+        config_write_marks = 1;
+        wait_steps(1);
+
+        // the commit
+        align_half((u + pass) % 2);
+        write_settle = 1;
+        write_reg(A_UNIT + 20'(8 * u + U_CTRL), {24'h0, 4'(u % 16), 3'b000, 1'b1});
+        write_settle = 4;
+        data_step = (last_accept_edge - 4) / 4;
+        data_phase = ((last_accept_edge - 4) % 4) / 2;
+        response_step = (last_response_edge - 4) / 4;
+        data_phase_count[data_phase]++;
+
+        // the last beat of the frame of step response_step + 3 is on the pins at E + 17
+        while (edge_count < 4 + 4 * (response_step + 3) + 18)
+          wait_cycles(1);
+
+        // reached of unit u is local bit u, its matched bit is local bit num_cond + u
+        switch_step = NEVER;
+        for (int s = data_step - 1; s <= response_step + 3; s++) begin
+          bit [1:0] seen;
+          bit [1:0] want;
+          seen[0] = observed_frame[0][s][u];
+          seen[1] = num_cond + u < NUM_SELECTS ? observed_frame[0][s][num_cond + u] : seen[0];
+          want = switch_step == NEVER ? old_bits : new_bits;
+          checks++;
+          if (seen == new_bits && switch_step == NEVER && s >= data_step)
+            switch_step = s;
+          else if (seen != want)
+            fail($sformatf("unit %0d, UNIT_CTRL data word in clk_half cycle %0d of step %0d: step %0d gives reached %b matched %b, expected the %s set (%b %b)",
+                           u, data_phase, data_step, s, seen[0], seen[1], switch_step == NEVER ? "old" : "new",
+                           want[0], want[1]));
+        end
+        checks++;
+        if (switch_step > response_step + 2)
+          fail($sformatf("unit %0d, UNIT_CTRL data word in clk_half cycle %0d of step %0d, response in step %0d: the new set applies from step %s, at the latest it must apply from step %0d",
+                         u, data_phase, data_step, response_step,
+                         switch_step == NEVER ? "none" : $sformatf("%0d", switch_step), response_step + 2));
+      end
+    $display("note %s: single unit commits with the data word in clk_half cycle 0: %0d, cycle 1: %0d", now(),
+             data_phase_count[0], data_phase_count[1]);
+    checks++;
+    if (data_phase_count[0] == 0 || data_phase_count[1] == 0)
+      fail("single unit commits did not use both clk_half cycles of a step");
+
+    // the counters ran on different sets in the switching steps
+    probe_pause();
+    for (int u = 0; u < num_cond; u++)
+      write_reg(A_UNIT + 20'(8 * u + U_COUNT), 0);
+  endtask
+
   // single-bit thresholds with the counters at 0, every bit in every unit
   task automatic threshold_sweep(int rounds);
     bit [19:0] addresses[$];
@@ -1740,6 +1831,7 @@ module napier_tsq_tb;
     random_units(30, 2);
     reached_sweep();
     commit_timing();
+    single_commits();
     threshold_sweep(32);
   endtask
 
@@ -2593,6 +2685,67 @@ module napier_tsq_tb;
       fail($sformatf("program read after a cut write: %s", status_name(status)));
   endtask
 
+  // rst_half_n of minimum length while UNIT_CTRL writes commit. The units leave reset
+  // with the reset values of their registers and active sets, and no commit begun before
+  // the reset takes effect after it.
+  task automatic commit_reset_cut(int offset);
+    int units[3];
+    bit [31:0] words[$];
+    bit [3:0] status;
+    int ticket;
+    int last_words;
+    units[0] = urange(0, num_cond - 1);
+    units[1] = urange(0, num_cond - 1);
+    units[2] = 7;
+    probe_on = 1;
+    pool_percent = 0;
+    valid_percent = 100;
+    foreach (units[i]) begin
+      words = '{32'h0, 32'h0, 32'h0, 32'h0};
+      write_words(A_UNIT + 20'(8 * units[i] + U_MASK), words, status);
+    end
+
+    // the three writes are queued together, and the reset pin falls offset cycles after
+    // the data word of the last one moves
+    unknown_begin();
+    last_words = words_in + 6;
+    foreach (units[i]) begin
+      tsq_packet request;
+      request = new();
+      request.add(header(OP_WRITE, 0, A_UNIT + 20'(8 * units[i] + U_CTRL)), 0);
+      request.add({24'h0, 4'(units[i] % 16), 3'b000, 1'b1}, 1);
+      submit(request, ticket);
+    end
+    while (words_in < last_words)
+      @(posedge clk_fast);
+    repeat (offset) @(posedge clk_fast);
+    #(drive_ns);
+    half_pulse(8);
+    unknown_end(6);
+    wait_steps(2);
+    tx_zero_required = 1;
+    foreach (units[i])
+      read_words(A_UNIT + 20'(8 * units[i]), 6, words, status);
+
+    // enabled with the reset set, then shadows that would match every sample: no bit is set
+    links_data(urange(0, 3));
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = j < num_cond ? 7'(2 + 2 * j) : 7'(1 + 2 * (j - num_cond));
+    write_selects();
+    foreach (units[i])
+      write_reg(A_UNIT + 20'(8 * units[i] + U_CTRL), {24'h0, 4'(units[i] % 16), 3'b000, 1'b1});
+    config_write_marks = 0;
+    foreach (units[i]) begin
+      words = '{32'h0, 32'h0, 32'h0, 32'h0};
+      write_words(A_UNIT + 20'(8 * units[i] + U_MASK), words, status);
+    end
+    config_write_marks = 1;
+    wait_steps(8);
+    foreach (units[i])
+      read_words(A_UNIT + 20'(8 * units[i]), 6, words, status);
+    tx_zero_required = 0;
+  endtask
+
   task automatic test_reset_half();
     bit [31:0] data;
     for (int trial = 0; trial < 3; trial++) begin
@@ -2674,6 +2827,10 @@ module napier_tsq_tb;
       unknown_end(4);
     end
     write_gates(3'b111);
+
+    // in each cycle of a commit of unit settings
+    for (int offset = 0; offset < 8; offset++)
+      commit_reset_cut(offset);
   endtask
 
   task automatic test_reset_qtr();
