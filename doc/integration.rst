@@ -161,7 +161,9 @@ capture memories along the south edge are the densest load of the block.
 Hand-off views
 --------------
 
-The views are built by make from the final routed database.
+``make handoff`` builds the views from the final routed database into
+``build/napier_tsq/handoff``. The crossing-skew table and the power figures come from
+``make signoff``, which writes them with the clock report and the power windows.
 
 .. list-table::
    :header-rows: 1
@@ -174,11 +176,15 @@ The views are built by make from the final routed database.
    * - LEF
      - outline, pins, routing obstructions and power pins on the top straps
    * - Liberty
-     - timing model of the block at the slow and fast corners
+     - timing model of the block in the functional mode at the slow and fast
+       corners, each written with its corner alone and without an input driving
+       cell
    * - Verilog netlist
-     - the routed netlist, scan chains included
+     - the routed netlist, scan chains included, without fill, decap and tap
+       cells
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics, one set for both corners, since the kit's extraction
+       rules have one corner
    * - SDC
      - constraints of the functional and shift modes
    * - crossing-skew table
