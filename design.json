@@ -4,7 +4,6 @@
     "rtl/tsq_pkg.sv",
     "rtl/tsq_clock_gate.sv",
     "rtl/tsq_clock_mux.sv",
-    "rtl/tsq_clock_delay.sv",
     "rtl/tsq_clock_buffer.sv",
     "rtl/tsq_sync.sv",
     "rtl/tsq_reset_sync.sv",

@@ -27,10 +27,10 @@ module tsq_clock_control (
 );
 
   logic fast_root;
-  logic half_root;
-  logic qtr_root;
-  logic half_bypass;
-  logic qtr_bypass;
+  logic half_edge;
+  logic qtr_edge;
+  logic half_data_enable;
+  logic qtr_enable;
 
   // fast root
   tsq_clock_mux u_fast_mux (
@@ -42,46 +42,18 @@ module tsq_clock_control (
 
   assign clk_fast_clock = fast_root;
 
-  // divider
-  logic [1:0] divider_q;
+  // dividing root gates
+  // Each divided branch is gated straight from the fast root and passes one clk_fast pulse
+  // in two (clk_half) or four (clk_qtr), so no register output carries a clock. test_mode
+  // opens every gate, which passes scan_clk undivided in shift.
+  logic [1:0] phase_q;
   logic       stop_q;
-
-  // counts 00, 11, 10, 01 so that both divided clocks rise together
-  always_ff @(posedge fast_root) begin
-    if (stop_q) begin
-      divider_q <= 2'b00;
-    end else begin
-      divider_q <= divider_q - 2'd1;
-    end
-  end
-
-  // bypass legs
-  tsq_clock_delay u_half_delay (
-    .clk_in(fast_root),
-    .clk_out(half_bypass)
-  );
-
-  tsq_clock_delay u_qtr_delay (
-    .clk_in(fast_root),
-    .clk_out(qtr_bypass)
-  );
-
-  tsq_clock_mux u_half_mux (
-    .clk0(divider_q[0]),
-    .clk1(half_bypass),
-    .select(test_mode),
-    .clk_out(half_root)
-  );
-
-  tsq_clock_mux u_qtr_mux (
-    .clk0(divider_q[1]),
-    .clk1(qtr_bypass),
-    .select(test_mode),
-    .clk_out(qtr_root)
-  );
-
-  // root gates
   logic [2:0] gates_q;
+
+  assign half_edge = phase_q[0] & ~stop_q;
+  assign qtr_edge = (phase_q == 2'd3) & ~stop_q;
+  assign half_data_enable = half_edge & (gates_q[1] | half_gate_hold);
+  assign qtr_enable = qtr_edge & (gates_q[2] | qtr_gate_hold);
 
   tsq_clock_gate u_probe_gate (
     .clk(fast_root),
@@ -90,37 +62,37 @@ module tsq_clock_control (
     .gated_clk(clk_probe_clock)
   );
 
-  // always open, so that both clk_half branches see the same cells
   tsq_clock_gate u_half_ctrl_gate (
-    .clk(half_root),
-    .enable(1'b1),
+    .clk(fast_root),
+    .enable(half_edge),
     .test_enable(test_mode),
     .gated_clk(clk_half_ctrl_clock)
   );
 
   tsq_clock_gate u_half_data_gate (
-    .clk(half_root),
-    .enable(gates_q[1] | half_gate_hold),
+    .clk(fast_root),
+    .enable(half_data_enable),
     .test_enable(test_mode),
     .gated_clk(clk_half_data_clock)
   );
 
   tsq_clock_gate u_qtr_gate (
-    .clk(qtr_root),
-    .enable(gates_q[2] | qtr_gate_hold),
+    .clk(fast_root),
+    .enable(qtr_enable),
     .test_enable(test_mode),
     .gated_clk(clk_qtr_clock)
   );
 
   // forwarded clocks
-  // The gates also take the pin itself, since at power-up forward_run_q may start at 1
-  // and pass the first divided edge, with the port registers at their power-up values.
+  // The gates also take the registered pin, so that they close from the edge after the
+  // one that samples it low, ahead of forward_run_q, which changes only at odd edges.
   logic forward_run_q;
+  logic reset_pin_q;
   logic forward_enable;
   logic pkt_gated_clock;
   logic trig_gated_clock;
 
-  assign forward_enable = forward_run_q & rst_fast_n;
+  assign forward_enable = forward_run_q & reset_pin_q;
 
   tsq_clock_gate u_pkt_clk_gate (
     .clk(clk_half_ctrl_clock),
@@ -147,13 +119,11 @@ module tsq_clock_control (
   );
 
   // reset pin and release count
-  logic        reset_pin_q;
   logic [3:0]  release_count_q;
   logic [13:0] drain_q;
   logic        fast_reset_q;
   logic        half_hold_q;
   logic        qtr_hold_q;
-  logic [1:0]  phase_q;
   logic        odd_edge;
 
   // Every clk_fast register that divided logic reads changes only at odd edges, where
