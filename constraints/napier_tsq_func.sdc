@@ -11,35 +11,24 @@ create_generated_clock -name clk_fast_probe -source [get_pins u_clocks/u_probe_g
 set_clock_uncertainty -setup 25 [get_clocks clk_fast_probe]
 set_clock_uncertainty -hold 10 [get_clocks clk_fast_probe]
 
-# clk_half, on the bypass mux after the divider, since a clock on the divider register itself stops the tree builder
-create_generated_clock -name clk_half -source [get_ports clk_fast] -master_clock clk_fast \
-  -divide_by 2 [get_pins u_clocks/u_half_mux/u_mux_cell/Y]
-set_clock_uncertainty -setup 50 [get_clocks clk_half]
-set_clock_uncertainty -hold 10 [get_clocks clk_half]
-
-# the control gate's enable is held at 1 in this mode, which would stop a rising edge at its output
+# Each divided clock is made by its root gate on the fast root, which passes one clk_fast
+# pulse in two or four, so its rising edges fall on clk_fast rising edges and its high phase
+# is that of clk_fast. Both start at the same edge, as clk_qtr rises with every other
+# clk_half rising edge.
 create_generated_clock -name clk_half_ctrl -source [get_pins u_clocks/u_half_ctrl_gate/u_icg/CLK] \
-  -master_clock clk_half -combinational [get_pins u_clocks/u_half_ctrl_gate/u_icg/GCLK]
+  -master_clock clk_fast -edges {1 2 5} [get_pins u_clocks/u_half_ctrl_gate/u_icg/GCLK]
 set_clock_uncertainty -setup 50 [get_clocks clk_half_ctrl]
 set_clock_uncertainty -hold 10 [get_clocks clk_half_ctrl]
 
-# the data root gate is a clock source of its own, so the late latency is not traced through its enable register
 create_generated_clock -name clk_half_data -source [get_pins u_clocks/u_half_data_gate/u_icg/CLK] \
-  -master_clock clk_half -combinational [get_pins u_clocks/u_half_data_gate/u_icg/GCLK]
+  -master_clock clk_fast -edges {1 2 5} [get_pins u_clocks/u_half_data_gate/u_icg/GCLK]
 set_clock_uncertainty -setup 50 [get_clocks clk_half_data]
 set_clock_uncertainty -hold 10 [get_clocks clk_half_data]
 
-# clk_qtr, on the bypass mux after the divider for the same reason as clk_half
-create_generated_clock -name clk_qtr -source [get_ports clk_fast] -master_clock clk_fast \
-  -divide_by 4 [get_pins u_clocks/u_qtr_mux/u_mux_cell/Y]
+create_generated_clock -name clk_qtr -source [get_pins u_clocks/u_qtr_gate/u_icg/CLK] \
+  -master_clock clk_fast -edges {1 2 9} [get_pins u_clocks/u_qtr_gate/u_icg/GCLK]
 set_clock_uncertainty -setup 100 [get_clocks clk_qtr]
 set_clock_uncertainty -hold 10 [get_clocks clk_qtr]
-
-# the qtr root gate is a clock source of its own, so the late latency is not traced through its enable register
-create_generated_clock -name clk_qtr_gated -source [get_pins u_clocks/u_qtr_gate/u_icg/CLK] \
-  -master_clock clk_qtr -combinational [get_pins u_clocks/u_qtr_gate/u_icg/GCLK]
-set_clock_uncertainty -setup 100 [get_clocks clk_qtr_gated]
-set_clock_uncertainty -hold 10 [get_clocks clk_qtr_gated]
 
 # pkt_clk forwards the control branch of clk_half, and the packet port is timed at its pin
 create_generated_clock -name clk_half_pkt -source [get_pins u_clocks/u_half_ctrl_gate/u_icg/GCLK] \
@@ -49,7 +38,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_half_pkt]
 
 # trig_clk forwards clk_qtr, and the trigger bits are timed at its pin
 create_generated_clock -name clk_qtr_trig -source [get_pins u_clocks/u_qtr_gate/u_icg/GCLK] \
-  -master_clock clk_qtr_gated -divide_by 1 [get_ports trig_clk]
+  -master_clock clk_qtr -divide_by 1 [get_ports trig_clk]
 set_clock_uncertainty -setup 100 [get_clocks clk_qtr_trig]
 set_clock_uncertainty -hold 10 [get_clocks clk_qtr_trig]
 
@@ -57,7 +46,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# test_mode is held low in the functional mode, which selects clk_fast and the divider
+# test_mode is held low in the functional mode, which selects clk_fast and lets the root gates divide
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is held low in the functional mode, so the scan flops load their functional data
 set_case_analysis 0 [get_ports scan_en]

@@ -24,7 +24,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# test_mode is held high in the shift mode, which selects scan_clk and bypasses the divider
+# test_mode is held high in the shift mode, which selects scan_clk and holds every root gate open
 set_case_analysis 1 [get_ports test_mode]
 
 # ports
