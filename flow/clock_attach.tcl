@@ -98,18 +98,12 @@ foreach name $::clock_root_cells {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
-# root gates straight on their muxes and the fast root
+# root gates straight on the fast root
 set fast_root [output_net [sta::sta_to_db_inst [get_cells u_clocks/u_fast_mux/u_mux_cell]]]
-foreach {gate mux} {
-  u_clocks/u_probe_gate/u_icg u_clocks/u_fast_mux/u_mux_cell
-  u_clocks/u_half_ctrl_gate/u_icg u_clocks/u_half_mux/u_mux_cell
-  u_clocks/u_half_data_gate/u_icg u_clocks/u_half_mux/u_mux_cell
-  u_clocks/u_qtr_gate/u_icg u_clocks/u_qtr_mux/u_mux_cell
-} {
+foreach gate {u_clocks/u_probe_gate/u_icg u_clocks/u_half_ctrl_gate/u_icg u_clocks/u_half_data_gate/u_icg u_clocks/u_qtr_gate/u_icg} {
   set clock_pin [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
-  set mux_net [output_net [sta::sta_to_db_inst [get_cells $mux]]]
-  if {[$clock_pin getNet] ne $mux_net} {
-    hang_on_root $clock_pin $mux_net
+  if {[$clock_pin getNet] ne $fast_root} {
+    hang_on_root $clock_pin $fast_root
   }
 }
 
@@ -119,11 +113,6 @@ foreach held $::clock_held {
   lassign $held role inst_name pin_name net_name kept
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  if {$role eq "root"} {
-    $iterm connect $fast_root
-    $inst setDoNotTouch $kept
-    continue
-  }
   if {![dict exists $leaves $net_name]} {
     dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
   }
@@ -161,9 +150,9 @@ foreach held $::clock_held {
 }
 
 # low-threshold divided trees
-# The divided trees start a divider and a gate later than clk_fast, which is padded to meet
-# them, so their buffers and clock gates take the fastest threshold. So does the port buffer
-# that every tree shares.
+# The divided trees start a root gate later than clk_fast and carry the nested gates of
+# their branches, and clk_fast is padded to meet them, so their buffers and clock gates
+# take the fastest threshold. So does the port buffer that every tree shares.
 proc tree_cells {net} {
   set found {}
   set queue [list $net]

@@ -13,7 +13,7 @@ proc output_net_of {cell} {
 }
 
 # Loads of a trunk, behind which its delay buffers go. The clk_fast trunk leaves the
-# divider, the bypass legs and the probe gate on the root net.
+# root gates on the root net.
 proc trunk_loads {tree} {
   set nets {
     fast u_clocks/u_fast_mux/u_mux_cell probe u_clocks/u_probe_gate/u_icg
@@ -102,22 +102,6 @@ proc mean_tree_arrival {sinks tree} {
   return [expr {$total / [llength [dict get $sinks $tree]]}]
 }
 
-# The control gate's enable is tied high, and a timer passes no clock edge through a gate
-# whose enable is constant, so the tie is taken off while the trees are measured.
-set tied_enables {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match {u_clocks*} [$inst getName]]} continue
-  set enable [$inst findITerm ENA]
-  set net [$enable getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
-      lappend tied_enables [list $enable $net]
-      $enable disconnect
-    }
-  }
-}
-
 estimate_parasitics -placement
 set pairs [crossing_pairs]
 set sinks [tree_sinks]
@@ -149,7 +133,3 @@ for {set round 0} {$round < 2} {incr round} {
 }
 print_spread "after" $spread
 
-foreach tied $tied_enables {
-  lassign $tied enable net
-  $enable connect $net
-}

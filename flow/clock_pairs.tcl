@@ -1,6 +1,6 @@
 # clock names by tree, in the functional and the shift mode
 set ::clock_trees {
-  clk_fast fast clk_fast_probe probe clk_half_ctrl half_ctrl clk_half_data half_data clk_qtr_gated qtr
+  clk_fast fast clk_fast_probe probe clk_half_ctrl half_ctrl clk_half_data half_data clk_qtr qtr
   scan_clk fast scan_clk_probe probe scan_clk_half_ctrl half_ctrl scan_clk_half_data half_data scan_clk_qtr qtr
 }
 set ::tree_domains {fast clk_fast probe clk_fast half_ctrl clk_half half_data clk_half qtr clk_qtr}
@@ -27,7 +27,7 @@ proc tree_sinks {} {
         set drives_clock 1
       }
     }
-    if {!$drives_clock && ![string match {u_clocks/divider_q*} [get_full_name $pin]]} {
+    if {!$drives_clock} {
       dict lappend sinks $tree $pin
     }
   }

@@ -25,35 +25,22 @@ proc output_net {inst} {
 # root cells
 set fast_mux [db_inst u_clocks/u_fast_mux/u_mux_cell]
 set fast_root [output_net $fast_mux]
-set dividers [lmap cell [get_cells u_clocks/divider_q*] { sta::sta_to_db_inst $cell }]
-set bypass_delays [lmap cell [get_cells u_clocks/u_*_delay/u_delay_*] { sta::sta_to_db_inst $cell }]
 set root_gates [lmap cell [get_cells {u_clocks/u_probe_gate/u_icg u_clocks/u_half_ctrl_gate/u_icg u_clocks/u_half_data_gate/u_icg u_clocks/u_qtr_gate/u_icg}] { sta::sta_to_db_inst $cell }]
-set root_muxes [lmap cell [get_cells {u_clocks/u_half_mux/u_* u_clocks/u_qtr_mux/u_*}] { sta::sta_to_db_inst $cell }]
-if {[llength $dividers] != 2 || [llength $root_gates] != 4} {
-  error "clock root: found [llength $dividers] divider registers and [llength $root_gates] root gates"
+if {[llength $root_gates] != 4} {
+  error "clock root: found [llength $root_gates] of the four root gates"
 }
 
-# Both bypass legs must keep their two delay cells, since shift mode balances the trees only through them.
-if {[llength $bypass_delays] != 4} {
-  error "clock root: found [llength $bypass_delays] of the four bypass delay cells; keep them through placement"
-}
-
-# each divider output passes one inverter to its mux
-set divider_inverters {}
-foreach divider $dividers {
-  foreach iterm [[output_net $divider] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match INV* [$master getName]]} {
-      lappend divider_inverters [$iterm getInst]
-    }
+# Every divided tree must start at a gate on the fast root itself, with no register on the
+# clock path, since that is what keeps the divided trees as short as the clk_fast tree.
+foreach gate $root_gates {
+  if {[[$gate findITerm CLK] getNet] ne $fast_root} {
+    error "clock root: [$gate getName] is not clocked from the fast root"
   }
 }
 
 # strong, low-threshold root cells
-# Every divided leaf waits for the mux, divider, inverter, bypass mux and root gate in
-# series, so these few cells take the fastest threshold. Each bypass leg stands in for
-# the divider and its inverter in shift, about 130 ps at the slow corner, and takes the
-# two regular-threshold delay cells that come nearest.
+# Every leaf waits for the port buffer, the mux and, on the divided trees, a root gate, so
+# these few cells take the fastest threshold.
 proc swap_master {inst master} {
   set found [[ord::get_db] findMaster $master]
   if {$found eq "NULL"} {
@@ -68,30 +55,14 @@ proc low_threshold {inst} {
   regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name
   swap_master $inst $name
 }
-foreach divider $dividers {
-  swap_master $divider DFFHQNx3_ASAP7_75t_SL
-}
-foreach inverter $divider_inverters {
-  swap_master $inverter INVx4_ASAP7_75t_SL
-}
 foreach gate $root_gates {
   swap_master $gate ICGx4_ASAP7_75t_SL
 }
-foreach inst [concat [list $fast_mux] $root_muxes] {
-  low_threshold $inst
-}
-foreach delay $bypass_delays {
-  if {[string match *u_delay_0 [$delay getName]]} {
-    swap_master $delay HB3xp67_ASAP7_75t_R
-  } else {
-    swap_master $delay HB1xp67_ASAP7_75t_R
-  }
-}
+low_threshold $fast_mux
 
-# The root sits at the die centre, in one cluster, so that the divider, the bypass legs and
-# the root gates see the same root net.
+# The root sits at the die centre, in one cluster, so that the root gates see the same root net.
 set column 0
-foreach inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delays $root_muxes $root_gates] {
+foreach inst [concat [list $fast_mux] $root_gates] {
   set x [expr {$centre_x - 4000 + 1000 * ($column % 8)}]
   set y [expr {$centre_y + $row_height * ($column / 8 - 1)}]
   $inst setLocation $x $y
@@ -99,23 +70,14 @@ foreach inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delay
   incr column
 }
 
-# Pins held off the tree while it is built: the divider and the bypass legs stay on the
-# root net, the macros and forwarded clocks are hung on leaves of their trees afterwards.
+# Pins held off the tree while it is built: the macros and forwarded clocks are hung on
+# leaves of their trees afterwards.
 set ::clock_held {}
 proc hold_pin {iterm role} {
   set inst [$iterm getInst]
   lappend ::clock_held [list $role [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$inst isDoNotTouch]]
   $inst setDoNotTouch 0
   $iterm disconnect
-}
-foreach divider $dividers {
-  hold_pin [$divider findITerm CLK] root
-}
-foreach delay $bypass_delays {
-  set input [$delay findITerm A]
-  if {[$input getNet] eq $fast_root} {
-    hold_pin $input root
-  }
 }
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
@@ -143,10 +105,10 @@ puts "clock root: [llength $::clock_held] pins held off the tree"
 # The tree builder moves gates and muxes toward their loads unless they are fixed, so the
 # root stays fixed until the held pins are hung on again.
 detailed_placement
-foreach inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delays $root_muxes $root_gates] {
+foreach inst [concat [list $fast_mux] $root_gates] {
   $inst setPlacementStatus FIRM
 }
-set ::clock_root_cells [lmap inst [concat [list $fast_mux] $dividers $divider_inverters $bypass_delays $root_muxes $root_gates] { $inst getName }]
+set ::clock_root_cells [lmap inst [concat [list $fast_mux] $root_gates] { $inst getName }]
 
 # trunk wires
 set_wire_rc -clock -layers {M5 M6}
