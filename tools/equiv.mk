@@ -5,7 +5,7 @@ EQUIV_NETLIST ?= $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).v
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_THREADS := 6
 EQUIV_WALL_S := 300
-EQUIV_CUTS = --cut u_clocks/u_half_mux/u_mux_cell/Y=clk_half_root --cut u_clocks/u_qtr_mux/u_mux_cell/Y=clk_qtr_root
+EQUIV_CUTS =
 
 RTL_SOURCES = rtl/tsq_pkg.sv $(filter-out rtl/tsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \

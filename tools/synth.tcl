@@ -46,9 +46,6 @@ set package rtl/tsq_pkg.sv
 read_rtl -top napier_tsq [linsert [lsearch -all -inline -not $sources $package] 0 $package]
 read_sdc -read_dir /opt/signoff constraints/napier_tsq_func.sdc
 
-# the clk_half control gate is always open, and is kept so that both clk_half branches have the same cells
-set_dont_touch [get_cells u_clocks/u_half_ctrl_gate/u_icg]
-
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
 
