@@ -41,8 +41,8 @@ synthesized cell count nearest 85,000. The local vector stays 64 bits for any va
    * - u_clocks
      - tsq_clock_control
      - clk_fast root and leaves
-     - root mux, divider, bypass delays and muxes, root gates, forwarded clock
-       drivers, gate-enable register, phase counter and flags
+     - root mux, dividing root gates, forwarded clock gates and drivers,
+       gate-enable register, phase counter and flags
    * - u_resets
      - tsq_reset_control
      - each domain
@@ -98,7 +98,7 @@ synthesized cell count nearest 85,000. The local vector stays 64 bits for any va
 
 SRAMs, clock gates, clock muxes, clock buffers and synchronizers are instantiated
 through the wrappers tsq_program_ram, tsq_capture_ram, tsq_clock_gate,
-tsq_clock_mux, tsq_clock_delay, tsq_clock_buffer, tsq_sync and tsq_reset_sync.
+tsq_clock_mux, tsq_clock_buffer, tsq_sync and tsq_reset_sync.
 
 Each sequencer has its own copy of the vector register, because its two branches
 hold eight 256:1 literal selectors and the four sequencers together hold the 32
@@ -223,7 +223,10 @@ and forwarded clocks included, has a name that starts with one of these four.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The slow domains are divided rather than enabled, to save clock tree power. The
+The slow domains are divided rather than enabled, to save clock tree power. Each
+divided clock is made by a clock gate on the clk_fast root that passes one clk_fast
+pulse in two (clk_half) or four (clk_qtr), so no register output carries a clock and
+every tree starts with the same cells: the port buffer, the root mux and one gate. The
 clock controller sits at the die centre and holds only the following cells at the
 clk_fast root:
 
@@ -236,39 +239,43 @@ clk_fast root:
    * - u_fast_mux
      - selects ``clk_fast`` (func) or ``scan_clk`` (``test_mode`` = 1) as the
        clk_fast root
-   * - divider_q[1:0]
-     - two-bit counter 00, 11, 10, 01. Bit 0 is the clk_half root and bit 1 the
-       clk_qtr root, so both rise on the step from 00 to 11. It drives nothing but
-       the two bypass muxes.
-   * - u_half_delay, u_qtr_delay
-     - buffer chains on the clk_fast root matched to the divider's clock-to-output
-       (74 to 78 ps at SS), the bypass legs of the shift mode
-   * - u_half_mux, u_qtr_mux
-     - select the divider bit (func) or the delayed root (shift)
    * - u_probe_gate
-     - clk_fast root gate of the probe ingress, enable probe_run
+     - clk_fast probe ingress, enable probe_run
    * - u_half_ctrl_gate
-     - clk_half control branch, always enabled, kept so that both clk_half
-       branches have the same insertion
+     - clk_half control branch, enabled in phases 1 and 3
    * - u_half_data_gate
-     - clk_half data branch, enable half_run or clk_half reset
+     - clk_half data branch, enabled in phases 1 and 3 with half_run or the
+       clk_half reset
    * - u_qtr_gate
-     - clk_qtr branch, enable qtr_run or clk_qtr reset
-   * - u_pkt_clk_buf
-     - drives ``pkt_clk`` from a leaf of the clk_half control tree
-   * - u_trig_clk_buf
-     - drives ``trig_clk`` from a leaf of the clk_qtr tree
+     - clk_qtr branch, enabled in phase 3 with qtr_run or the clk_qtr reset
+
+The enables come from the two-bit phase counter on clk_fast leaves. A gate whose
+enable is set in the cycle before a clk_fast rising edge passes the pulse that starts
+at that edge, so clk_half rises at the start of phases 0 and 2 and clk_qtr at the
+start of phase 0, together with clk_half. While the divider is stopped under
+``rst_fast_n`` the counter rests in phase 3 and no enable is set, and on release both
+divided clocks first rise at the same edge. The divided clocks keep their rising
+edges on clk_fast rising edges, and their high phase is that of clk_fast, 416.7 ps.
+No register or SRAM uses a falling edge, and the clock-gating checks of the nested
+gates are made at the rising edge, so the short high phase only has to meet the
+pulse-width limits of the cells (below 100 ps at SS). The generated clocks are
+defined on the gate outputs from the edges of clk_fast (edges 1, 2 and 5 for
+clk_half, 1, 2 and 9 for clk_qtr).
 
 The test enable of each gate is ``test_mode``, so shifted data can never close a
-tree. The generated clocks are defined on the mux and gate outputs, never on the
-divider register itself. ``pkt_clk`` and ``trig_clk`` are generated clocks on their
-output ports, and the north ports are timed against them.
+tree. In shift ``test_mode`` also selects ``scan_clk`` at the root mux, and every
+gate then passes it undivided, through the same cells as in func.
+
+``pkt_clk`` and ``trig_clk`` leave through a gate and a buffer each, hung on a leaf
+of the clk_half control tree and of the clk_qtr tree. They are generated clocks on
+their output ports, with the same short high phase, and the north ports are timed
+against their rising edges. The forwarded gates close under ``rst_fast_n`` from the
+registered pin, so the pin's path ends at one register beside it.
 
 Every crossing among clk_fast, clk_half and clk_qtr is timed as synchronous, with no
 false path, clock group or multicycle path. A path from a divided clock into
-clk_fast therefore has one 833 ps period. Phase flags come from a second two-bit
-counter on clk_fast leaves, reset with the divider and counting in step with it,
-and are registered in each domain. Every pulse that crosses between clocks is
+clk_fast therefore has one 833 ps period. Phase flags come from the same phase
+counter and are registered in each domain. Every pulse that crosses between clocks is
 qualified by these flags in the receiving domain, so that it is taken once.
 
 Crossings
@@ -369,7 +376,7 @@ Gating and idle
      - probe_run
      - no
    * - clk_half control (packet port, configuration, ``pkt_clk``)
-     - always enabled in func
+     - phase only
      - yes, without traffic
    * - clk_half data (sample path, condition units, local select, capture)
      - half_run, or the clk_half reset
@@ -433,12 +440,15 @@ Each synchronizer has an early output one stage ahead of the logic reset. The po
 registers (``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_last``, ``pkt_out_data``,
 ``trig_out``) are ordinary synchronous-reset flops cleared from it, so they change
 only at their own clock edges and are low one edge before the logic enters reset.
-Under ``rst_fast_n`` the forwarded clocks ``pkt_clk`` and ``trig_clk`` stop at the
-first clk_fast edge that samples the pin low, through a clock gate in front of each
-forwarding buffer, and first rise again at edge 8 after the release. The port
-registers are cleared by the divided resets at edges 4 and 6, so the network never
-sees an edge at which they hold a value from before the reset, even after a
-power-up from an unknown state in which the divided clocks never ran.
+Under ``rst_fast_n`` the forwarded clocks ``pkt_clk`` and ``trig_clk`` stop after
+the first clk_fast edge that samples the pin low, through a clock gate in front of
+each forwarding buffer whose enable takes the registered pin, and first rise again at
+edge 8 after the release. The port
+registers are cleared by the divided resets at edges 4 and 6, so after the release
+the network never sees an edge at which they hold a value from before the reset.
+At power-up every register is unknown until the first clk_fast edge, so the
+forwarded clocks may rise once at that edge with the port registers at their
+power-up values, and not again until edge 8 after the release.
 
 The clk_qtr side of the request bridge completes an access within two clk_qtr
 cycles of taking it. The minimum length of ``rst_half_n`` with the synchronizer's
@@ -674,17 +684,16 @@ Test mode
 ---------
 
 In the shift mode ``test_mode`` selects ``scan_clk`` at the clk_fast root mux, and
-the bypass muxes feed the divided trees from the clk_fast root through the delays
-matched to the divider, so the three trees keep their functional balance. The gates
-are held open by their test enables. The skew of each tree is measured in both
-modes.
+the root gates, held open by their test enables, pass it undivided to every tree
+through the same cells as in func, so the trees keep their functional balance. The
+skew of each tree is measured in both modes.
 
 The scan chains number 16, of equal length within one flop, from ``scan_in[i]`` to
 ``scan_out[i]``. They are stitched by location after a first global placement, with
 a lockup latch wherever a chain passes from one clock branch to another, and
 ``scan_en`` gets its own buffer tree. The chain length is the number of scan flops
 divided by 16 and is measured after stitching. Only the reset and two-flop
-synchronizers and the divider stay out of the chains. The flop swap and stitching
+synchronizers stay out of the chains. The flop swap and stitching
 are scripts on the database in the flow, and the RTL carries the scan ports with
 ``scan_out`` tied low.
 
