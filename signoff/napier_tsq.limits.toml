@@ -96,3 +96,13 @@ min = 1.0
 [[goal]]
 figure = "bench_steps_per_qtr_cycle"
 min = 1.0
+
+# outline frozen at RTL freeze: 62% starting utilization, die 234.144 x 233.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 54622
+
+# probe beat at the west pins to its condition bits on the east pins
+[[goal]]
+figure = "bench_probe_to_east_cycles"
+max = 17
