@@ -232,11 +232,13 @@ Clocks
      - 100 MHz
      - 10 ns
 
-The divided clocks are synchronous to clk_fast, with their rising edges on rising
-edges of clk_fast. The divider counts 00, 11, 10, 01, with clk_half on its low bit
-and clk_qtr on its high bit, so clk_qtr rises together with every other rising edge
-of clk_half. ``pkt_clk`` carries clk_half and ``trig_clk`` carries clk_qtr. Every
-rising edge of ``trig_clk`` coincides with a rising edge of ``pkt_clk``. Both
+The divided clocks are synchronous to clk_fast. Each is made by passing one clk_fast
+pulse in two (clk_half) or four (clk_qtr), so a divided clock rises at a rising edge
+of clk_fast, is high for the high phase of clk_fast (416.7 ps) and falls at the next
+falling edge of clk_fast. clk_qtr rises together with every other rising edge of
+clk_half. ``pkt_clk`` carries clk_half and ``trig_clk`` carries clk_qtr, with the
+same waveform. Every rising edge of ``trig_clk`` coincides with a rising edge of
+``pkt_clk``. The receivers of the north ports use only the rising edges. Both
 forwarded clocks are held low through ``rst_fast_n`` and restart together, one step
 after the divided clocks (section Resets).
 
@@ -991,8 +993,10 @@ reset at edges 4, 6, 8 and 10, and the clk_qtr logic at edges 4 and 8. When the 
 has been low since power-up, the divided clocks may not have run before the release,
 so the logic is certain to be in reset only from edge 8, and the port registers from
 edge 6 (clk_half) and edge 4 (clk_qtr). ``pkt_clk`` and ``trig_clk`` first rise at
-edge 8, the start of step 1, so they never carry the power-up values of the port
-registers. At their edges 8 and 10, ``pkt_in_ready`` and ``pkt_out_valid`` are 0,
+edge 8, the start of step 1, so after the release they never carry the power-up
+values of the port registers. At power-up edge R is the first clk_fast edge, and a
+forwarded clock that rises there carries the power-up values. The receivers must
+be held in reset with the block until the release. At their edges 8 and 10, ``pkt_in_ready`` and ``pkt_out_valid`` are 0,
 and at edge 8 ``trig_out`` is 0. All logic works from edge 12, the start of step 2,
 where ``pkt_in_ready`` rises, so a request word presented in the first ``pkt_clk``
 cycle after that edge is taken at edge 14.
