@@ -185,8 +185,6 @@ module napier_tsq_tb;
   logic neg_in_valid = 0;
   logic neg_out_ready = 0;
   logic [3:0] neg_trig_out;
-  logic neg_pkt_clk;
-  logic neg_trig_clk;
 
   always @(negedge clk_fast) if (!scan_phase) begin
     neg_ready = pkt_in_ready;
@@ -196,14 +194,6 @@ module napier_tsq_tb;
     neg_in_valid = pkt_in_valid;
     neg_out_ready = pkt_out_ready;
     neg_trig_out = trig_out;
-    if (total_edges > 2) begin
-      if (pkt_clk !== pkt_level)
-        fail("pkt_clk changed between clk_fast edges");
-      if (trig_clk !== trig_level)
-        fail("trig_clk changed between clk_fast edges");
-    end
-    neg_pkt_clk = pkt_clk;
-    neg_trig_clk = trig_clk;
   end
 
   // forwarded clock edges, counted separately to catch glitches
@@ -502,12 +492,75 @@ module napier_tsq_tb;
     end
   endfunction
 
+  // Forwarded clock changes are judged at the middle of each clk_fast phase, once the
+  // edge that made them has settled. Changes at time zero are the initial values.
+  real fast_rise_ns = 0;
+  real fast_fall_ns = 0;
+  int pkt_changes = 0;
+  int trig_changes = 0;
+  real pkt_change_ns = 0;
+  real trig_change_ns = 0;
+  logic pkt_phase_level = 1'b0;
+  logic trig_phase_level = 1'b0;
+
+  always @(posedge clk_fast)
+    fast_rise_ns = $realtime;
+
+  always @(pkt_clk)
+    if ($realtime > 0) begin
+      pkt_changes++;
+      pkt_change_ns = $realtime;
+    end
+
+  always @(trig_clk)
+    if ($realtime > 0) begin
+      trig_changes++;
+      trig_change_ns = $realtime;
+    end
+
+  // a forwarded clock over the clk_fast phase that ends here: low in every low phase, and
+  // changed once, at the clk_fast edge that began the phase, or not at all
+  function automatic void forwarded_phase(string name, logic level, logic previous, int changes, real change_ns,
+                                          real edge_ns, bit high);
+    string edge_name;
+    edge_name = "falling";
+    if (high)
+      edge_name = "rising";
+    checks++;
+    if (!high && level !== 1'b0)
+      fail($sformatf("%s %b in the low phase of clk_fast", name, level));
+    if (level === previous ? changes != 0 : changes != 1 || change_ns != edge_ns)
+      fail($sformatf("%s went from %b to %b with %0d changes around the %s edge of clk_fast, the last %0.3f ns after it",
+                     name, previous, level, changes, edge_name, change_ns - edge_ns));
+  endfunction
+
+  task automatic forwarded_phases(real edge_ns, bit high);
+    forwarded_phase("pkt_clk", pkt_clk, pkt_phase_level, pkt_changes, pkt_change_ns, edge_ns, high);
+    forwarded_phase("trig_clk", trig_clk, trig_phase_level, trig_changes, trig_change_ns, edge_ns, high);
+    pkt_phase_level = pkt_clk;
+    trig_phase_level = trig_clk;
+    pkt_changes = 0;
+    trig_changes = 0;
+  endtask
+
+  // middle of the low phase
+  always @(negedge clk_fast) begin
+    fast_fall_ns = $realtime;
+    #(drive_ns);
+    if (!scan_phase && total_edges > 0) begin
+      forwarded_phases(fast_fall_ns, 0);
+      pkt_level = pkt_clk;
+      trig_level = trig_clk;
+    end
+  end
+
   // clock checks for the cycle that starts at this edge
   task automatic clock_checks();
     bit pkt_now;
     bit trig_now;
     bit pkt_rise;
     bit trig_rise;
+    forwarded_phases(fast_rise_ns, 1);
     pkt_now = pkt_clk;
     trig_now = trig_clk;
     pkt_rise = pkt_now && !pkt_level;
@@ -528,7 +581,7 @@ module napier_tsq_tb;
       bit want_pkt;
       bit want_trig;
       want_pkt = edge_count >= 8 && edge_count % 2 == 0;
-      want_trig = edge_count >= 8 && edge_count % 4 < 2;
+      want_trig = edge_count >= 8 && edge_count % 4 == 0;
       checks++;
       if (pkt_now !== want_pkt || trig_now === 1'b1 && !want_trig || trig_now === 1'bx)
         fail($sformatf("forwarded clocks at edge %0d after release: pkt_clk %b trig_clk %b, expected %b %b",
@@ -593,9 +646,10 @@ module napier_tsq_tb;
         fail($sformatf("trig_out %h at edge %0d after the rst_fast_n release", trig_out, edge_count));
     end
 
-    // the forwarded clocks may rise at the edge that first samples rst_fast_n low, and not after it
-    if (edge_count < 0 && reset_edges >= 2 && epoch > 0 && (pkt_rise || trig_rise))
-      fail($sformatf("pkt_clk or trig_clk rose %0d edges into rst_fast_n", reset_edges - 1));
+    // The forwarded clocks may rise at the edge that first samples rst_fast_n low, and not
+    // after it. At power-up that is the first edge.
+    if (edge_count < 0 && reset_edges >= 2 && (pkt_clk !== 1'b0 || trig_clk !== 1'b0))
+      fail($sformatf("pkt_clk %b trig_clk %b at edge R + %0d of rst_fast_n", pkt_clk, trig_clk, reset_edges - 1));
     pkt_level = pkt_now;
     trig_level = trig_now;
   endtask
@@ -3000,17 +3054,28 @@ module napier_tsq_tb;
     end
   endtask
 
-  // in test mode the bypass legs feed both forwarded clocks from scan_clk
+  // In test mode the bypass legs feed both forwarded clocks from scan_clk, each of which
+  // changes once at every scan_clk edge.
   task automatic scan_clock_check();
+    real scan_edge_ns;
     scan_phase = 1;
     #(period_ns * 2.0);
     test_mode = 1;
+    #1.0;
+    pkt_changes = 0;
+    trig_changes = 0;
     for (int i = 0; i < 16; i++) begin
       scan_clk = ~scan_clk;
+      scan_edge_ns = $realtime;
       #2.5;
       checks++;
       if (pkt_clk !== scan_clk || trig_clk !== scan_clk)
         fail($sformatf("test mode: pkt_clk %b trig_clk %b with scan_clk %b", pkt_clk, trig_clk, scan_clk));
+      if (pkt_changes != 1 || trig_changes != 1 || pkt_change_ns != scan_edge_ns || trig_change_ns != scan_edge_ns)
+        fail($sformatf("test mode: pkt_clk changed %0d times, trig_clk %0d times, at a scan_clk edge", pkt_changes,
+                       trig_changes));
+      pkt_changes = 0;
+      trig_changes = 0;
       #2.5;
     end
     test_mode = 0;
