@@ -94,7 +94,7 @@ ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
-ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-slvt-share test-idle-ratio && echo "reset simulation and own checks pass"
+ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-slvt-share test-idle-ratio && echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \

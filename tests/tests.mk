@@ -1,7 +1,7 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-chains reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows idle-ratio \
-  test-idle-ratio
+.PHONY: scan-sim scan-chains reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows \
+  idle-ratio test-idle-ratio
 
 DFT := build/dft
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -53,6 +53,18 @@ reset-x-sim: $(CELL_MODELS)
 	  grep -v "warning" $(RESET_X_LOGS)/$$order.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(RESET_X_LOGS)/$$order.log; then failed=1; fi; \
 	done; exit $$failed
+
+# a pkt_clk that stays high through the low phase of clk_fast must fail
+RESET_X_CASE := $(DFT)/reset_x_case
+
+test-reset-x-sim: $(CELL_MODELS)
+	@rm -rf $(RESET_X_CASE) && mkdir -p $(RESET_X_CASE) && cp -r rtl $(RESET_X_CASE)/rtl
+	@patch -s -p2 -d $(RESET_X_CASE)/rtl < tests/cases/reset_x_pkt_clk_stretched.patch
+	@if $(MAKE) --no-print-directory reset-x-sim RESET_X_RTL=$(RESET_X_CASE)/rtl > $(RESET_X_CASE)/case.log 2>&1; then \
+	  tail -5 $(RESET_X_CASE)/case.log; echo "reset simulation passed a stretched pkt_clk"; exit 1; fi
+	@grep -q "FAIL pkt_clk 1 in the low phase of clk_fast" $(RESET_X_CASE)/case.log || \
+	  { tail -20 $(RESET_X_CASE)/case.log; echo "reset simulation failed for another reason"; exit 1; }
+	@echo "reset simulation fails on tests/cases/reset_x_pkt_clk_stretched.patch, as expected"
 
 reset-random-sim: $(CELL_MODELS)
 	@mkdir -p $(RESET_X_LOGS)

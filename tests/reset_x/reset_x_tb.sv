@@ -138,28 +138,72 @@ module reset_x_tb;
   bit trig_rose = 1'b0;
 
   always @(posedge pkt_clk) begin
-    if (pkt_clk === 1'b1) begin
+    if (pkt_clk !== 1'b0) begin
       pkt_rose = 1'b1;
     end
   end
 
   always @(posedge trig_clk) begin
-    if (trig_clk === 1'b1) begin
+    if (trig_clk !== 1'b0) begin
       trig_rose = 1'b1;
     end
   end
+
+  // Every change of a forwarded clock is judged at the middle of the clk_fast phase that
+  // it began. Changes at time zero are the initial values.
+  int pkt_changes = 0;
+  int trig_changes = 0;
+  real pkt_change_ns = 0.0;
+  real trig_change_ns = 0.0;
+  logic pkt_phase_level = 1'b0;
+  logic trig_phase_level = 1'b0;
+
+  always @(pkt_clk) begin
+    if ($realtime > 0.0) begin
+      pkt_changes++;
+      pkt_change_ns = $realtime;
+    end
+  end
+
+  always @(trig_clk) begin
+    if ($realtime > 0.0) begin
+      trig_changes++;
+      trig_change_ns = $realtime;
+    end
+  end
+
+  // low in every low phase of clk_fast, and changed once at the edge that began the phase,
+  // or not at all
+  function automatic void check_phase(string name, logic level, logic previous, int changes, real change_ns,
+                                      real edge_ns, bit high);
+    if (!high && level !== 1'b0) begin
+      fail($sformatf("%s %b in the low phase of clk_fast", name, level));
+    end
+    if (level === previous ? changes != 0 : changes != 1 || change_ns != edge_ns) begin
+      fail($sformatf("%s went from %b to %b with %0d changes in the clk_fast phase from %0.3f ns", name,
+                     previous, level, changes, edge_ns));
+    end
+  endfunction
+
+  task automatic check_phases(real edge_ns, bit high);
+    check_phase("pkt_clk", pkt_clk, pkt_phase_level, pkt_changes, pkt_change_ns, edge_ns, high);
+    check_phase("trig_clk", trig_clk, trig_phase_level, trig_changes, trig_change_ns, edge_ns, high);
+    pkt_phase_level = pkt_clk;
+    trig_phase_level = trig_clk;
+    pkt_changes = 0;
+    trig_changes = 0;
+  endtask
 
   // port values as they stood before the current clk_fast edge
   logic last_in_ready;
   logic last_out_valid;
   logic [3:0] last_trig_out;
 
-  // The forwarded clocks stop from the edge at which rst_fast_n is sampled low, after a
-  // start from an unknown state from the third edge, and both restart at edge 8. From
-  // then on pkt_clk rises at every even edge and trig_clk at every fourth, whichever
+  // The forwarded clocks may rise at the edge at which rst_fast_n is first sampled low,
+  // which at power-up is the first edge, and not after it. Both restart at edge 8, and
+  // from then on pkt_clk rises at every even edge and trig_clk at every fourth, whichever
   // other reset is asserted.
   int low_edges = 0;
-  int first_quiet_edge = 3;
 
   // edges at which the pin has been sampled low, the first one counted as 1
   always @(posedge clk_fast) begin
@@ -170,7 +214,7 @@ module reset_x_tb;
 
   task automatic check_forwarded();
     if (low_edges > 0) begin
-      if (low_edges >= first_quiet_edge && (pkt_rose || trig_rose)) begin
+      if (low_edges >= 2 && (pkt_rose || trig_rose)) begin
         fail($sformatf("forwarded clock rose at the edge %0d of rst_fast_n: pkt_clk %b trig_clk %b", low_edges,
                        pkt_rose, trig_rose));
       end
@@ -205,7 +249,10 @@ module reset_x_tb;
   endtask
 
   always @(posedge clk_fast) begin
+    real edge_ns;
+    edge_ns = $realtime;
     #(DRIVE_NS);
+    check_phases(edge_ns, 1'b1);
     check_forwarded();
     if (released && edge_count >= 0) begin
       check_known("after the rising edge");
@@ -216,7 +263,10 @@ module reset_x_tb;
   end
 
   always @(negedge clk_fast) begin
+    real edge_ns;
+    edge_ns = $realtime;
     #(DRIVE_NS);
+    check_phases(edge_ns, 1'b0);
     if (released && edge_count >= 0) begin
       check_known("after the falling edge");
     end
@@ -366,7 +416,6 @@ module reset_x_tb;
       requests("after rst_half_n and rst_qtr_n together");
 
       // rst_fast_n again, first sampled low at an even and then at an odd edge
-      first_quiet_edge = 2;
       for (int parity = 0; parity < 2; parity++) begin
         while (edge_count % 2 != 1 - parity) begin
           wait_edges(1);
