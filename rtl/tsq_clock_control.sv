@@ -89,10 +89,15 @@ module tsq_clock_control (
   logic forward_run_q;
   logic reset_pin_q;
   logic forward_enable;
+  logic trig_enable;
   logic pkt_gated_clock;
   logic trig_gated_clock;
 
   assign forward_enable = forward_run_q & reset_pin_q;
+
+  // A clk_qtr reset holds the qtr branch open even while qtr_run is 0, and trig_clk
+  // must not carry those edges.
+  assign trig_enable = forward_enable & gates_q[2];
 
   tsq_clock_gate u_pkt_clk_gate (
     .clk(clk_half_ctrl_clock),
@@ -103,7 +108,7 @@ module tsq_clock_control (
 
   tsq_clock_gate u_trig_clk_gate (
     .clk(clk_qtr_clock),
-    .enable(forward_enable),
+    .enable(trig_enable),
     .test_enable(test_mode),
     .gated_clk(trig_gated_clock)
   );
