@@ -113,6 +113,13 @@ foreach held $::clock_held {
   lassign $held role inst_name pin_name net_name kept
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
+  if {$role eq "root"} {
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $fast_root
+    }
+    $inst setDoNotTouch $kept
+    continue
+  }
   if {![dict exists $leaves $net_name]} {
     dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
   }

@@ -86,12 +86,11 @@ proc tree_delays {spread} {
   return $delay
 }
 
-# The clk_fast leaves must stay at 380 ps while the divided ones may reach 440, so the
-# clk_fast trees are set this much ahead of the divided trees that they meet. The probe
-# tree meets only the data tree, and a shorter probe tree needs less hold padding at
-# the probe pins.
+# Lead of each tree over the divided trees that it meets. Every tree starts at the same
+# root, so clk_fast is centred on its crossings. The probe tree meets only the data
+# tree, and a shorter probe tree needs less hold padding at the probe pins.
 proc tree_lead {tree} {
-  dict get {fast 30.0 probe 40.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
+  dict get {fast 0.0 probe 40.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
 }
 
 proc mean_tree_arrival {sinks tree} {
@@ -113,7 +112,8 @@ print_spread "before" $spread
 for {set round 0} {$round < 2} {incr round} {
   set wanted [tree_delays $spread]
   dict for {tree delay} $wanted {
-    if {$delay < 8} continue
+    # one delay buffer adds 25 to 30 ps, so a smaller wish would overshoot
+    if {$delay < 20} continue
     set before [mean_tree_arrival $sinks $tree]
     set loads [trunk_loads $tree]
     set added 0

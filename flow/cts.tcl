@@ -70,14 +70,20 @@ foreach inst [concat [list $fast_mux] $root_gates] {
   incr column
 }
 
-# Pins held off the tree while it is built: the macros and forwarded clocks are hung on
-# leaves of their trees afterwards.
+# Pins held off the tree while it is built. The root gates are taken off the root net, so
+# that each divided tree is built from its own gate and the clk_fast registers get a tree
+# of their own rather than one balanced to the deepest gated branch. They go back on the
+# root net, and the macros and forwarded clocks are hung on leaves of their trees, after
+# the trees are built.
 set ::clock_held {}
 proc hold_pin {iterm role} {
   set inst [$iterm getInst]
   lappend ::clock_held [list $role [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$inst isDoNotTouch]]
   $inst setDoNotTouch 0
   $iterm disconnect
+}
+foreach gate $root_gates {
+  hold_pin [$gate findITerm CLK] root
 }
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
