@@ -11,6 +11,8 @@ SYNTH_EXE := gatesyn
 SYNTH_THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH_EXE) --run-record $(BUILD)/synth/run.json $(SYNTH_SCRIPT) $(BUILD)/synth $(SYNTH_THREADS)
+# the summary line of the log: cells, registers, area and the estimated clock miss
+SYNTH_SUMMARY = grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 # place and route, through the ORFS make flow
 PNR_EXE := /usr/local/bin/laypnr
