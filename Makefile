@@ -38,7 +38,7 @@ FORCE:
 # synthesis
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { rm -f $<; tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+	@$(SYNTH_SUMMARY)
 
 # layout stages: ORFS step names, then the database it leaves
 orfs_steps_floorplan = do-1_synth do-floorplan
