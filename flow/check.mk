@@ -1,4 +1,4 @@
-.PHONY: check-floorplan test-check-floorplan floorplan-image
+.PHONY: check-floorplan test-check-floorplan floorplan-image layout-image
 
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).def $(BUILD)/place/$(DESIGN).def
 	python3 flow/check_floorplan.py $^
@@ -11,9 +11,18 @@ test-check-floorplan:
 	  { cat $(BUILD)/check_floorplan_case.log; echo "floorplan check failed for another reason"; exit 1; }
 	@echo "floorplan check fails on tests/cases/floorplan_mirrored_program.def, as expected"
 
+# cells shaded by unit, clock trunks, macros and pins
+layout_image = rm -f $(2); DEF_FILE=$(1) IMAGE_FILE=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit flow/image.tcl > $(basename $(2))_image.log 2>&1 && test -s $(2) || \
+  { tail -20 $(basename $(2))_image.log; exit 1; }
+
 floorplan-image: $(BUILD)/floorplan/$(DESIGN).def
-	DEF_FILE=$< IMAGE_FILE=$(abspath $(BUILD)/floorplan/$(DESIGN).png) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/image.tcl
+	$(call layout_image,$<,$(BUILD)/floorplan/$(DESIGN).png)
+
+# the README's picture
+layout-image: $(BUILD)/final/$(DESIGN).def
+	$(call layout_image,$<,$(BUILD)/final/$(DESIGN).png)
+	cp $(BUILD)/final/$(DESIGN).png doc/layout.png
 
 .PHONY: check-route test-check-route
 
