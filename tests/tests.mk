@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: scan-sim scan-chains reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows idle-ratio \
-  test-idle-ratio
+  test-idle-ratio power-table test-power-table
 
 DFT := build/dft
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -106,3 +106,34 @@ test-idle-ratio:
 	@grep -q "figure macro_power_mw missing" $(DFT)/idle_ratio_case.log || \
 	  { cat $(DFT)/idle_ratio_case.log; echo "idle ratio check failed for another reason"; exit 1; }
 	@echo "idle ratio check fails on tests/cases/power_report_missing_figure.json, as expected"
+
+# clock cells of the final layout by tree
+CLOCK_CELLS := $(BUILD)/final/clock_cells.tsv
+
+$(CLOCK_CELLS): $(BUILD)/final/$(DESIGN).def flow/clock_cells.tcl
+	@CLOCK_CELLS_DEF=$< CLOCK_CELLS_FILE=$@.new openroad -no_init -no_splash -exit flow/clock_cells.tcl > $(basename $@).log 2>&1 || \
+	  { tail -20 $(basename $@).log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $(basename $@).log
+
+# power of both windows and of each clock tree, named by the run and commit of the layout
+POWER_RUN ?=
+POWER_COMMIT ?=
+POWER_TABLE ?= doc/power_figures.rst
+
+power-table: $(CLOCK_CELLS)
+	python3 flow/power_table.py --run "$(POWER_RUN)" --commit "$(POWER_COMMIT)" --clock-cells $(CLOCK_CELLS) \
+	  --out $(POWER_TABLE) $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
+
+# an idle instance list without one clock cell must fail, and write no table
+test-power-table:
+	@mkdir -p $(DFT)
+	@rm -f $(DFT)/power_table_case.rst
+	@if python3 flow/power_table.py --run case --commit case --clock-cells tests/cases/power_table/clock_cells.tsv \
+	  --out $(DFT)/power_table_case.rst tests/cases/power_table/full/report.json tests/cases/power_table/idle/report.json \
+	  > $(DFT)/power_table_case.log; then \
+	  cat $(DFT)/power_table_case.log; echo "power table passed a bad instance list"; exit 1; fi
+	@grep -q "1 clock cells not in the instance list, first clkbuf_4_qtr" $(DFT)/power_table_case.log || \
+	  { cat $(DFT)/power_table_case.log; echo "power table failed for another reason"; exit 1; }
+	@test ! -e $(DFT)/power_table_case.rst || { echo "power table wrote a table from a bad instance list"; exit 1; }
+	@echo "power table fails on tests/cases/power_table, as expected"
