@@ -94,7 +94,8 @@ ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
-ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-slvt-share test-idle-ratio && echo "reset simulation and own checks pass"
+ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-slvt-share test-idle-ratio test-power-table test-crossing-table && \
+  echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -119,7 +120,8 @@ signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
 signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
 signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
-  CLOCK_SPEF_slow=build/signoff/$(DESIGN)/parasitics/SS.spef CLOCK_SPEF_fast=build/signoff/$(DESIGN)/parasitics/FF.spef
+  CLOCK_SPEF_slow=build/signoff/$(DESIGN)/parasitics/SS.spef CLOCK_SPEF_typical=build/signoff/$(DESIGN)/parasitics/TT.spef \
+  CLOCK_SPEF_fast=build/signoff/$(DESIGN)/parasitics/FF.spef
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 
 .PHONY: signoff

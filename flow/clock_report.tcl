@@ -32,8 +32,10 @@ source $::env(CLOCK_SDC)
 source $::env(CLOCK_RC)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  set wires "extracted, [file tail $::env(CLOCK_SPEF)]"
 } else {
   estimate_parasitics -placement
+  set wires "placement estimate"
 }
 
 source [file join [file dirname [info script]] clock_pairs.tcl]
@@ -66,6 +68,8 @@ proc row {text {miss ""}} {
   puts $table $text
   puts $text
 }
+
+row "clock report, $mode, $corner, wires: $wires"
 
 set sinks [tree_sinks]
 set pairs [crossing_pairs]
@@ -143,7 +147,7 @@ if {[llength $macro_times]} {
   row "  macros: no clock pin reached" "macro clocks"
 }
 
-# crossing skew, launch minus capture
+# crossing skew by pair of trees, launch minus capture
 row "crossing skew, $mode, $corner (launch minus capture, ps)"
 row [format "  %-9s %-9s %7s %8s %8s %8s" launch capture pairs least most worst]
 set spread {}
@@ -151,7 +155,7 @@ foreach pair $pairs {
   lassign $pair launch_domain capture_domain launch capture
   if {[arrival $launch] > 1e6 || [arrival $capture] > 1e6} continue
   set skew [expr {[arrival $launch] - [arrival $capture]}]
-  set key [list $launch_domain $capture_domain]
+  set key [list [pin_tree $launch] [pin_tree $capture]]
   if {[dict exists $spread $key]} {
     lassign [dict get $spread $key] low high count
     dict set spread $key [list [expr {min($low, $skew)}] [expr {max($high, $skew)}] [incr count]]
