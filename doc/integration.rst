@@ -162,8 +162,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final routed database into
-``build/napier_tsq/handoff``. The crossing-skew table and the power figures come from
-``make signoff``, which writes them with the clock report and the power windows.
+``build/napier_tsq/handoff``. The crossing-skew table and the power figures are the
+documents Napier-TSQ crossing skew and Napier-TSQ power figures. ``make
+crossing-table`` writes the first from the clock report, and ``make power-table``
+writes the second from the power windows, after ``make signoff`` has run both on the
+final layout. Each names the run and the commit of the layout that it measured.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +191,12 @@ Hand-off views
    * - SDC
      - constraints of the functional and shift modes
    * - crossing-skew table
-     - each crossing, its register pairs and the worst skew per corner and mode
+     - each crossing between clock trees, its register pairs and the worst skew
+       at SS, TT and FF in both modes, with the insertion delay and skew of each
+       domain
    * - power figures
-     - full-load and idle power, estimates
+     - full-load and idle power of the SRAMs, the standard cells and each clock
+       tree, with the idle ratio, all estimates
 
 The SRAMs have typical-only abstract views. Their layout is not part of the
 hand-off, their timing is derated by 10%, and every figure that rests on them is an
