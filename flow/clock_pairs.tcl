@@ -15,7 +15,7 @@ proc pin_tree {pin} {
   return ""
 }
 
-# Register clock pins by tree, leaving out the divider, which drives the divided roots.
+# Register clock pins by tree, leaving out any register whose output is a clock.
 proc tree_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins -edge_triggered] {

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# reset synchronizers and the divider stay plain flops
+# reset synchronizers stay plain flops
 set scan_exclude {u_resets/u_*_sync/*}
 
 proc port_net {name} {
