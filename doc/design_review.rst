@@ -335,3 +335,131 @@ cycle, with writes on consecutive cycles, control writes during a pending commit
 and resets in every cycle of the commit pipeline, and no difference was found. The
 gate in front of all units and the bridge gates came later and were checked only by
 the bench and the four-state reset simulation.
+
+Review of the dividing root gates and the forwarded clocks
+-----------------------------------------------------------
+
+The clock report of run full5 missed the insertion delay, and the divided clocks
+were then made by the root gates themselves (section Clock structure of the
+design document), and the forwarded clock gates were moved onto the registered
+``rst_fast_n`` pin. Two further reviewers had only the requirements, the revised
+design document and the interface document. One worked through the dividing
+gates (D1 to D12), the other the forwarded clocks under ``rst_fast_n`` (F1 to F8).
+Each finding was then checked against the RTL with a directed simulation or the
+constraints. One was a fault of the RTL. The others were faults of the documents,
+or are handled by the RTL or the constraints as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F2, D1
+     - With GATES = 0 and a sequencer left running, a ``rst_qtr_n`` pulse holds the
+       clk_qtr branch open. ``trig_clk`` rose six times while qtr_run was 0, and
+       the network took the held ``trig_out`` (0101) at the first two of them.
+     - serious
+     - The ``trig_clk`` gate also takes qtr_run. The design document states that
+       the clk_qtr logic can make up to two transitions before the reset takes
+       hold when qtr_run is 0.
+     - directed simulation before and after the fix; testbench check that
+       ``trig_clk`` never rises while qtr_run is 0
+   * - D2
+     - After half_run is cleared and set again, the frames and the block's own
+       slot of the steps around the restart were said to carry stale local bits.
+       Simulation showed zeros for every step until the data branch had run for
+       four steps, so the RTL is stricter than the interface's rule.
+     - minor
+     - The interface states exactly when the local bits stop and restart around a
+       half_run change, and that samples in flight at the stop are counted and
+       written when the branch restarts.
+     - testbench, local bits around half_run changes
+   * - D3
+     - ``rst_half_n`` whose first reset edge falls two cycles after a step's frame
+       load leaves that step's bits in the frames but not in the own slot, so the
+       group applies different vectors in that step.
+     - minor
+     - No change of the RTL. ``rst_half_n`` clears LINK_CTRL and GROUP_POS, so it
+       takes the chip out of the exchange in any case. The interface states this
+       and that the group is formed again as after a GROUP_POS write.
+     - none; the interface states the outcome
+   * - D4
+     - The design document said only that the forwarded gates take the registered
+       pin, which would restart them at edge 4 with the port registers at their
+       power-up values.
+     - minor
+     - The document states the run flag, set at edge 7 by the release count, that
+       the enable also takes.
+     - four-state reset simulation; testbench reset_fast
+   * - D5, F4
+     - From power-up the clk_half logic is certainly in reset only from edge 8, so a
+       pending GATES write or LINK_CTRL value could reach clk_fast earlier.
+     - none
+     - None needed: a clk_fast hold flag, settled during the reset, clears the
+       links, the frames and the local-live flag and overrides GATES writes through
+       edge 11. Simulated with those values forced until edge 7.
+     - four-state reset simulation, random start states
+   * - D6, F1
+     - The north ports had only setup budgets, so data could reach a pin before
+       the forwarded clock edge and be taken a cycle early.
+     - minor
+     - The constraints already time hold at the pins against the forwarded clocks
+       (minimum input and output delay 0). The interface now gives those
+       minimum budgets.
+     - sign-off hold in func at both corners
+   * - D7
+     - A unit commit was said to judge the two samples of a step with different
+       settings.
+     - none
+     - None needed: each unit stages its active settings along its pipeline.
+     - testbench, commit timing and single-unit commits
+   * - D8, D9
+     - The section Insertion delay still described the divider, its inverter and
+       the bypass legs, and the budget table had no row for the clk_half to clk_qtr
+       crossings.
+     - minor
+     - Both sections were rewritten for the root gates.
+     - clock report
+   * - D10, D11, F6, F7
+     - The interface did not say when a link setting is taken, what a local select
+       on ``trig_in`` reads while clk_qtr is stopped, or how often the receiver sees
+       a ``trig_out`` held across a qtr_run stop.
+     - minor
+     - The interface states the frame register load, the held ``trig_in`` value and
+       that the held ``trig_out`` is seen once, at the first edge after the restart.
+     - none; wording
+   * - D12
+     - Leaving shift can glitch the root mux, and the phase counter, GATES and the
+       memories then hold scanned data.
+     - minor
+     - The interface states that ``test_mode`` changes only with both clocks
+       stopped, that a group-wide ``rst_fast_n`` follows shift, and that memory
+       contents are lost in shift.
+     - none; wording
+   * - F3
+     - Built like the clk_half synchronizer, the clk_qtr port registers would be
+       cleared only at edge 8 after a power-up, and ``trig_clk`` edge 8 would carry
+       a value loaded from unreset logic.
+     - none
+     - None needed: the clk_qtr port registers are also cleared from the clk_fast
+       hold flag, so ``trig_out`` is 0 at edge 8. The design document now says so.
+     - four-state reset simulation; testbench reset_fast
+   * - F5
+     - Edges H and Q of the divided resets were counted on ``pkt_clk``, which does
+       not run under ``rst_fast_n``. A ``rst_half_n`` released three cycles before
+       edge 0 makes ``pkt_in_ready`` rise at edge 12, where the definition gives 14.
+     - minor
+     - H and Q are counted on clk_half and clk_qtr edges, and the combined release
+       is stated.
+     - testbench reset_all
+   * - F8
+     - A word that the network presents across a ``rst_fast_n`` was said to be
+       dropped, but the network gets no ``pkt_clk`` edge from edge R + 1 to edge 7.
+     - minor
+     - The interface states that the network's north-port logic is reset with every
+       ``rst_fast_n``.
+     - none; wording

@@ -422,28 +422,38 @@ Resets
      - synchronous, registered at the pin on clk_fast with a 420 ps budget
      - the whole block, through the divided domains' synchronizers
    * - rst_half_n
-     - asynchronous, three-stage synchronizer on the clk_half root
+     - asynchronous, three-stage synchronizer on the clk_half control branch
      - packet port, configuration registers, condition units, local select,
        capture ring
    * - rst_qtr_n
-     - asynchronous, three-stage synchronizer on the clk_qtr root
+     - asynchronous, three stages on the clk_half control branch, then two on
+       clk_qtr
      - exchange, sequencers, trigger registers. The program memories keep their
        contents.
 
 The minimum lengths and the behaviour at the ports are given in the Napier-TSQ
 interface document, section Resets. The logic uses synchronous resets, so every
 functional flop can be a scan flop. The synchronizers of the divided domains are
-clocked ahead of their root gates, and a synchronized reset holds its branch gate
-open, so a reset applied in idle still clears the logic behind a closed gate.
+clocked by the clk_half control branch, which runs in idle, and a synchronized
+reset holds its branch gate open, so a reset applied in idle still clears the
+logic behind a closed gate. The clk_qtr gate opens on the clk_half stage output,
+one clk_qtr edge or two before the clk_qtr stages assert the logic reset, so with
+qtr_run at 0 the clk_qtr logic can make up to two transitions on its held vector
+before the reset. ``trig_clk`` stays closed while qtr_run is 0, so the network
+sees none of these edges.
 
-Each synchronizer has an early output one stage ahead of the logic reset. The port
+Each synchronizer has an early output one stage ahead of the logic reset. Under
+``rst_fast_n`` the clk_qtr port registers are also cleared from a clk_fast hold
+flag, which is settled during the reset, so ``trig_out`` is 0 from edge 4 after the
+release even when the divided clocks never ran before it. The port
 registers (``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_last``, ``pkt_out_data``,
 ``trig_out``) are ordinary synchronous-reset flops cleared from it, so they change
 only at their own clock edges and are low one edge before the logic enters reset.
 Under ``rst_fast_n`` the forwarded clocks ``pkt_clk`` and ``trig_clk`` stop after
 the first clk_fast edge that samples the pin low, through a clock gate in front of
-each forwarding buffer whose enable takes the registered pin, and first rise again at
-edge 8 after the release. The port
+each forwarding buffer. The gate's enable is the registered pin and a run flag,
+which the release count sets at edge 7, so both first rise again at edge 8 after
+the release. The ``trig_clk`` gate also takes qtr_run. The port
 registers are cleared by the divided resets at edges 4 and 6, so after the release
 the network never sees an edge at which they hold a value from before the reset.
 At power-up every register is unknown until the first clk_fast edge, so the
