@@ -1,0 +1,65 @@
+set mode $::env(HANDOFF_MODE)
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+
+if {[catch {link_design $::env(HANDOFF_TOP)} message]} {
+  puts "FAIL netlist: the design does not link: $message"
+  exit 1
+}
+set instances 0
+set unlinked {}
+foreach instance [get_cells -hierarchical *] {
+  incr instances
+  if {[get_property $instance liberty_cell] eq "NULL"} {
+    lappend unlinked [get_full_name $instance]
+  }
+}
+if {[llength $unlinked]} {
+  puts "FAIL netlist: $instances instances, [llength $unlinked] without a cell in the libraries: [lrange $unlinked 0 9]"
+  exit 1
+}
+
+# every driven net annotated, apart from the nets that the expected list names
+read_spef $::env(HANDOFF_SPEF)
+with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set section ""
+foreach line [split $report "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} continue
+  if {$section ne "" && [regexp {^\s+(\S+)} $line -> pin]} {
+    lappend unannotated $pin
+  }
+}
+set expected {}
+if {[info exists ::env(HANDOFF_UNANNOTATED)] && $::env(HANDOFF_UNANNOTATED) ne ""} {
+  set expected $::env(HANDOFF_UNANNOTATED)
+}
+set surprising {}
+foreach pin $unannotated {
+  set cell [get_property [get_cells -quiet -of_objects [get_pins -quiet $pin]] ref_name]
+  if {![llength [lsearch -all -glob -inline $expected $cell]] && ![llength [lsearch -glob $expected $pin]]} {
+    lappend surprising $pin
+  }
+}
+if {[llength $surprising]} {
+  puts "FAIL netlist: [llength $surprising] drivers without parasitics: [lrange $surprising 0 9]"
+  exit 1
+}
+
+# the mode's own constraints, on the built tree
+set ::clock_tree_built 1
+if {[catch {source $::env(HANDOFF_SDC)} message]} {
+  puts "FAIL netlist: the $mode constraints stop: $message"
+  exit 1
+}
+with_output_to_variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+if {[string trim $setup] ne ""} {
+  puts "FAIL netlist: the $mode constraints leave these:\n$setup"
+  exit 1
+}
+set setup_slack [format %.1f [worst_slack -max]]
+set hold_slack [format %.1f [worst_slack -min]]
+set setup_total [format %.1f [total_negative_slack -max]]
+puts "PASS netlist $mode: $instances instances linked, [llength $unannotated] drivers without parasitics (expected), worst setup $setup_slack ps (total $setup_total), worst hold $hold_slack ps"

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import subprocess
+
+DESCRIPTIONS = {
+    ".odb": "routed database of the final layout",
+    ".gds": "layout",
+    ".def": "routed layout as DEF",
+    ".lef": "abstract: outline, signal pins, supply pins on the top straps, obstructions on the signal layers",
+    "_physical.v": "netlist with fill, decap and tap cells and supply pins",
+    ".v": "netlist without fill, decap and tap cells",
+    ".spef": "extracted parasitics, one set for both corners",
+    "_SS.lib": "timing model at SS, 0.63 V, 100 C, functional mode",
+    "_FF.lib": "timing model at FF, functional mode",
+    "_func.sdc": "constraints of the functional mode",
+    "_shift.sdc": "constraints of the scan shift mode",
+}
+
+
+def describe(name):
+    for suffix in sorted(DESCRIPTIONS, key=len, reverse=True):
+        if name.endswith(suffix):
+            return DESCRIPTIONS[suffix]
+    return ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--check", required=True)
+    parser.add_argument("views", nargs="+")
+    args = parser.parse_args()
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    print("napier_tsq hand-off views\n")
+    print(f"Layout: {args.run}.")
+    print(f"README written at commit {head}.\n")
+    print(f"{'file':<24} {'commit':<9} {'tree':<9} contents")
+    for view in args.views:
+        with open(view + ".origin") as origin:
+            commit, state = origin.read().split()
+        name = os.path.basename(view)
+        print(f"{name:<24} {commit[:7]:<9} {state:<9} {describe(name)}")
+    print("\nRead-back results (make handoff-check):\n")
+    for name in sorted(os.listdir(args.check)):
+        if name.endswith(".pass"):
+            with open(os.path.join(args.check, name)) as result:
+                print(result.read().strip())
+    for name in sorted(os.listdir(args.check)):
+        if name.startswith("table_") and name.endswith(".txt"):
+            with open(os.path.join(args.check, name)) as table:
+                print("\n" + table.read().rstrip())
+
+
+if __name__ == "__main__":
+    main()
