@@ -21,6 +21,8 @@ if {[llength $unlinked]} {
   exit 1
 }
 
+source [file join [file dirname [info script]] handoff_gates.tcl]
+
 # every driven net annotated, apart from the nets that the expected list names
 read_spef $::env(HANDOFF_SPEF)
 with_output_to_variable report {report_parasitic_annotation -report_unannotated}
@@ -54,12 +56,44 @@ if {[catch {source $::env(HANDOFF_SDC)} message]} {
   puts "FAIL netlist: the $mode constraints stop: $message"
   exit 1
 }
+# Expected without a check: the forwarded clock ports, which are clock sources,
+# and the first stage of a reset synchronizer, whose data is a tie cell.
 with_output_to_variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-if {[string trim $setup] ne ""} {
-  puts "FAIL netlist: the $mode constraints leave these:\n$setup"
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set expected_endpoints 0
+set surprising {}
+foreach line [split $setup "\n"] {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || [string trim $line] eq ""} continue
+  if {![regexp {^\s+(\S+)$} $line -> endpoint] || [string match "Warning:*" [string trim $line]]} {
+    lappend surprising [string trim $line]
+    continue
+  }
+  set port [get_ports -quiet $endpoint]
+  set pin [get_pins -quiet $endpoint]
+  set constant 0
+  if {$pin ne ""} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set constant 1
+      }
+    }
+  }
+  if {($port ne "" && $endpoint in $clock_sources) || $constant} {
+    incr expected_endpoints
+  } else {
+    lappend surprising $endpoint
+  }
+}
+if {[llength $surprising]} {
+  puts "FAIL netlist: the $mode constraints leave [llength $surprising] items unchecked: [lrange $surprising 0 9]"
   exit 1
 }
 set setup_slack [format %.1f [worst_slack -max]]
 set hold_slack [format %.1f [worst_slack -min]]
 set setup_total [format %.1f [total_negative_slack -max]]
-puts "PASS netlist $mode: $instances instances linked, [llength $unannotated] drivers without parasitics (expected), worst setup $setup_slack ps (total $setup_total), worst hold $hold_slack ps"
+puts "PASS netlist $mode: $instances instances linked, [llength $unannotated] drivers without parasitics (expected), worst setup $setup_slack ps (total $setup_total), worst hold $hold_slack ps, $expected_endpoints expected endpoints without a check"

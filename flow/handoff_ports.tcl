@@ -21,20 +21,7 @@ if {$side eq "model"} {
   }
 }
 if {$side eq "flat"} {
-  # This timer passes no edge through a clock gate whose enable is tied high,
-  # which would leave the divided clocks without their root latency. In this
-  # session only, which writes nothing back, such an enable is left open.
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    foreach enable [get_pins -of_objects $gate -filter "direction == input"] {
-      set net [get_nets -quiet -of_objects $enable]
-      if {$net eq ""} continue
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
-          disconnect_pin $net $enable
-        }
-      }
-    }
-  }
+  source [file join [file dirname [info script]] handoff_gates.tcl]
   read_spef $::env(HANDOFF_SPEF)
 }
 
