@@ -161,8 +161,11 @@ capture memories along the south edge are the densest load of the block.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database into
-``build/napier_tsq/handoff``. The crossing-skew table and the power figures come from
+``make handoff`` writes the views of the final routed layout into
+``build/napier_tsq/handoff``, reads each of them back with the open tools and ends
+with a README in that folder. The README lists every view with the commit that
+wrote it, whether the working tree was clean at the time, and the layout run that
+it comes from. The crossing-skew table and the power figures come from
 ``make signoff``, which writes them with the clock report and the power windows.
 
 .. list-table::
@@ -171,30 +174,99 @@ Hand-off views
 
    * - view
      - contents
-   * - GDS
-     - the layout of the block
-   * - LEF
-     - outline, pins, routing obstructions and power pins on the top straps
-   * - Liberty
-     - timing model of the block in the functional mode at the slow and fast
-       corners, each written with its corner alone and without an input driving
-       cell
-   * - Verilog netlist
-     - the routed netlist, scan chains included, without fill, decap and tap
-       cells
-   * - SPEF
+   * - ``napier_tsq.odb``
+     - the final routed database, as the layout flow leaves it
+   * - ``napier_tsq.def``, ``napier_tsq.gds``
+     - the routed layout as DEF and as GDS
+   * - ``napier_tsq.lef``
+     - outline, signal pins on their edges and layers, obstructions over the whole
+       die on M1 to M7, and the supply pins VDD and VSS on every M8 and M9 strap.
+       M8 and M9 carry nothing else, so the chip can route between the straps.
+   * - ``napier_tsq_SS.lib``, ``napier_tsq_FF.lib``
+     - timing model of the functional mode at each corner, written in a session with
+       that corner alone, from the functional constraints without the input driving
+       cell and without the derates. The chip applies its own derates and
+       uncertainty to the model. ``pkt_clk`` and ``trig_clk`` have arcs from
+       ``clk_fast`` with the latency of each edge at the 4 fF budget load.
+   * - ``napier_tsq.v``
+     - the routed netlist, scan chains included, without fill, decap and tap cells
+   * - ``napier_tsq_physical.v``
+     - the same netlist with the fill, decap and tap cells and the supply pins
+   * - ``napier_tsq.spef``
      - extracted parasitics, one set for both corners, since the kit's extraction
        rules have one corner
-   * - SDC
+   * - ``napier_tsq_func.sdc``, ``napier_tsq_shift.sdc``
      - constraints of the functional and shift modes
    * - crossing-skew table
      - each crossing, its register pairs and the worst skew per corner and mode
    * - power figures
      - full-load and idle power, estimates
 
+The views are written from ``build/napier_tsq/final``, and ``HANDOFF_LAYOUT_RUN``
+names the layout run in the README. Through the top Makefile, ``make handoff``
+first brings every stage up to date. Marking the final files as old with ``-o``
+does not stop that, since make still refreshes the stage stamps below them and
+rebuilds synthesis and the early stages when a stamp changes. To take an existing
+layout as it is, read the hand-off rules without the stage rules::
+
+   make -f tools/tools.mk -f flow/clock.mk -f flow/handoff.mk handoff \
+     HANDOFF_LAYOUT_RUN="..."
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check``, on which ``make handoff`` depends, reads the views back
+into ``build/napier_tsq/handoff_check``. Each check writes a ``.pass`` file only
+when it passes, and a check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - what passes
+   * - LEF
+     - OpenROAD reads the technology LEF, the abstract and a one-instance wrapper
+       of the block, which is written from the DEF's pins at run time. The macro is
+       of class BLOCK and of the die's size, every DEF pin is in it with the same
+       direction, layer and shape, every strap above M7 is a shape of its supply
+       pin, M1 to M7 are obstructed over 99% of the die or more, no strap layer is
+       obstructed, and every port of the wrapper reaches a pin.
+   * - timing models
+     - The timer reads each model in the wrapper, and the routed netlist with the
+       extracted parasitics at the same corner, both with the functional clocks
+       and case analysis but without port budgets, derates and uncertainty. For
+       every port of the west probe, the east links, the packet port, the trigger
+       bits and ``rst_fast_n`` it measures setup and hold, or the latest and
+       earliest output, against the ``clk_fast`` edge at the block's pin, and for
+       ``pkt_clk`` and ``trig_clk`` their latency. The packet and trigger figures
+       are also taken against the forwarded clock at its pin. The model may differ
+       from the block by 5 ps at most at any port. The side-by-side table is
+       ``timing_table.txt``.
+   * - netlist and SPEF
+     - The timer reads the netlist with the SS libraries and links every instance
+       to a library cell. The SPEF annotates every driven net apart from those of
+       the tie cells, whose pins join by abutment. The constraints of each mode
+       then run without error, and ``check_setup`` finds no unconstrained
+       endpoint, unclocked register, loop or bad generated clock.
+   * - GDS
+     - KLayout's Python finds ``napier_tsq`` as the only top cell, with an outline
+       equal to the DEF's die area.
+
+The timer passes no edge through a clock gate whose enable is tied high, so the
+flat session of the timing check leaves such an enable open, as the clock report
+does. Without that, the divided clocks lose the latency of their root.
+
+``make test-handoff-check`` runs each check on its bad case in ``tests/cases``
+(``handoff_*``) and passes only when the check fails with the expected message: a
+LEF without the pin ``trig_out``, a Liberty model without that port, model figures
+12 ps over the block's in hold, a netlist with an unknown cell, and a layout whose
+top cell has another name.
+
 The SRAMs have typical-only abstract views. Their layout is not part of the
-hand-off, their timing is derated by 10%, and every figure that rests on them is an
-estimate.
+hand-off, their timing is derated by 10% in the constraints, and every figure that
+rests on them is an estimate. The timing models are written without that derate as
+well.
 
 
 Scan

@@ -107,7 +107,7 @@ $(HANDOFF_CHECK)/model_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_CHECK)/block_
 	$(call handoff_ports,model,$<,$(HANDOFF_CHECK)/block_wrapper.v,$(DESIGN)_wrapper,$@) > $(basename $@).log 2>&1 || \
 	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
 
-$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef flow/handoff_ports.tcl constraints/$(DESIGN)_func.sdc
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef flow/handoff_ports.tcl flow/handoff_gates.tcl constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	$(call handoff_ports,flat,$(call clock_libs,$*),$<,$(DESIGN),$@) > $(basename $@).log 2>&1 || \
 	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
@@ -125,7 +125,7 @@ handoff_netlist = HANDOFF_MODE=$(1) HANDOFF_LIBS="$(call clock_libs,SS)" HANDOFF
   HANDOFF_SPEF=$(4) HANDOFF_SDC=$(5) HANDOFF_UNANNOTATED="$(HANDOFF_UNANNOTATED)" \
   sta -no_splash -exit flow/handoff_netlist.tcl
 
-$(HANDOFF_CHECK)/netlist_%.pass: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc flow/handoff_netlist.tcl
+$(HANDOFF_CHECK)/netlist_%.pass: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc flow/handoff_netlist.tcl flow/handoff_gates.tcl
 	@mkdir -p $(@D)
 	@$(call handoff_netlist,$*,$<,$(DESIGN),$(HANDOFF)/$(DESIGN).spef,$(HANDOFF)/$(DESIGN)_$*.sdc) \
 	  > $(HANDOFF_CHECK)/netlist_$*.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/netlist_$*.log)
@@ -144,3 +144,5 @@ test-handoff-check: $(HANDOFF_CHECK)/case_reference.txt
 	  --flat tests/cases/handoff_block_figures.txt --corner case --table $(HANDOFF_CHECK)/case_table.txt,compare,FAIL case west probe hold)
 	@$(call handoff_case,$(call handoff_netlist,case,tests/cases/handoff_unlinked.v,handoff_case,/dev/null,/dev/null),netlist,without a cell in the libraries)
 	@$(call handoff_case,$(PYTHON_EXE) flow/handoff_gds.py tests/cases/handoff_wrong_top.gds.txt tests/cases/handoff_case.def,gds,FAIL gds: top cell)
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_$(corner).txt $(HANDOFF_CHECK)/flat_$(corner).txt)
