@@ -56,8 +56,8 @@ if {[catch {source $::env(HANDOFF_SDC)} message]} {
   puts "FAIL netlist: the $mode constraints stop: $message"
   exit 1
 }
-# Expected without a check: the forwarded clock ports, which are clock sources,
-# the first stage of a reset synchronizer, whose data is a tie cell, and the
+# Expected without a clock check: the forwarded clock ports, which are clock
+# sources, pins held by a tie cell, pins that a set_max_delay bounds, and the
 # gate enables that this session left open.
 with_output_to_variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 set clock_sources {}
@@ -66,6 +66,31 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
+# a tie cell drives the pin, through single-input cells at most
+proc tied {pin} {
+  for {set step 0} {$step < 50} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match TIE* [get_property $cell ref_name]]} {
+      return 1
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# a set_max_delay bounds the pin, as for the asynchronous domain resets
+proc bounded {pin} {
+  set ends [find_timing_paths -to $pin -path_delay max]
+  expr {[llength $ends] && [[lindex $ends 0] is_path_delay]}
+}
+
 set expected_endpoints 0
 set surprising {}
 foreach line [split $setup "\n"] {
@@ -76,15 +101,8 @@ foreach line [split $setup "\n"] {
   }
   set port [get_ports -quiet $endpoint]
   set pin [get_pins -quiet $endpoint]
-  set constant 0
-  if {$pin ne ""} {
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
-        set constant 1
-      }
-    }
-  }
-  if {($port ne "" && $endpoint in $clock_sources) || $constant || $endpoint in $::opened_gate_pins} {
+  if {($port ne "" && $endpoint in $clock_sources) || ($pin ne "" && ([tied $pin] || [bounded $pin]))
+      || $endpoint in $::opened_gate_pins} {
     incr expected_endpoints
   } else {
     lappend surprising $endpoint
