@@ -245,17 +245,21 @@ when it passes, and a check that cannot run fails.
        ``timing_table.txt``.
    * - netlist and SPEF
      - The timer reads the netlist with the SS libraries and links every instance
-       to a library cell. The SPEF annotates every driven net apart from those of
-       the tie cells, whose pins join by abutment. The constraints of each mode
-       then run without error, and ``check_setup`` finds no unconstrained
-       endpoint, unclocked register, loop or bad generated clock.
+       to a library cell. The SPEF annotates every driven net (the tie cells'
+       nets may go without, since their pins join by abutment). The constraints
+       of each mode then run without error, and ``check_setup`` finds no loop, no
+       bad generated clock and no endpoint without a clock check, apart from the
+       forwarded clock ports, pins held by a tie cell, pins that a
+       ``set_max_delay`` bounds, and the gate enables that the session leaves
+       open.
    * - GDS
      - KLayout's Python finds ``napier_tsq`` as the only top cell, with an outline
        equal to the DEF's die area.
 
-The timer passes no edge through a clock gate whose enable is tied high, so the
-flat session of the timing check leaves such an enable open, as the clock report
-does. Without that, the divided clocks lose the latency of their root.
+The timer passes no edge through a clock gate whose enable or test enable is held
+high, so the flat sessions of both checks leave each gate's test enable and any
+tied enable open, as the clock report does. Without that, the divided clocks lose
+the latency of their root, and in shift mode every gated register is unclocked.
 
 ``make test-handoff-check`` runs each check on its bad case in ``tests/cases``
 (``handoff_*``) and passes only when the check fails with the expected message: a
