@@ -11,3 +11,6 @@ scan_shift_sim = $(SIM_EXE) sim $(SCAN_FILES) --top scan_shift_tb --seed 1 --thr
 reset_x_four_state = $(SIM_EXE) sim $(RESET_X_FILES) --top reset_x_tb --seed 1 +order=$(1)
 reset_x_random_start = $(SIM_EXE) sim $(RESET_X_FILES) --top reset_x_tb --seed $(1) \
   --two-state=random:$(1) --two-state-module $(DESIGN) +order=staged
+
+# one run of the testbench on the RTL, as a test and seed
+bench_sim = $(SIM_EXE) sim $(BENCH_FILES) --top napier_tsq_tb --seed 1 +test=$(1) +seed=$(2)
