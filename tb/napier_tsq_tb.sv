@@ -211,6 +211,35 @@ module napier_tsq_tb;
     if (total_edges > 20)
       trig_posedges++;
 
+  // trig_clk stopped low while qtr_run is 0
+  // The response to a GATES write is sent only once the write is in effect, so the step
+  // at which qtr_run fell is not known exactly. trig_clk is therefore checked from four
+  // whole steps after that response until the next GATES write is sent or rst_fast_n falls.
+  int qtr_stop_step = NEVER;
+  int qtr_stop_cycles = 0;
+
+  function automatic bit qtr_stop_checked();
+    return !scan_phase && edge_count >= 0 && current_step() >= qtr_stop_step + 4;
+  endfunction
+
+  always @(posedge trig_clk)
+    if (qtr_stop_checked())
+      fail($sformatf("trig_clk rose while qtr_run is 0, in step %0d, %0d steps after GATES cleared it", current_step(),
+                     current_step() - qtr_stop_step));
+
+  always @(posedge clk_fast) begin
+    #(drive_ns);
+    if (qtr_stop_checked()) begin
+      qtr_stop_cycles++;
+      checks++;
+      if (trig_clk !== 1'b0)
+        fail($sformatf("trig_clk %b while qtr_run is 0", trig_clk));
+    end
+  end
+
+  always @(negedge rst_fast_n)
+    qtr_stop_step = NEVER;
+
   // Reset windows seen from the pins. Edge H1 is the first pkt_clk rise after a pin
   // changes, Q1 the first trig_clk rise after H3 of rst_qtr_n.
   bit half_pin_low = 1;
@@ -909,6 +938,8 @@ module napier_tsq_tb;
   endfunction
 
   function automatic void submit(tsq_packet request, output int ticket);
+    if (request.words[0][31:28] == OP_WRITE && request.words[0][19:0] == A_GATES)
+      qtr_stop_step = NEVER;
     foreach (request.words[i]) begin
       tx_words.push_back(request.words[i]);
       tx_last.push_back(request.last[i]);
@@ -1228,7 +1259,12 @@ module napier_tsq_tb;
   endtask
 
   task automatic write_gates(bit [2:0] value);
-    write_reg(A_GATES, {29'h0, value});
+    bit [31:0] words[$];
+    bit [3:0] status;
+    words.push_back({29'h0, value});
+    write_words(A_GATES, words, status);
+    if (status == ST_OK && !value[2])
+      qtr_stop_step = current_step() + 1;
     wait_steps(3);
   endtask
 
@@ -2329,6 +2365,40 @@ module napier_tsq_tb;
     wait_steps(20);
     own_slot_watch = 0;
     expect_equal("own slot compared with the frames", own_slot_checks > 40, 1);
+
+    // Idle with sequencers 0 and 1 still running, then rst_qtr_n of minimum length. The
+    // reset runs the clk_qtr branch behind its closed gate, and trig_clk must stay low.
+    begin
+      bit [3:0] held;
+      int watched;
+      int first_edge;
+      expect_equal("sequencers 0 and 1 firing before idle", trig_out[1:0] != 2'b00, 1);
+      write_gates(3'b000);
+      held = trig_out;
+      wait_steps(4);
+      expect_equal("trig_out held in idle", trig_out, held);
+      watched = qtr_stop_cycles;
+      first_edge = edge_count;
+      qtr_pulse(16);
+      wait_steps(8);
+      expect_equal("trig_out after rst_qtr_n in idle", trig_out, 4'h0);
+      expect_equal("clk_fast cycles with trig_clk checked across rst_qtr_n", qtr_stop_cycles - watched,
+                   edge_count - first_edge);
+      model.qtr_in_reset = 0;
+      check_reg(A_STATUS);
+
+      // restart: the receiver sees the cleared trig_out, and the sequencers stay halted
+      fork
+        write_gates(3'b111);
+        for (int i = 1; i <= 8; i++) begin
+          @(posedge trig_clk);
+          expect_equal($sformatf("trig_out at trig_clk edge %0d after idle", i), neg_trig_out, 4'h0);
+        end
+      join
+      check_reg(A_STATUS);
+      for (int q = 0; q < NUM_SEQ; q++)
+        check_reg(A_SEQ + 20'(16 * q + S_STATE));
+    end
   endtask
 
   // the own slot bit follows exactly what the partners received for the same step
@@ -2950,6 +3020,7 @@ module napier_tsq_tb;
   // random start: garbage on the inputs, requests included when asked
   task automatic garbage(int cycles, bit packets);
     unknown_begin();
+    qtr_stop_step = NEVER;
     rx_discard = packets;
     for (int i = 0; i < cycles; i++) begin
       @(posedge clk_fast);
