@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-chains reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows \
+.PHONY: scan-sim scan-chains test-bench-trig-clk reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows \
   idle-ratio test-idle-ratio power-table test-power-table
 
 DFT := build/dft
@@ -38,6 +38,21 @@ scan-sim: $(SCAN_CHAINS) $(SCAN_NETLIST) $(CELL_MODELS)
 	@$(scan_shift_sim) $$(cat $(SCAN_CHAINS)) > $(SCAN_LOG) 2>&1; status=$$?; \
 	  grep -v -e " 0 wrong" -e "warning" $(SCAN_LOG) | tail -20; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SCAN_LOG)
+
+# the testbench must fail a trig_clk that runs while a reset holds the stopped clk_qtr branch open
+BENCH_CASE := $(DFT)/bench_case
+BENCH_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(BENCH_CASE)/rtl/%,$(DESIGN_FILES)) tb/tsq_model.sv \
+  tb/napier_tsq_tb.sv
+
+test-bench-trig-clk: $(CELL_MODELS)
+	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE) && cp -r rtl $(BENCH_CASE)/rtl
+	@patch -s -p2 -d $(BENCH_CASE)/rtl < tests/cases/bench_trig_clk_qtr_idle.patch
+	@$(call bench_sim,idle,7) > $(BENCH_CASE)/case.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_CASE)/case.log; then \
+	    tail -5 $(BENCH_CASE)/case.log; echo "testbench passed a trig_clk running with qtr_run 0"; exit 1; fi
+	@grep -q "ERROR .*trig_clk rose while qtr_run is 0" $(BENCH_CASE)/case.log || \
+	  { tail -20 $(BENCH_CASE)/case.log; echo "testbench failed for another reason"; exit 1; }
+	@echo "testbench fails on tests/cases/bench_trig_clk_qtr_idle.patch, as expected"
 
 # the resets at their minimum lengths from power-up, on the RTL
 RESET_X_RTL ?= rtl
