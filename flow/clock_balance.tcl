@@ -88,9 +88,10 @@ proc tree_delays {spread} {
 
 # Lead of each tree over the divided trees that it meets. Every tree starts at the same
 # root, so clk_fast is centred on its crossings. The probe tree meets only the data
-# tree, and a shorter probe tree needs less hold padding at the probe pins.
+# tree, and its registers count among the clk_fast leaves, which must stay within
+# 60 ps of each other, so it leads by 10 ps only.
 proc tree_lead {tree} {
-  dict get {fast 0.0 probe 40.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
+  dict get {fast 0.0 probe 10.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
 }
 
 proc mean_tree_arrival {sinks tree} {
