@@ -117,6 +117,19 @@ set x_grid 0.432
 set y_grid 2.16
 set core_width [snap_up $core_width $x_grid]
 set core_height [snap $core_height $y_grid]
+
+# The outline was frozen at RTL freeze, where the sizing above gave this core. A later
+# netlist keeps it, and the sizing only checks that it still fills the core near 62%.
+set frozen_width 225.504
+set frozen_height 224.640
+set frozen_fill [expr {$core_area * $utilization / ($frozen_width * $frozen_height)}]
+puts [format "floorplan: sized core %.3f x %.3f, frozen core %.3f x %.3f filled to %.1f%%" \
+  $core_width $core_height $frozen_width $frozen_height [expr {100 * $frozen_fill}]]
+if {abs($frozen_fill - $utilization) > 0.02} {
+  error "the netlist fills the frozen core to [format %.1f [expr {100 * $frozen_fill}]]%, too far from 62%"
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 if {$aspect > $max_aspect} {
   error "core $core_width x $core_height exceeds aspect $max_aspect"
