@@ -586,8 +586,8 @@ there after the clock tree.
 Pins and routing
 ~~~~~~~~~~~~~~~~
 
-East and west pins are on the horizontal layers M4 and M6, north and south pins on
-the vertical layers M5 and M7. Signal routing uses M2 to M7 (M1 inside the cells)
+East and west pins are on the horizontal layer M4, north and south pins on the
+vertical layer M5. Signal routing uses M2 to M7 (M1 inside the cells)
 and the clock trees M4 to M7. The pin groups are listed in the Napier-TSQ
 integration notes.
 
@@ -628,6 +628,9 @@ Power grid
    * - M6
      - horizontal
      - straps over the core
+   * - M7
+     - vertical
+     - narrow straps under the M9 straps, joining M6 to M8
    * - M8
      - horizontal
      - top straps
@@ -702,7 +705,7 @@ The scan chains number 16, of equal length within one flop, from ``scan_in[i]`` 
 ``scan_out[i]``. They are stitched by location after a first global placement, with
 a lockup latch wherever a chain passes from one clock branch to another, and
 ``scan_en`` gets its own buffer tree. The chain length is the number of scan flops
-divided by 16 and is measured after stitching. Only the reset and two-flop
+divided by 16 and is measured after stitching. Only the reset
 synchronizers stay out of the chains. The flop swap and stitching
 are scripts on the database in the flow, and the RTL carries the scan ports with
 ``scan_out`` tied low.
