@@ -288,7 +288,57 @@ module napier_tsq_tb;
   bit [3:0] trig_sampled = 0;
   bit [3:0] trig_register = 0;
 
-  // steps whose expectations are unknown because configuration moved
+  // configuration effects, in the order their data words moved, for each consumer
+  tsq_effect unit_effects[$];
+  tsq_effect select_effects[$];
+  tsq_effect frame_effects[$];
+  tsq_effect vector_effects[$];
+  tsq_effect lane_effects[$];
+
+  // a data word moved at pkt_clk edge w, and its register takes the value at w + 4
+  function automatic void effect_moved(tsq_effect effect, int w);
+    effect.moved = w;
+    case (effect.kind)
+      EFFECT_COMMIT, EFFECT_CLEAR: begin
+        // from the first step that starts at or after w
+        effect.step = (w - 4 + 3) / 4;
+        unit_effects.push_back(effect);
+      end
+      EFFECT_SELECT: select_effects.push_back(effect);
+      EFFECT_LINK: begin
+        frame_effects.push_back(effect);
+        vector_effects.push_back(effect);
+      end
+      EFFECT_GROUP_POS: vector_effects.push_back(effect);
+      EFFECT_CAP_LANE: lane_effects.push_back(effect);
+      EFFECT_CAP_CTRL: begin
+        if (effect.value[1])
+          capture_stop_edge = w + 4;
+        else if (effect.value[0]) begin
+          capture_start_edge = w + 4;
+          capture_stop_edge = NEVER;
+        end
+      end
+      EFFECT_GATES: begin
+        // from the first step that starts after w + 4
+        effect.step = w / 4 + 1;
+        model.gates_from(effect.step, effect.value[2:0]);
+        if (trace)
+          $display("trace %s: GATES %b from step %0d", now(), effect.value[2:0], effect.step);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void effects_clear();
+    unit_effects.delete();
+    select_effects.delete();
+    frame_effects.delete();
+    vector_effects.delete();
+    lane_effects.delete();
+  endfunction
+
+  // steps whose expectations are unknown because a reset or random traffic intervened
   int unknown_low[$];
   int unknown_high[$];
   int unknown_open = 0;
@@ -367,11 +417,16 @@ module napier_tsq_tb;
     return (int'(model.group_latency) + 3) / 4;
   endfunction
 
-  // capture history: every valid sample since a capture start
+  // Capture history: the entry of every valid sample while logging, made with the lanes in
+  // use for the cycle c of its low beat. The ring keeps the samples with c + 3 from the
+  // start's edge A to the stop's A - 4.
   bit capture_logging = 0;
-  bit [511:0] capture_history[$];
+  bit [255:0] capture_history[$];
   int capture_history_step[$];
   int capture_history_half[$];
+  int capture_history_cycle[$];
+  int capture_start_edge = 0;
+  int capture_stop_edge = NEVER;
 
   // outputs seen in the current cycle
   bit pkt_level = 0;
@@ -404,29 +459,50 @@ module napier_tsq_tb;
     bit valid1;
     step_record_t record;
     record = steps[s];
-    valid0 = record.valid[0] && model.gates[0] && model.gates[1];
-    valid1 = record.valid[1] && model.gates[0] && model.gates[1];
+    while (unit_effects.size() > 0 && unit_effects[0].step <= s)
+      model.apply_unit(unit_effects.pop_front());
+    valid0 = record.valid[0] && model.sample_taken(s, 0);
+    valid1 = record.valid[1] && model.sample_taken(s, 1);
     unit_bits = model.step_units(record.sample[0], valid0, record.sample[1], valid1);
     record.unit_bits = unit_bits;
-    record.live = model.gates[1];
     steps[s] = record;
-    if (capture_logging && model.gates[1]) begin
-      for (int i = 0; i < 2; i++)
-        if (valid0 && i == 0 || valid1 && i == 1) begin
-          capture_history.push_back(record.sample[i]);
-          capture_history_step.push_back(s);
-          capture_history_half.push_back(i);
-        end
+    for (int i = 0; i < 2; i++) begin
+      int cycle;
+      cycle = 4 + 4 * s + 1 + 2 * i;
+      while (lane_effects.size() > 0 && lane_effects[0].moved + 4 < cycle + 5)
+        model.apply_cap_lane(lane_effects.pop_front());
+      if (capture_logging && (valid0 && i == 0 || valid1 && i == 1)) begin
+        capture_history.push_back(model.capture_entry(record.sample[i]));
+        capture_history_step.push_back(s);
+        capture_history_half.push_back(i);
+        capture_history_cycle.push_back(cycle);
+      end
     end
   endfunction
 
-  // the local bits of step s take the trig_in register of clk_qtr edge E_s+8
+  // The local bits of step s take the trig_in register of clk_qtr edge E_s+8, and the
+  // selects that the register held before E_s+12.
   function automatic void step_local(int s);
     step_record_t record;
+    while (select_effects.size() > 0 && select_effects[0].moved + 4 < 4 + 4 * s + 12)
+      model.apply_select(select_effects.pop_front());
     if (!steps.exists(s))
       return;
     record = steps[s];
     record.local_value = model.local_bits(record.unit_bits, trig_register);
+    steps[s] = record;
+  endfunction
+
+  // The frame of step s loads at E_s+13 with the link settings held before that edge. It
+  // carries the local bits only if the data branch ran in steps s to s+3.
+  function automatic void step_frames(int s);
+    step_record_t record;
+    while (frame_effects.size() > 0 && frame_effects[0].moved + 4 < 4 + 4 * s + 13)
+      model.apply_frame_link(frame_effects.pop_front());
+    if (!steps.exists(s))
+      return;
+    record = steps[s];
+    record.live = model.bits_live(s);
     for (int k = 0; k < NUM_LINKS; k++)
       record.frame[k] = model.tx_frame(k, record.local_value, record.live);
     steps[s] = record;
@@ -478,9 +554,25 @@ module napier_tsq_tb;
       $display("note %s: sequencer tracking stopped at step %0d", now(), s);
       return;
     end
+
+    // the vector loads at the start of step t - 1 and the transition is at the start of step t
+    begin
+      int t;
+      t = s + 6 + align_steps();
+      if (!model.gates_in(t - 1)[2] || !model.gates_in(t)[2]) begin
+        seq_tracking = 0;
+        trig_checkable[s] = 0;
+        $display("note %s: sequencer tracking stopped at step %0d, qtr_run cleared", now(), s);
+        return;
+      end
+    end
     for (int k = 0; k < NUM_LINKS; k++)
       rx[k] = partner_frame[k].exists(s) ? partner_frame[k][s] : 64'h0;
     value = model.vector(steps[s].local_value, steps[s].live, rx);
+    if (trace)
+      $display("trace %s: step %0d slots: own %0d live %b, links %b%b%b at %0d %0d %0d", now(), s, model.vector_group_pos,
+               steps[s].live, model.vector_link_enable[0], model.vector_link_enable[1], model.vector_link_enable[2],
+               model.vector_link_pos[0], model.vector_link_pos[1], model.vector_link_pos[2]);
     if (trace)
       $display("trace %s: step %0d vector %h states %0d %0d %0d %0d running %b%b%b%b", now(), s, value,
                model.seq_state[0], model.seq_state[1], model.seq_state[2], model.seq_state[3], model.seq_running[0],
@@ -611,6 +703,10 @@ module napier_tsq_tb;
           expect_equal($sformatf("link_tx%0d %0d edges into rst_fast_n", k, reset_edges), tx_now[k], 0);
       return;
     end
+
+    // the model is reset with the pin, one edge before the block samples it
+    if (rst_fast_n !== 1'b1)
+      return;
     if (edge_count < 18) begin
       for (int k = 0; k < NUM_LINKS; k++)
         expect_equal($sformatf("link_tx%0d before the first frame", k), tx_now[k], 0);
@@ -623,6 +719,8 @@ module napier_tsq_tb;
       t = edge_count - 18;
       s = t / 4;
       b = t % 4;
+      if (b == 0)
+        step_frames(s);
       for (int k = 0; k < NUM_LINKS; k++) begin
         if (b == 0)
           observed_frame[k][s] = 0;
@@ -736,6 +834,8 @@ module napier_tsq_tb;
         int s;
         bit [NUM_SEQ-1:0] hold;
         hold = commands_at(edge_count + 4);
+        while (vector_effects.size() > 0 && vector_effects[0].moved + 4 < edge_count - 4)
+          model.apply_vector(vector_effects.pop_front());
         s = (edge_count - 24) / 4 - align_steps();
         if (s >= 0)
           sequencer_step(s, hold);
@@ -758,6 +858,7 @@ module napier_tsq_tb;
     unknown_high.delete();
     unknown_open = 0;
     seq_tracking = 0;
+    effects_clear();
   endfunction
 
   // trigger inputs, launched from trig_clk
@@ -774,6 +875,7 @@ module napier_tsq_tb;
   bit [31:0] tx_words[$];
   bit tx_last[$];
   int tx_command[$];
+  tsq_effect tx_effect[$];
   int tx_gap_percent = 0;
   int rx_stall_percent = 0;
   tsq_packet rx_current;
@@ -806,7 +908,10 @@ module napier_tsq_tb;
           void'(tx_last.pop_front());
           if (tx_command[0] >= 0)
             command_moved(tx_command[0], edge_count);
+          if (tx_effect[0] != null)
+            effect_moved(tx_effect[0], edge_count);
           void'(tx_command.pop_front());
+          void'(tx_effect.pop_front());
         end else
           fail("packet word taken while the master offered none");
       end
@@ -845,6 +950,7 @@ module napier_tsq_tb;
     tx_words.delete();
     tx_last.delete();
     tx_command.delete();
+    tx_effect.delete();
     rx_done.delete();
     rx_current = new();
     submitted = 0;
@@ -859,6 +965,7 @@ module napier_tsq_tb;
       tx_words.push_back(request.words[i]);
       tx_last.push_back(request.last[i]);
       tx_command.push_back(request.command.size() > i ? request.command[i] : -1);
+      tx_effect.push_back(request.effect.size() > i ? request.effect[i] : null);
     end
     ticket = submitted;
     submitted++;
@@ -892,12 +999,19 @@ module napier_tsq_tb;
     response = rx_done.pop_front();
   endtask
 
-  // one request against the model; returns the status seen
-  bit config_write_marks = 1;
-  int write_settle = 4;
-
-  function automatic bit affects_frames(bit [19:0] address);
-    return address < A_SEQ;
+  // a read that covers an event counter
+  function automatic bit reads_count(tsq_packet request);
+    bit [31:0] head;
+    head = request.words[0];
+    if (head[31:28] != OP_READ)
+      return 0;
+    for (int i = 0; i <= int'(head[27:20]); i++) begin
+      bit [19:0] address;
+      address = head[19:0] + 20'(i);
+      if (address >= A_UNIT && address < A_UNIT + 20'(8 * MAX_COND) && address[2:0] == 3'(U_COUNT))
+        return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void compare_response(tsq_packet request, tsq_packet response, tsq_packet expected,
@@ -952,21 +1066,18 @@ module napier_tsq_tb;
       tsq_packet expected;
       int ticket;
       int ticket_epoch;
-      bit marks;
-      bit [19:0] address;
       while (transfer_queue.size() == 0)
         @(posedge clk_fast);
       job = transfer_queue.pop_front();
-      address = job.request.words[0][19:0];
-      marks = config_write_marks && job.request.words[0][31:28] == OP_WRITE && affects_frames(address);
-      if (marks)
-        unknown_begin();
+
+      // a counter is read once the clears and commits before it have reached the model
+      if (reads_count(job.request))
+        while (unit_effects.size() > 0)
+          @(posedge clk_fast);
       model.request(job.request, expected);
       ticket_epoch = pkt_epoch;
       submit(job.request, ticket);
       collect(ticket, ticket_epoch, job.response, job.aborted);
-      if (marks)
-        unknown_end(write_settle);
       if (!job.aborted)
         compare_response(job.request, job.response, expected, job.check_data, job.check_status);
       job.done = 1;
@@ -1085,6 +1196,7 @@ module napier_tsq_tb;
     off_edge();
     rst_half_n = 1;
     half_pin_changed(0);
+    effects_clear();
     model.reset_half();
     rx_discard = 0;
     unknown_end(6);
@@ -1172,6 +1284,12 @@ module napier_tsq_tb;
       words.push_back({25'h0, select_values[j]});
     write_words(A_SELECT, words, status);
   endtask
+
+  // a setting read back after a write that a reset may have cut, or after random traffic
+  function automatic void gates_read(bit [2:0] value);
+    model.gates = value;
+    model.gates_from(current_step(), value);
+  endfunction
 
   task automatic write_gates(bit [2:0] value);
     write_reg(A_GATES, {29'h0, value});
@@ -1411,8 +1529,6 @@ module napier_tsq_tb;
       int tickets[$];
       int ticket_epoch;
       ticket_epoch = pkt_epoch;
-      config_write_marks = 0;
-      unknown_begin();
       for (int i = 0; i < 24; i++) begin
         tsq_packet r;
         tsq_packet e;
@@ -1436,8 +1552,6 @@ module napier_tsq_tb;
         if (!aborted)
           compare_response(requests[i], response, expected[i], 1, 1);
       end
-      unknown_end(4);
-      config_write_marks = 1;
     end
     tx_gap_percent = 0;
     rx_stall_percent = 0;
@@ -1538,12 +1652,10 @@ module napier_tsq_tb;
   task automatic shadow_writes();
     bit [31:0] words[$];
     bit [3:0] status;
-    config_write_marks = 0;
     for (int u = 0; u < num_cond; u++) begin
       words = '{rand32(), 32'h0, 32'hFFFF_FFFF, 32'h0};
       write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
     end
-    config_write_marks = 1;
   endtask
 
   // every unit matches every sample, and each reached bit rises at its own threshold
@@ -1635,13 +1747,11 @@ module napier_tsq_tb;
     valid_percent = 100;
     probe_resume();
     for (int pass = 0; pass < 2; pass++) begin
-      config_write_marks = 0;
       for (int u = 0; u < num_cond; u++) begin
         words = pass == 0 ? '{32'h0, 32'h0, 32'h0, 32'h0} : '{32'h0, 32'h1, 32'h1, 32'hFFFF_FFFF};
         align_half((u + pass) % 2);
         write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
       end
-      config_write_marks = 1;
       wait_steps(8);
       for (int u = 0; u < num_cond; u++) begin
         align_half((u + pass) % 2);
@@ -1652,9 +1762,8 @@ module napier_tsq_tb;
   endtask
 
   // One UNIT_CTRL write with no other traffic, its data word in either clk_half cycle of
-  // a step. Every step is evaluated with the old or the new set, the switch is made once,
-  // and no later than the second step boundary after the response. A step that ended
-  // before the data word moved must use the old set.
+  // a step. The new set applies from the first step that starts at or after the edge at
+  // which the data word moves, and the old one before it.
   task automatic single_commits();
     bit [31:0] words[$];
     bit [3:0] status;
@@ -1677,22 +1786,20 @@ module napier_tsq_tb;
         int data_step;
         int response_step;
         int switch_step;
+        int first_new;
         int data_phase;
         old_bits = pass == 0 ? 2'b00 : 2'b11;
         new_bits = ~old_bits;
 
         // shadow set only, then the unit is left alone
-        config_write_marks = 0;
         words = pass == 0 ? '{32'h0, 32'h0, 32'h0, 32'h0} : '{32'h0, 32'h1, 32'h1, 32'hFFFF_FFFF};
         write_words(A_UNIT + 20'(8 * u + U_MASK), words, status);
-        config_write_marks = 1;
         wait_steps(1);
 
         // the commit
         align_half((u + pass) % 2);
-        write_settle = 1;
         write_reg(A_UNIT + 20'(8 * u + U_CTRL), {24'h0, 4'(u % 16), 3'b000, 1'b1});
-        write_settle = 4;
+        first_new = (last_accept_edge - 4 + 3) / 4;
         data_step = (last_accept_edge - 4) / 4;
         data_phase = ((last_accept_edge - 4) % 4) / 2;
         response_step = (last_response_edge - 4) / 4;
@@ -1719,10 +1826,10 @@ module napier_tsq_tb;
                            want[0], want[1]));
         end
         checks++;
-        if (switch_step > response_step + 2)
-          fail($sformatf("unit %0d, UNIT_CTRL data word in clk_half cycle %0d of step %0d, response in step %0d: the new set applies from step %s, at the latest it must apply from step %0d",
-                         u, data_phase, data_step, response_step,
-                         switch_step == NEVER ? "none" : $sformatf("%0d", switch_step), response_step + 2));
+        if (switch_step != first_new)
+          fail($sformatf("unit %0d, UNIT_CTRL data word at edge %0d, in clk_half cycle %0d of step %0d: the new set applies from step %s, expected step %0d",
+                         u, last_accept_edge, data_phase, data_step,
+                         switch_step == NEVER ? "none" : $sformatf("%0d", switch_step), first_new));
       end
     $display("note %s: single unit commits with the data word in clk_half cycle 0: %0d, cycle 1: %0d", now(),
              data_phase_count[0], data_phase_count[1]);
@@ -1761,9 +1868,7 @@ module napier_tsq_tb;
         addresses.push_back(A_UNIT + 20'(8 * u + U_CTRL));
         values.push_back(32'h1);
       end
-      unknown_begin();
       write_queue(addresses, values);
-      unknown_end(4);
     end
     wait_steps(10);
   endtask
@@ -1857,6 +1962,12 @@ module napier_tsq_tb;
       partner_mode[k] = P_ZERO;
     end
     wait_steps(2);
+
+    // a disabled link clears seen
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      read_reg(A_LINK_STATUS + 20'(k), data, 0);
+      expect_equal($sformatf("LINK_STATUS%0d of a disabled link", k), data[1:0], 2'b00);
+    end
     unknown_begin();
     link_latency = latency;
     unknown_end(20);
@@ -1893,6 +2004,12 @@ module napier_tsq_tb;
       for (int a = 0; a < NUM_STATES; a++)
         program_lines[a] = random_word(chance(50) ? own_position : -1, 1);
       write_program(q);
+    end
+
+    // in data mode aligned drops and seen is kept
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      read_reg(A_LINK_STATUS + 20'(k), data, 0);
+      expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), data[1:0], 2'b10);
     end
     sequencers_go(0, 2);
     wait_steps(40);
@@ -2010,12 +2127,25 @@ module napier_tsq_tb;
       sequencers_go(urange(0, 2), 2);
       wait_steps(10);
       read_reg(A_STATUS, data, 0);
+
+      // slots moved while the sequencers run, each data word in either clk_half cycle
+      if (round % 2 == 1) begin
+        align_half(urange(0, 1));
+        write_reg(A_GROUP_POS, 32'(urange(0, 3)));
+        wait_steps(urange(0, 3));
+        align_half(urange(0, 1));
+        set_link(urange(0, 2), chance(70), 0, urange(0, 3));
+      end
       wait_steps(50);
       for (int q = 0; q < NUM_SEQ; q++)
         if (model.seq_running[q])
           expect_status(OP_WRITE, A_PROGRAM + 20'(512 * q + 7), 1, ST_BUSY);
       check_states_after_halt();
       sequencers_halt();
+
+      // distinct slots again, so that only the go link carries the go bit
+      if (round % 2 == 1)
+        links_data(own_position);
     end
     check_program(urange(0, 3));
   endtask
@@ -2029,6 +2159,14 @@ module napier_tsq_tb;
     int total;
     int first;
     int stored;
+    // the samples that the start and stop let in
+    for (int i = capture_history.size() - 1; i >= 0; i--)
+      if (capture_history_cycle[i] + 3 < capture_start_edge || capture_history_cycle[i] + 3 > capture_stop_edge - 4) begin
+        capture_history.delete(i);
+        capture_history_step.delete(i);
+        capture_history_half.delete(i);
+        capture_history_cycle.delete(i);
+      end
     read_reg(A_CAPTURE + 20'(C_STATUS), status_word, 0);
     read_reg(A_CAPTURE + 20'(C_TRIG_PTR), trig_ptr, 0);
     expect_equal("capture running after stop", status_word[0], 0);
@@ -2058,7 +2196,7 @@ module napier_tsq_tb;
         total = capture_history.size();
       end
     end
-    expect_equal("capture write pointer", status_word[25:16], 10'(total));
+    expect_equal("capture write pointer", status_word[25:16], total % 1024);
     expect_equal("capture wrapped bit", status_word[2], total >= 1024);
     stored = total < 1024 ? total : 1024;
     first = total - stored;
@@ -2076,7 +2214,7 @@ module napier_tsq_tb;
         expect_equal("capture read status", status, ST_OK);
         for (int i = 0; i < count && 8 * i < words.size(); i++) begin
           bit [255:0] want;
-          want = model.capture_entry(capture_history[first + e + i]);
+          want = capture_history[first + e + i];
           for (int w = 0; w < 8; w++) begin
             checks++;
             if (words[8*i+w] != want[32*w +: 32])
@@ -2097,6 +2235,7 @@ module napier_tsq_tb;
     capture_history.delete();
     capture_history_step.delete();
     capture_history_half.delete();
+    capture_history_cycle.delete();
     capture_logging = 1;
     cap_trigger_seen = 0;
     cap_trigger_cycle = -1;
@@ -2127,6 +2266,35 @@ module napier_tsq_tb;
       wait_steps(round == 1 ? 600 : urange(30, 120));
       expect_status(OP_READ, A_CAPTURE_DATA, 1, ST_BUSY);
       capture_stop();
+      capture_check(0, 0);
+    end
+
+    // start, lane writes and stop while samples arrive, each data word in either clk_half
+    // cycle of a step
+    for (int round = 0; round < 2; round++) begin
+      valid_percent = 80;
+      probe_on = 1;
+      wait_steps(4);
+      capture_history.delete();
+      capture_history_step.delete();
+      capture_history_half.delete();
+      capture_history_cycle.delete();
+      capture_logging = 1;
+      cap_trigger_seen = 0;
+      wait_steps(2);
+      align_half(round);
+      write_reg(A_CAPTURE + 20'(C_CTRL), 1);
+      wait_steps(urange(4, 12));
+      for (int i = 0; i < 4; i++) begin
+        align_half(urange(0, 1));
+        write_reg(A_CAPTURE + 20'(C_LANE + urange(0, 7)), 32'(urange(0, 15)));
+        wait_steps(urange(0, 4));
+      end
+      align_half(1 - round);
+      write_reg(A_CAPTURE + 20'(C_CTRL), 2);
+      wait_steps(4);
+      capture_logging = 0;
+      probe_on = 0;
       capture_check(0, 0);
     end
 
@@ -2208,13 +2376,12 @@ module napier_tsq_tb;
     // stopped ingress gives no samples
     write_gates(3'b110);
     wait_steps(4);
-    read_reg(A_UNIT + 20'(U_COUNT), data, 0);
+    read_reg(A_UNIT + 20'(U_COUNT), data);
     wait_steps(20);
     begin
       bit [31:0] later;
-      read_reg(A_UNIT + 20'(U_COUNT), later, 0);
+      read_reg(A_UNIT + 20'(U_COUNT), later);
       expect_equal("count with the ingress stopped", later, data);
-      model.unit_count[0] = later;
     end
     write_gates(3'b111);
     wait_steps(10);
@@ -2229,6 +2396,7 @@ module napier_tsq_tb;
     tx_zero_required = 0;
     write_gates(3'b111);
     wait_steps(12);
+    half_run_steps();
 
     // idle
     own_slot_watch = 0;
@@ -2245,10 +2413,8 @@ module napier_tsq_tb;
     expect_status(OP_READ, A_SEQ + 20'(16 * 2 + S_STATE), 1, ST_STOPPED);
     expect_status(OP_WRITE, A_SEQ + 20'(16 * 2 + S_START), 1, ST_STOPPED);
     expect_status(OP_READ, A_UNIT + 20'(8 + U_COUNT), 1, ST_STOPPED);
-    config_write_marks = 0;
     write_reg(A_UNIT + 20'(8 * 3 + U_MASK), 32'h5A5A_0F0F);
     check_reg(A_UNIT + 20'(8 * 3 + U_MASK));
-    config_write_marks = 1;
     check_reg(A_ID);
     wait_steps(30);
     tx_zero_required = 0;
@@ -2275,6 +2441,43 @@ module napier_tsq_tb;
     wait_steps(20);
     own_slot_watch = 0;
     expect_equal("own slot compared with the frames", own_slot_checks > 40, 1);
+  endtask
+
+  // GATES writes that stop and restart the data branch, their data words in either
+  // clk_half cycle of a step. Every local bit is the matched bit of unit 0, which matches
+  // every sample, so a frame is all ones when it carries its local bits and zero when not.
+  // With the branch stopped from step n and running again from step m, the frames of
+  // steps up to n - 4 and from m on carry them.
+  task automatic half_run_steps();
+    for (int j = 0; j < NUM_SELECTS; j++)
+      select_values[j] = 7'd1;
+    write_selects();
+    for (int pass = 0; pass < 4; pass++) begin
+      int stop_step;
+      int start_step;
+      wait_steps(6);
+      align_half(pass % 2);
+      write_reg(A_GATES, 32'h5);
+      stop_step = last_accept_edge / 4 + 1;
+      wait_steps(urange(0, 6));
+      align_half(pass / 2);
+      write_reg(A_GATES, 32'h7);
+      start_step = last_accept_edge / 4 + 1;
+
+      // the last beat of the frame of step start_step + 2 is on the pins at E + 17
+      while (edge_count < 4 + 4 * (start_step + 2) + 18)
+        wait_cycles(1);
+      for (int s = stop_step - 6; s <= start_step + 2; s++) begin
+        bit carried;
+        carried = s <= stop_step - 4 || s >= start_step;
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          checks++;
+          if (observed_frame[k][s] != (carried ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0))
+            fail($sformatf("half_run off from step %0d, on again from step %0d: frame of step %0d on link %0d is %h, expected %s",
+                           stop_step, start_step, s, k, observed_frame[k][s], carried ? "all ones" : "zero"));
+        end
+      end
+    end
   endtask
 
   // the own slot bit follows exactly what the partners received for the same step
@@ -2537,8 +2740,10 @@ module napier_tsq_tb;
     bit [3:0] status;
     check_reg(A_GROUP_POS);
     check_reg(A_GROUP_LATENCY);
-    for (int k = 0; k < NUM_LINKS; k++)
+    for (int k = 0; k < NUM_LINKS; k++) begin
       check_reg(A_LINK_CTRL + 20'(k));
+      check_reg(A_LINK_STATUS + 20'(k));
+    end
     read_words(A_UNIT, 6, words, status);
     read_words(A_UNIT + 20'(8 * (num_cond - 1)), 5, words, status);
     read_words(A_SELECT, NUM_SELECTS, words, status);
@@ -2734,12 +2939,10 @@ module napier_tsq_tb;
     write_selects();
     foreach (units[i])
       write_reg(A_UNIT + 20'(8 * units[i] + U_CTRL), {24'h0, 4'(units[i] % 16), 3'b000, 1'b1});
-    config_write_marks = 0;
     foreach (units[i]) begin
       words = '{32'h0, 32'h0, 32'h0, 32'h0};
       write_words(A_UNIT + 20'(8 * units[i] + U_MASK), words, status);
     end
-    config_write_marks = 1;
     wait_steps(8);
     foreach (units[i])
       read_words(A_UNIT + 20'(8 * units[i]), 6, words, status);
@@ -2823,7 +3026,7 @@ module napier_tsq_tb;
       checks++;
       if (data[2:0] != gates_old && data[2:0] != gates_new)
         fail($sformatf("GATES %b after a write cut by rst_half_n, expected %b or %b", data[2:0], gates_old, gates_new));
-      model.gates = data[2:0];
+      gates_read(data[2:0]);
       unknown_end(4);
     end
     write_gates(3'b111);
@@ -2908,6 +3111,7 @@ module napier_tsq_tb;
         tx_words.push_back(word);
         tx_last.push_back(chance(30));
         tx_command.push_back(-1);
+        tx_effect.push_back(null);
       end
       trig_drive = 4'(rand32());
       probe_on = chance(80);
@@ -2983,7 +3187,7 @@ module napier_tsq_tb;
         half_pulse(8);
         reset_outcome("rst_half_n alone", 0);
         read_reg(A_GATES, data, 0);
-        model.gates = data[2:0];
+        gates_read(data[2:0]);
         write_gates(3'b111);
         sequencers_halt();
       end else begin

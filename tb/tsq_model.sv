@@ -95,12 +95,37 @@ package tsq_model_pkg;
     endcase
   endfunction
 
+  // a configuration write as the datapath takes it, once its data word has moved
+  localparam int EFFECT_COMMIT = 1;
+  localparam int EFFECT_CLEAR = 2;
+  localparam int EFFECT_SELECT = 3;
+  localparam int EFFECT_LINK = 4;
+  localparam int EFFECT_GROUP_POS = 5;
+  localparam int EFFECT_GATES = 6;
+  localparam int EFFECT_CAP_LANE = 7;
+  localparam int EFFECT_CAP_CTRL = 8;
+
+  class tsq_effect;
+    int kind;
+    int index;
+    bit [31:0] value;
+    bit [31:0] mask;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] threshold;
+    // pkt_clk edge at which the data word moved, and the step from which it applies
+    int moved;
+    int step;
+  endclass
+
   // one request as it crosses the port
   class tsq_packet;
     bit [31:0] words[$];
     bit last[$];
     // per word: a SEQ_CTRL command (4q + run/halt bits) that the word carries, else -1
     int command[$];
+    // per word: the write's effect on the datapath, else null
+    tsq_effect effect[$];
 
     function void add(bit [31:0] word, bit is_last);
       words.push_back(word);
@@ -145,6 +170,19 @@ package tsq_model_pkg;
     bit [31:0] shadow_threshold[MAX_COND];
     bit [6:0] select[NUM_SELECTS];
 
+    // settings in use by the datapath, which follow the registers at the steps that the
+    // specification gives for each
+    bit [6:0] active_select[NUM_SELECTS];
+    bit frame_link_enable[NUM_LINKS];
+    bit frame_link_training[NUM_LINKS];
+    bit [1:0] vector_group_pos;
+    bit vector_link_enable[NUM_LINKS];
+    bit [1:0] vector_link_pos[NUM_LINKS];
+
+    // gate setting in effect from each step on, since the last rst_fast_n
+    int gate_step[$];
+    bit [2:0] gate_value[$];
+
     // sequencers
     bit seq_running[NUM_SEQ];
     bit [5:0] seq_start[NUM_SEQ];
@@ -155,6 +193,7 @@ package tsq_model_pkg;
 
     // capture ring
     bit [3:0] cap_lane[8];
+    bit [3:0] active_cap_lane[8];
     bit [9:0] cap_post;
     bit cap_running;
     bit cap_triggered;
@@ -175,6 +214,8 @@ package tsq_model_pkg;
     // reset outcomes
     function void reset_fast();
       gates = 3'b111;
+      gate_step.delete();
+      gate_value.delete();
       qtr_in_reset = 0;
       reset_half();
       reset_qtr();
@@ -183,10 +224,15 @@ package tsq_model_pkg;
     function void reset_half();
       group_pos = 0;
       group_latency = 0;
+      vector_group_pos = 0;
       for (int k = 0; k < NUM_LINKS; k++) begin
         link_enable[k] = 0;
         link_training[k] = 0;
         link_pos[k] = 0;
+        frame_link_enable[k] = 0;
+        frame_link_training[k] = 0;
+        vector_link_enable[k] = 0;
+        vector_link_pos[k] = 0;
       end
       for (int u = 0; u < MAX_COND; u++) begin
         unit_enable[u] = 0;
@@ -203,10 +249,14 @@ package tsq_model_pkg;
         shadow_high[u] = 0;
         shadow_threshold[u] = '1;
       end
-      for (int j = 0; j < NUM_SELECTS; j++)
+      for (int j = 0; j < NUM_SELECTS; j++) begin
         select[j] = 0;
-      for (int k = 0; k < 8; k++)
+        active_select[j] = 0;
+      end
+      for (int k = 0; k < 8; k++) begin
         cap_lane[k] = 0;
+        active_cap_lane[k] = 0;
+      end
       cap_post = 0;
       cap_running = 0;
       cap_triggered = 0;
@@ -222,6 +272,42 @@ package tsq_model_pkg;
         seq_start[q] = 0;
         seq_state[q] = 0;
       end
+    endfunction
+
+    // gates
+    function void gates_from(int s, bit [2:0] value);
+      while (gate_step.size() > 0 && gate_step[$] >= s) begin
+        void'(gate_step.pop_back());
+        void'(gate_value.pop_back());
+      end
+      gate_step.push_back(s);
+      gate_value.push_back(value);
+    endfunction
+
+    function bit [2:0] gates_in(int s);
+      bit [2:0] value;
+      value = 3'b111;
+      foreach (gate_step[i])
+        if (gate_step[i] <= s)
+          value = gate_value[i];
+      return value;
+    endfunction
+
+    // sample k of step s needs the probe branch at its beats and the data branch where
+    // it enters the sample register
+    function bit sample_taken(int s, int k);
+      return gates_in(s + k)[0] && gates_in(s + 1)[1];
+    endfunction
+
+    // The local bits of step s reach the links and the own slot only if the data branch
+    // ran in steps s to s + 3. The history starts empty at every rst_fast_n release.
+    function bit bits_live(int s);
+      if (s < 2)
+        return 0;
+      for (int i = 0; i < 4; i++)
+        if (!gates_in(s + i)[1])
+          return 0;
+      return 1;
     endfunction
 
     // condition units
@@ -256,7 +342,7 @@ package tsq_model_pkg;
       bits = '0;
       for (int j = 0; j < NUM_SELECTS; j++) begin
         int index;
-        index = select[j];
+        index = active_select[j];
         if (index == 0)
           bits[j] = 0;
         else if (index <= 2 * num_cond)
@@ -271,9 +357,9 @@ package tsq_model_pkg;
 
     // links and exchange
     function bit [63:0] tx_frame(int k, bit [63:0] local_value, bit live);
-      if (!link_enable[k])
+      if (!frame_link_enable[k])
         return '0;
-      if (link_training[k])
+      if (frame_link_training[k])
         return TRAINING_FRAME;
       return live ? local_value : 64'h0;
     endfunction
@@ -282,10 +368,10 @@ package tsq_model_pkg;
       bit [255:0] value;
       value = '0;
       if (live)
-        value[64*group_pos +: 64] = local_value;
+        value[64*vector_group_pos +: 64] = local_value;
       for (int k = 0; k < NUM_LINKS; k++)
-        if (link_enable[k])
-          value[64*link_pos[k] +: 64] |= rx_frame[k];
+        if (vector_link_enable[k])
+          value[64*vector_link_pos[k] +: 64] |= rx_frame[k];
       return value;
     endfunction
 
@@ -340,7 +426,7 @@ package tsq_model_pkg;
     function bit [255:0] capture_entry(bit [511:0] sample);
       bit [255:0] entry;
       for (int k = 0; k < 8; k++)
-        entry[32*k +: 32] = sample[32*cap_lane[k] +: 32];
+        entry[32*k +: 32] = sample[32*active_cap_lane[k] +: 32];
       return entry;
     endfunction
 
@@ -543,12 +629,26 @@ package tsq_model_pkg;
       return 0;
     endfunction
 
-    function void write_register(bit [19:0] address, bit [31:0] data);
-      if (address == A_GATES)
+    function tsq_effect new_effect(int kind, int index, bit [31:0] value);
+      tsq_effect effect;
+      effect = new();
+      effect.kind = kind;
+      effect.index = index;
+      effect.value = value;
+      return effect;
+    endfunction
+
+    // the register takes the value at once; what the datapath uses changes with the effect
+    function tsq_effect write_register(bit [19:0] address, bit [31:0] data);
+      tsq_effect effect;
+      effect = null;
+      if (address == A_GATES) begin
         gates = data[2:0];
-      else if (address == A_GROUP_POS)
+        effect = new_effect(EFFECT_GATES, 0, data);
+      end else if (address == A_GROUP_POS) begin
         group_pos = data[1:0];
-      else if (address == A_GROUP_LATENCY)
+        effect = new_effect(EFFECT_GROUP_POS, 0, data);
+      end else if (address == A_GROUP_LATENCY)
         group_latency = data[4:0];
       else if (address >= A_LINK_CTRL && address < A_LINK_CTRL + NUM_LINKS) begin
         int k;
@@ -556,6 +656,7 @@ package tsq_model_pkg;
         link_enable[k] = data[0];
         link_training[k] = data[1];
         link_pos[k] = data[5:4];
+        effect = new_effect(EFFECT_LINK, k, data);
       end else if (address >= A_UNIT && address < A_UNIT + 8 * num_cond) begin
         int u;
         u = (address - A_UNIT) / 8;
@@ -563,23 +664,23 @@ package tsq_model_pkg;
           U_CTRL: begin
             shadow_enable[u] = data[0];
             shadow_lane[u] = data[7:4];
-            unit_enable[u] = data[0];
-            unit_lane[u] = data[7:4];
-            unit_mask[u] = shadow_mask[u];
-            unit_low[u] = shadow_low[u];
-            unit_high[u] = shadow_high[u];
-            unit_threshold[u] = shadow_threshold[u];
+            effect = new_effect(EFFECT_COMMIT, u, data);
+            effect.mask = shadow_mask[u];
+            effect.low = shadow_low[u];
+            effect.high = shadow_high[u];
+            effect.threshold = shadow_threshold[u];
           end
           U_MASK: shadow_mask[u] = data;
           U_LOW: shadow_low[u] = data;
           U_HIGH: shadow_high[u] = data;
           U_THRESHOLD: shadow_threshold[u] = data;
-          U_COUNT: unit_count[u] = 0;
+          U_COUNT: effect = new_effect(EFFECT_CLEAR, u, data);
           default: ;
         endcase
-      end else if (address >= A_SELECT && address < A_SELECT + NUM_SELECTS)
+      end else if (address >= A_SELECT && address < A_SELECT + NUM_SELECTS) begin
         select[address - A_SELECT] = data[6:0];
-      else if (address >= A_SEQ && address < A_SEQ + 16 * NUM_SEQ) begin
+        effect = new_effect(EFFECT_SELECT, address - A_SELECT, data);
+      end else if (address >= A_SEQ && address < A_SEQ + 16 * NUM_SEQ) begin
         int q;
         q = (address - A_SEQ) / 16;
         case (int'(address[3:0]))
@@ -590,6 +691,7 @@ package tsq_model_pkg;
         int offset;
         offset = address[3:0];
         if (offset == C_CTRL) begin
+          effect = new_effect(EFFECT_CAP_CTRL, 0, data);
           if (data[1]) begin
             cap_running = 0;
             cap_post_left = -1;
@@ -603,8 +705,10 @@ package tsq_model_pkg;
           end
         end else if (offset == C_POST)
           cap_post = data[9:0];
-        else if (offset >= C_LANE)
+        else if (offset >= C_LANE) begin
           cap_lane[offset-C_LANE] = data[3:0];
+          effect = new_effect(EFFECT_CAP_LANE, offset - C_LANE, data);
+        end
       end else if (address >= A_PROGRAM && address < A_PROGRAM + 512 * NUM_SEQ) begin
         int q;
         int a;
@@ -621,6 +725,45 @@ package tsq_model_pkg;
           line[255:224] = data;
           program_mem[q][a] = line;
         end
+      end
+      return effect;
+    endfunction
+
+    // effects, each applied by the bench at the step that the specification gives
+    function void apply_unit(tsq_effect effect);
+      int u;
+      u = effect.index;
+      if (effect.kind == EFFECT_CLEAR) begin
+        unit_count[u] = 0;
+        return;
+      end
+      unit_enable[u] = effect.value[0];
+      unit_lane[u] = effect.value[7:4];
+      unit_mask[u] = effect.mask;
+      unit_low[u] = effect.low;
+      unit_high[u] = effect.high;
+      unit_threshold[u] = effect.threshold;
+    endfunction
+
+    function void apply_cap_lane(tsq_effect effect);
+      active_cap_lane[effect.index] = effect.value[3:0];
+    endfunction
+
+    function void apply_select(tsq_effect effect);
+      active_select[effect.index] = effect.value[6:0];
+    endfunction
+
+    function void apply_frame_link(tsq_effect effect);
+      frame_link_enable[effect.index] = effect.value[0];
+      frame_link_training[effect.index] = effect.value[1];
+    endfunction
+
+    function void apply_vector(tsq_effect effect);
+      if (effect.kind == EFFECT_GROUP_POS)
+        vector_group_pos = effect.value[1:0];
+      else begin
+        vector_link_enable[effect.index] = effect.value[0];
+        vector_link_pos[effect.index] = effect.value[5:4];
       end
     endfunction
 
@@ -658,8 +801,11 @@ package tsq_model_pkg;
       data_words = packet.words.size() - 1;
       is_write = opcode == OP_WRITE;
       packet.command.delete();
-      foreach (packet.words[i])
+      packet.effect.delete();
+      foreach (packet.words[i]) begin
         packet.command.push_back(-1);
+        packet.effect.push_back(null);
+      end
 
       // decided at the header for the whole burst
       unmapped = 0;
@@ -702,7 +848,7 @@ package tsq_model_pkg;
           if (target >= A_SEQ && target < A_SEQ + 16 * NUM_SEQ && target[3:0] == 4'(S_CTRL))
             packet.command[1+i] = 4 * int'((target - A_SEQ) / 16) + int'(packet.words[1+i][1:0]);
           else
-            write_register(target, packet.words[1+i]);
+            packet.effect[1+i] = write_register(target, packet.words[1+i]);
         end
       end
       if (is_write && data_words != count)
