@@ -17,9 +17,11 @@ units and can be read from the PARAMS register.
 Ports
 -----
 
-Every input is registered at the pin, except ``pkt_out_ready``, which enables the
-output registers of the packet port in the same cycle. Every output comes from a
-register, and no path runs from an input port to an output port.
+Every functional input is registered at the pin, except ``pkt_out_ready``, which
+enables the output registers of the packet port in the same cycle. ``rst_half_n``
+and ``rst_qtr_n`` enter synchronizers, and ``test_mode``, ``scan_en`` and
+``scan_in`` drive the clock multiplexers and the scan flops directly. Every output
+comes from a register, and no path runs from an input port to an output port.
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +291,10 @@ lane *l* of the high beat. A step holds two samples:
      - E(s) + 3
      - E(s) + 4
 
-A sample is valid only if ``probe_valid`` was 1 with both of its beats and the
-probe branch was running at both (section Gating and idle). An invalid sample is
-neither matched, counted nor captured.
+A sample is valid only if ``probe_valid`` was 1 with both of its beats, the probe
+branch took both beats, and the clk_half data branch ran when the sample entered
+the sample register (section Gating and idle). An invalid sample is neither
+matched, counted nor captured.
 
 
 Condition units and local bits
@@ -313,11 +316,13 @@ saturates at 0xFFFF_FFFF. A disabled unit gives 0 on both bits and its counter h
 A unit leaves reset disabled, with LOW = 0xFFFF_FFFF and HIGH = 0, an empty range.
 
 UNIT_CTRL, MASK, LOW, HIGH and THRESHOLD are shadowed. A write changes the shadow
-value, which is also what a read returns. The whole set of a unit is copied into
-the active set at a step boundary after a write of UNIT_CTRL, and each step is
-evaluated entirely with the old set or entirely with the new one. To change a unit
-within one step, write MASK to THRESHOLD first and UNIT_CTRL in a later request.
-A write of any value to COUNT sets the counter to 0 at a step boundary.
+value, which is also what a read returns. A write of UNIT_CTRL commits the set of
+its unit: the enable and lane of the UNIT_CTRL word and the shadow values written
+before it become the active set, and each step is evaluated entirely with the old
+set or entirely with the new one. To change a unit within one step, write MASK to
+THRESHOLD first and UNIT_CTRL in a later request. A write of any value to COUNT
+clears the counter. The step from which a commit or a clear applies is given in
+section Write timing.
 
 The 64 local bits of step *s* are chosen by the 64 local selects. Local bit *j* is
 the input chosen by LOCAL_SELECT[j]:
@@ -373,13 +378,14 @@ every step:
      - 0x3C87
 
 The four words differ from each other, so a frame received one to three beats off
-its phase never equals the training frame. Changes of enable and training take
-effect at a step boundary, so no frame mixes beats of two settings.
+its phase never equals the training frame. The frame register loads the whole frame
+of step *s* at edge E(s) + 13 with the enable and training held before that edge,
+so no frame mixes beats of two settings.
 
-The frame carries the local bits only if the clk_half data branch received the edge
-E(s) + 12 that loads them into the local select register. Otherwise the frame of
-step *s* is zero on every link, and the block's own slot of the vector of step *s*
-is zero.
+The frame carries the local bits of step *s* only if the clk_half data branch ran
+in each of the steps *s* to *s* + 3 (section Gating and idle). Otherwise the frame
+of step *s* is zero on every link in data mode, and the block's own slot of the
+vector of step *s* is zero.
 
 Group position and group latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,12 +404,12 @@ hold at edge E(s) + 19 + L.
 Alignment status
 ~~~~~~~~~~~~~~~~
 
-LINK_STATUS[k] reports the alignment of link *k*. While the link is enabled and in
-training mode, bit ``aligned`` is updated once per step, and it is 1 when the frame
-last held equals the training frame. It is 0 while the link is disabled or not in
-training. Bit ``seen`` is set whenever ``aligned`` is set, and it is cleared when
-the link enters training mode and by ``rst_fast_n``. Frames that arrive one to three
-cycles off the programmed phase, from a partner out of step or a wrong L, give
+LINK_STATUS[k] reports the alignment of link *k*. Both bits are updated once per
+step. Bit ``aligned`` is 1 when the link is enabled and in training mode and the
+frame last held equals the training frame, and 0 otherwise. Bit ``seen`` is set
+whenever ``aligned`` is set, is kept while the link stays enabled, also in data
+mode, and is cleared while the link is disabled and by ``rst_fast_n``. Frames that
+arrive one to three cycles off the programmed phase, from a partner out of step or a wrong L, give
 ``aligned`` = 0. An error of a whole step cannot be seen, because the training frame
 is the same in every step.
 
@@ -431,9 +437,10 @@ register 1, three further beats, L, input register 1, frame hold 1). The vector
 register takes both at the first step boundary after the frame hold loads, which is
 (8 + 4⌈L/4⌉) / 4 = 2 + ⌈L/4⌉ steps after E(s) + 12.
 
-After GROUP_LATENCY or GROUP_POS is written while a link is enabled, the vectors of
-the next 12 steps are not specified. Both registers are meant to be written while
-every link is disabled.
+After GROUP_LATENCY is written while a link is enabled, the vectors of the next 12
+steps are not specified, because the frame hold moves to the new phase at once. It
+is meant to be written while every link is disabled. The vectors follow a write of
+GROUP_POS as section Write timing gives.
 
 
 Latencies
@@ -894,6 +901,64 @@ Registers that are read while the logic behind them changes return the value of
 one clk_half cycle within the request.
 
 
+Write timing
+------------
+
+Each data word of a WRITE moves at a rising edge W of ``pkt_clk``. The register that
+it writes takes the new value at edge A = W + 4, and reads answered after the
+response return it. The logic behind the register uses the new value as the table
+gives, with the steps and edges of section Edges, steps and phases. V is the edge
+at which the vector register loads (section Local delay), and *c* is the clk_fast
+cycle in which the low beat of a sample is on ``probe_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - register
+     - the new value is used
+   * - GATES
+     - from step *n*, the first step with E(n) > A (section Gating and idle)
+   * - GROUP_POS
+     - in the vectors loaded at edges V > A + 4
+   * - GROUP_LATENCY
+     - by the frame hold of each link from edge A, and for the own slot in the
+       vectors loaded at edges V > A + 4
+   * - LINK_CTRL[k]
+     - in the frames of the steps *s* with E(s) + 13 > A, and in the vectors loaded
+       at edges V > A + 4
+   * - UNIT_CTRL[u]
+     - the committed set, from the first step *s* with E(s) ≥ W
+   * - UNIT_MASK[u] to UNIT_THRESHOLD[u]
+     - in the shadow from A, and in the active set from the next commit
+   * - UNIT_COUNT[u]
+     - the counter restarts from 0 with the first sample of the first step *s*
+       with E(s) ≥ W, so it holds the count of the samples of step *s* on
+   * - LOCAL_SELECT[j]
+     - in the local bits of the steps *s* with E(s) + 12 > A
+   * - SEQ_CTRL[q], SEQ_START[q]
+     - at the first clk_qtr edge after W + 6 (section Commands)
+   * - program memory
+     - words 0 to 6 in the staging register from A, and word 7 writes the line at
+       the first clk_qtr edge after W + 6
+   * - CAP_CTRL
+     - ``start``: the first sample stored, at entry 0, is the first valid one with
+       *c* + 3 ≥ A. ``stop``: the last sample stored is the last valid one with
+       *c* + 3 ≤ A − 4.
+   * - CAP_POST
+     - if A comes before the clk_half edge that takes the capture trigger
+   * - CAP_LANE[k]
+     - as word *k* of the entries of samples with *c* + 5 > A
+
+Each step *s* therefore uses every unit, select and link setting entirely old or
+entirely new. UNIT_CTRL and UNIT_COUNT apply to the step that starts at W or W + 2,
+LOCAL_SELECT to the local bits loaded at the first step boundary after A, and
+LINK_CTRL to the frame loaded at the first edge E(s) + 13 after A. These steps
+assume that the clk_half data branch runs through them. With the branch stopped, the
+samples held in the unit pipeline are evaluated with the set in effect when they
+move on.
+
+
 Gating and idle
 ---------------
 
@@ -921,17 +986,52 @@ enabled.
 
 The clk_fast links and clock control, and the clk_half control branch (packet port,
 configuration registers, ``pkt_clk``), always run. A packet can therefore always
-leave idle. A write of GATES changes all three gates at one step boundary, and its
-response is sent once the new setting is in effect. A stopped branch keeps its
-register contents and continues from them when it starts again.
+leave idle. A write of GATES changes all three gates together, in the last cycle of
+a step while both divided clocks are low, and its response is sent once the new
+setting is in effect. A stopped branch keeps its register contents and continues
+from them when it starts again.
 
-While probe_run is 0 no sample is valid. While half_run is 0 the local bits are zero
-on every link and in the block's own slot. While qtr_run is 0 ``trig_clk`` is stopped
-low and ``trig_out`` keeps the value of its last edge, which the receiver sees again
-at the first ``trig_clk`` edge after the branch restarts. The capture trigger is held
-in the same way. To avoid a repeated trigger, halt every sequencer and wait two
-steps before qtr_run is cleared. The vectors of the first D + 1 steps after the
-clk_qtr branch restarts are not specified.
+The setting written by a GATES write is in effect from step *n*, the first step
+that starts after the edge A at which the write's register takes it (section Write
+timing). The gates change at edge E(n) − 1, so edge E(n) is the first edge of each
+branch with the new setting. Every step then has one setting, and the effects of a
+change from step *n* are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - enable
+     - cleared in step n
+     - set in step n
+   * - probe_run
+     - The second sample of step n − 1 and later samples are invalid.
+     - The second sample of step n − 1 is the first that can be valid.
+   * - half_run
+     - The samples of steps n − 1 onward are not evaluated. The samples of earlier
+       steps that are in the unit pipeline are held there, and are evaluated and
+       counted after the restart. The frames of steps n − 3 onward carry zeros.
+     - The samples of step n − 1 onward are evaluated. The frames of steps n − 3
+       to n − 1 carry zeros as well, and step n is the first whose local bits are
+       carried.
+   * - qtr_run
+     - The sequencers, the exchange and ``trig_clk`` stop after edge E(n − 1).
+     - They restart at edge E(n).
+
+The samples of step *s* are evaluated when half_run is in effect in step *s* + 1,
+in which they enter the sample register, and the frame of step *s* and the own slot
+of the vector of step *s* carry its local bits when half_run is in effect in each of
+the steps *s* to *s* + 3. Steps *s* to *s* + 3 cover the evaluation of step *s* and
+the load of its local bits at edge E(s) + 12.
+
+While half_run is 0 the capture ring stores nothing, and a capture trigger that
+comes and goes while the branch is stopped is not taken. While qtr_run is 0
+``trig_clk`` is stopped low and ``trig_out`` keeps the value of its last edge, which
+the receiver sees again at the first ``trig_clk`` edge after the branch restarts.
+The capture trigger is held in the same way, and so is the ``trig_in`` register,
+whose value the local bits keep using. To avoid a repeated trigger, halt every
+sequencer and wait two steps before qtr_run is cleared. The vectors of the first
+D + 1 steps after the clk_qtr branch restarts are not specified.
 
 A reset of a divided domain runs that domain's branch while it is asserted, even
 with its gate closed, so that the logic behind it is cleared. GATES is cleared to
@@ -964,7 +1064,8 @@ they leave reset at the same edge as the logic.
      - asynchronous, synchronized in clk_half
      - 4 clk_half cycles (8 clk_fast cycles)
      - packet port and program line staging, GROUP_POS, GROUP_LATENCY, LINK_CTRL,
-       unit registers and counters, local selects, capture registers and state
+       the sample register, unit registers, pipelines and counters, local selects
+       and the local select register, capture registers and state
    * - rst_qtr_n
      - asynchronous, synchronized in clk_half, then in clk_qtr
      - 4 clk_qtr cycles (16 clk_fast cycles)
@@ -1036,8 +1137,10 @@ same way.
      - Q3
 
 For ``rst_half_n``, ``pkt_in_ready`` rises at the edge at which the logic works
-again. GATES, LINK_STATUS and the clk_qtr domain are not affected. Because LINK_CTRL and the local selects are
-cleared, the links send zeros from the reset on.
+again. GATES and the clk_qtr domain are not affected. Because LINK_CTRL and the
+local selects are cleared, the links send zeros from the reset on. LINK_STATUS is
+not reset, but with its link disabled both bits read 0 from the first update after
+LINK_CTRL is cleared, one step later at most.
 
 For ``rst_qtr_n``, STATUS bit 4 is 1 while the clk_qtr logic is in reset, and every
 request for a sequencer register or a program memory is answered RESET. The local
@@ -1075,6 +1178,10 @@ Transfers cut by a reset
    * - GATES write, clk_half to clk_fast
      - rst_half_n
      - The new setting takes effect entirely or not at all.
+   * - unit commit or counter clear in progress
+     - rst_half_n
+     - Cancelled. The unit leaves reset with the reset values of its shadow and
+       active sets and a counter of 0.
    * - capture trigger, clk_qtr to clk_half
      - rst_qtr_n
      - The trigger is taken once or not at all.
@@ -1115,19 +1222,21 @@ Requests that meet
    * - capture registers read while the capture writes
      - Allowed. The value of one clk_half cycle within the request.
    * - unit configuration written during evaluation
-     - Each step uses the old or the new set entirely. The new set applies from a
-       step boundary no later than the second one after the response.
+     - Each step uses the old or the new set entirely, switching at the step of
+       section Write timing.
    * - UNIT_COUNT cleared during counting
-     - The counter restarts from 0 at a step boundary no later than the second one
-       after the response. Counts before it are lost.
+     - The counter restarts from 0 at the step of section Write timing. The counts
+       of earlier steps are lost.
    * - LOCAL_SELECT or LINK_CTRL written during evaluation
      - The bit or frame of each step follows the old or the new value entirely,
-       switching at a step boundary no later than the second one after the
-       response.
+       switching at the step of section Write timing.
    * - CAP_LANE written during capture
-     - Each word of an entry follows the old or the new value.
+     - Each word of an entry follows the old or the new value, switching at the
+       sample of section Write timing.
    * - CAP_POST written during capture
-     - Used if written before the trigger is taken.
+     - Used if its register takes it before the edge that takes the trigger.
+   * - CAP_CTRL written while samples arrive
+     - The samples stored are those of section Write timing.
    * - capture trigger in the clk_half cycle of a stop or start
      - Order free. The capture stops or restarts, and ``triggered`` may be set.
    * - several sequencers on one trigger bit or on the capture trigger
