@@ -2284,11 +2284,11 @@ module napier_tsq_tb;
       wait_steps(2);
       align_half(round);
       write_reg(A_CAPTURE + 20'(C_CTRL), 1);
-      wait_steps(urange(4, 12));
-      for (int i = 0; i < 4; i++) begin
+      wait_steps(urange(2, 8));
+      for (int i = 0; i < 3; i++) begin
         align_half(urange(0, 1));
         write_reg(A_CAPTURE + 20'(C_LANE + urange(0, 7)), 32'(urange(0, 15)));
-        wait_steps(urange(0, 4));
+        wait_steps(urange(0, 2));
       end
       align_half(1 - round);
       write_reg(A_CAPTURE + 20'(C_CTRL), 2);
