@@ -13,7 +13,7 @@ proc output_net_of {cell} {
 }
 
 # Loads of a trunk, behind which its delay buffers go. The clk_fast trunk leaves the
-# divider, the bypass legs and the probe gate on the root net.
+# root gates on the root net.
 proc trunk_loads {tree} {
   set nets {
     fast u_clocks/u_fast_mux/u_mux_cell probe u_clocks/u_probe_gate/u_icg
@@ -86,12 +86,12 @@ proc tree_delays {spread} {
   return $delay
 }
 
-# The clk_fast leaves must stay at 380 ps while the divided ones may reach 440, so the
-# clk_fast trees are set this much ahead of the divided trees that they meet. The probe
-# tree meets only the data tree, and a shorter probe tree needs less hold padding at
-# the probe pins.
+# Lead of each tree over the divided trees that it meets. Every tree starts at the same
+# root, so clk_fast is centred on its crossings. The probe tree meets only the data
+# tree, and its registers count among the clk_fast leaves, which must stay within
+# 60 ps of each other, so it leads by 10 ps only.
 proc tree_lead {tree} {
-  dict get {fast 30.0 probe 40.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
+  dict get {fast 0.0 probe 10.0 half_ctrl 0.0 half_data 0.0 qtr 0.0} $tree
 }
 
 proc mean_tree_arrival {sinks tree} {
@@ -100,22 +100,6 @@ proc mean_tree_arrival {sinks tree} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength [dict get $sinks $tree]]}]
-}
-
-# The control gate's enable is tied high, and a timer passes no clock edge through a gate
-# whose enable is constant, so the tie is taken off while the trees are measured.
-set tied_enables {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match {u_clocks*} [$inst getName]]} continue
-  set enable [$inst findITerm ENA]
-  set net [$enable getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
-      lappend tied_enables [list $enable $net]
-      $enable disconnect
-    }
-  }
 }
 
 estimate_parasitics -placement
@@ -129,7 +113,8 @@ print_spread "before" $spread
 for {set round 0} {$round < 2} {incr round} {
   set wanted [tree_delays $spread]
   dict for {tree delay} $wanted {
-    if {$delay < 8} continue
+    # one delay buffer adds 25 to 30 ps, so a smaller wish would overshoot
+    if {$delay < 20} continue
     set before [mean_tree_arrival $sinks $tree]
     set loads [trunk_loads $tree]
     set added 0
@@ -149,7 +134,3 @@ for {set round 0} {$round < 2} {incr round} {
 }
 print_spread "after" $spread
 
-foreach tied $tied_enables {
-  lassign $tied enable net
-  $enable connect $net
-}

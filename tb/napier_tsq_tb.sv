@@ -185,8 +185,6 @@ module napier_tsq_tb;
   logic neg_in_valid = 0;
   logic neg_out_ready = 0;
   logic [3:0] neg_trig_out;
-  logic neg_pkt_clk;
-  logic neg_trig_clk;
 
   always @(negedge clk_fast) if (!scan_phase) begin
     neg_ready = pkt_in_ready;
@@ -196,14 +194,6 @@ module napier_tsq_tb;
     neg_in_valid = pkt_in_valid;
     neg_out_ready = pkt_out_ready;
     neg_trig_out = trig_out;
-    if (total_edges > 2) begin
-      if (pkt_clk !== pkt_level)
-        fail("pkt_clk changed between clk_fast edges");
-      if (trig_clk !== trig_level)
-        fail("trig_clk changed between clk_fast edges");
-    end
-    neg_pkt_clk = pkt_clk;
-    neg_trig_clk = trig_clk;
   end
 
   // forwarded clock edges, counted separately to catch glitches
@@ -220,6 +210,35 @@ module napier_tsq_tb;
   always @(posedge trig_clk)
     if (total_edges > 20)
       trig_posedges++;
+
+  // trig_clk stopped low while qtr_run is 0
+  // The response to a GATES write is sent only once the write is in effect, so the step
+  // at which qtr_run fell is not known exactly. trig_clk is therefore checked from four
+  // whole steps after that response until the next GATES write is sent or rst_fast_n falls.
+  int qtr_stop_step = NEVER;
+  int qtr_stop_cycles = 0;
+
+  function automatic bit qtr_stop_checked();
+    return !scan_phase && edge_count >= 0 && current_step() >= qtr_stop_step + 4;
+  endfunction
+
+  always @(posedge trig_clk)
+    if (qtr_stop_checked())
+      fail($sformatf("trig_clk rose while qtr_run is 0, in step %0d, %0d steps after GATES cleared it", current_step(),
+                     current_step() - qtr_stop_step));
+
+  always @(posedge clk_fast) begin
+    #(drive_ns);
+    if (qtr_stop_checked()) begin
+      qtr_stop_cycles++;
+      checks++;
+      if (trig_clk !== 1'b0)
+        fail($sformatf("trig_clk %b while qtr_run is 0", trig_clk));
+    end
+  end
+
+  always @(negedge rst_fast_n)
+    qtr_stop_step = NEVER;
 
   // Reset windows seen from the pins. Edge H1 is the first pkt_clk rise after a pin
   // changes, Q1 the first trig_clk rise after H3 of rst_qtr_n.
@@ -594,12 +613,75 @@ module napier_tsq_tb;
     end
   endfunction
 
+  // Forwarded clock changes are judged at the middle of each clk_fast phase, once the
+  // edge that made them has settled. Changes at time zero are the initial values.
+  real fast_rise_ns = 0;
+  real fast_fall_ns = 0;
+  int pkt_changes = 0;
+  int trig_changes = 0;
+  real pkt_change_ns = 0;
+  real trig_change_ns = 0;
+  logic pkt_phase_level = 1'b0;
+  logic trig_phase_level = 1'b0;
+
+  always @(posedge clk_fast)
+    fast_rise_ns = $realtime;
+
+  always @(pkt_clk)
+    if ($realtime > 0) begin
+      pkt_changes++;
+      pkt_change_ns = $realtime;
+    end
+
+  always @(trig_clk)
+    if ($realtime > 0) begin
+      trig_changes++;
+      trig_change_ns = $realtime;
+    end
+
+  // a forwarded clock over the clk_fast phase that ends here: low in every low phase, and
+  // changed once, at the clk_fast edge that began the phase, or not at all
+  function automatic void forwarded_phase(string name, logic level, logic previous, int changes, real change_ns,
+                                          real edge_ns, bit high);
+    string edge_name;
+    edge_name = "falling";
+    if (high)
+      edge_name = "rising";
+    checks++;
+    if (!high && level !== 1'b0)
+      fail($sformatf("%s %b in the low phase of clk_fast", name, level));
+    if (level === previous ? changes != 0 : changes != 1 || change_ns != edge_ns)
+      fail($sformatf("%s went from %b to %b with %0d changes around the %s edge of clk_fast, the last %0.3f ns after it",
+                     name, previous, level, changes, edge_name, change_ns - edge_ns));
+  endfunction
+
+  task automatic forwarded_phases(real edge_ns, bit high);
+    forwarded_phase("pkt_clk", pkt_clk, pkt_phase_level, pkt_changes, pkt_change_ns, edge_ns, high);
+    forwarded_phase("trig_clk", trig_clk, trig_phase_level, trig_changes, trig_change_ns, edge_ns, high);
+    pkt_phase_level = pkt_clk;
+    trig_phase_level = trig_clk;
+    pkt_changes = 0;
+    trig_changes = 0;
+  endtask
+
+  // middle of the low phase
+  always @(negedge clk_fast) begin
+    fast_fall_ns = $realtime;
+    #(drive_ns);
+    if (!scan_phase && total_edges > 0) begin
+      forwarded_phases(fast_fall_ns, 0);
+      pkt_level = pkt_clk;
+      trig_level = trig_clk;
+    end
+  end
+
   // clock checks for the cycle that starts at this edge
   task automatic clock_checks();
     bit pkt_now;
     bit trig_now;
     bit pkt_rise;
     bit trig_rise;
+    forwarded_phases(fast_rise_ns, 1);
     pkt_now = pkt_clk;
     trig_now = trig_clk;
     pkt_rise = pkt_now && !pkt_level;
@@ -620,7 +702,7 @@ module napier_tsq_tb;
       bit want_pkt;
       bit want_trig;
       want_pkt = edge_count >= 8 && edge_count % 2 == 0;
-      want_trig = edge_count >= 8 && edge_count % 4 < 2;
+      want_trig = edge_count >= 8 && edge_count % 4 == 0;
       checks++;
       if (pkt_now !== want_pkt || trig_now === 1'b1 && !want_trig || trig_now === 1'bx)
         fail($sformatf("forwarded clocks at edge %0d after release: pkt_clk %b trig_clk %b, expected %b %b",
@@ -685,9 +767,10 @@ module napier_tsq_tb;
         fail($sformatf("trig_out %h at edge %0d after the rst_fast_n release", trig_out, edge_count));
     end
 
-    // the forwarded clocks may rise at the edge that first samples rst_fast_n low, and not after it
-    if (edge_count < 0 && reset_edges >= 2 && epoch > 0 && (pkt_rise || trig_rise))
-      fail($sformatf("pkt_clk or trig_clk rose %0d edges into rst_fast_n", reset_edges - 1));
+    // The forwarded clocks may rise at the edge that first samples rst_fast_n low, and not
+    // after it. At power-up that is the first edge.
+    if (edge_count < 0 && reset_edges >= 2 && (pkt_clk !== 1'b0 || trig_clk !== 1'b0))
+      fail($sformatf("pkt_clk %b trig_clk %b at edge R + %0d of rst_fast_n", pkt_clk, trig_clk, reset_edges - 1));
     pkt_level = pkt_now;
     trig_level = trig_now;
   endtask
@@ -961,6 +1044,8 @@ module napier_tsq_tb;
   endfunction
 
   function automatic void submit(tsq_packet request, output int ticket);
+    if (request.words[0][31:28] == OP_WRITE && request.words[0][19:0] == A_GATES)
+      qtr_stop_step = NEVER;
     foreach (request.words[i]) begin
       tx_words.push_back(request.words[i]);
       tx_last.push_back(request.last[i]);
@@ -1292,7 +1377,12 @@ module napier_tsq_tb;
   endfunction
 
   task automatic write_gates(bit [2:0] value);
-    write_reg(A_GATES, {29'h0, value});
+    bit [31:0] words[$];
+    bit [3:0] status;
+    words.push_back({29'h0, value});
+    write_words(A_GATES, words, status);
+    if (status == ST_OK && !value[2])
+      qtr_stop_step = current_step() + 1;
     wait_steps(3);
   endtask
 
@@ -2441,6 +2531,40 @@ module napier_tsq_tb;
     wait_steps(20);
     own_slot_watch = 0;
     expect_equal("own slot compared with the frames", own_slot_checks > 40, 1);
+
+    // Idle with sequencers 0 and 1 still running, then rst_qtr_n of minimum length. The
+    // reset runs the clk_qtr branch behind its closed gate, and trig_clk must stay low.
+    begin
+      bit [3:0] held;
+      int watched;
+      int first_edge;
+      expect_equal("sequencers 0 and 1 firing before idle", trig_out[1:0] != 2'b00, 1);
+      write_gates(3'b000);
+      held = trig_out;
+      wait_steps(4);
+      expect_equal("trig_out held in idle", trig_out, held);
+      watched = qtr_stop_cycles;
+      first_edge = edge_count;
+      qtr_pulse(16);
+      wait_steps(8);
+      expect_equal("trig_out after rst_qtr_n in idle", trig_out, 4'h0);
+      expect_equal("clk_fast cycles with trig_clk checked across rst_qtr_n", qtr_stop_cycles - watched,
+                   edge_count - first_edge);
+      model.qtr_in_reset = 0;
+      check_reg(A_STATUS);
+
+      // restart: the receiver sees the cleared trig_out, and the sequencers stay halted
+      fork
+        write_gates(3'b111);
+        for (int i = 1; i <= 8; i++) begin
+          @(posedge trig_clk);
+          expect_equal($sformatf("trig_out at trig_clk edge %0d after idle", i), neg_trig_out, 4'h0);
+        end
+      join
+      check_reg(A_STATUS);
+      for (int q = 0; q < NUM_SEQ; q++)
+        check_reg(A_SEQ + 20'(16 * q + S_STATE));
+    end
   endtask
 
   // GATES writes that stop and restart the data branch, their data words in either
@@ -3099,6 +3223,7 @@ module napier_tsq_tb;
   // random start: garbage on the inputs, requests included when asked
   task automatic garbage(int cycles, bit packets);
     unknown_begin();
+    qtr_stop_step = NEVER;
     rx_discard = packets;
     for (int i = 0; i < cycles; i++) begin
       @(posedge clk_fast);
@@ -3204,17 +3329,28 @@ module napier_tsq_tb;
     end
   endtask
 
-  // in test mode the bypass legs feed both forwarded clocks from scan_clk
+  // In test mode the bypass legs feed both forwarded clocks from scan_clk, each of which
+  // changes once at every scan_clk edge.
   task automatic scan_clock_check();
+    real scan_edge_ns;
     scan_phase = 1;
     #(period_ns * 2.0);
     test_mode = 1;
+    #1.0;
+    pkt_changes = 0;
+    trig_changes = 0;
     for (int i = 0; i < 16; i++) begin
       scan_clk = ~scan_clk;
+      scan_edge_ns = $realtime;
       #2.5;
       checks++;
       if (pkt_clk !== scan_clk || trig_clk !== scan_clk)
         fail($sformatf("test mode: pkt_clk %b trig_clk %b with scan_clk %b", pkt_clk, trig_clk, scan_clk));
+      if (pkt_changes != 1 || trig_changes != 1 || pkt_change_ns != scan_edge_ns || trig_change_ns != scan_edge_ns)
+        fail($sformatf("test mode: pkt_clk changed %0d times, trig_clk %0d times, at a scan_clk edge", pkt_changes,
+                       trig_changes));
+      pkt_changes = 0;
+      trig_changes = 0;
       #2.5;
     end
     test_mode = 0;

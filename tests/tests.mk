@@ -1,7 +1,7 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-chains reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows idle-ratio \
-  test-idle-ratio
+.PHONY: scan-sim scan-chains test-bench-trig-clk reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows \
+  idle-ratio test-idle-ratio power-table test-power-table
 
 DFT := build/dft
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -39,6 +39,21 @@ scan-sim: $(SCAN_CHAINS) $(SCAN_NETLIST) $(CELL_MODELS)
 	  grep -v -e " 0 wrong" -e "warning" $(SCAN_LOG) | tail -20; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SCAN_LOG)
 
+# the testbench must fail a trig_clk that runs while a reset holds the stopped clk_qtr branch open
+BENCH_CASE := $(DFT)/bench_case
+BENCH_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(BENCH_CASE)/rtl/%,$(DESIGN_FILES)) tb/tsq_model.sv \
+  tb/napier_tsq_tb.sv
+
+test-bench-trig-clk: $(CELL_MODELS)
+	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE) && cp -r rtl $(BENCH_CASE)/rtl
+	@patch -s -p2 -d $(BENCH_CASE)/rtl < tests/cases/bench_trig_clk_qtr_idle.patch
+	@$(call bench_sim,idle,7) > $(BENCH_CASE)/case.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_CASE)/case.log; then \
+	    tail -5 $(BENCH_CASE)/case.log; echo "testbench passed a trig_clk running with qtr_run 0"; exit 1; fi
+	@grep -q "ERROR .*trig_clk rose while qtr_run is 0" $(BENCH_CASE)/case.log || \
+	  { tail -20 $(BENCH_CASE)/case.log; echo "testbench failed for another reason"; exit 1; }
+	@echo "testbench fails on tests/cases/bench_trig_clk_qtr_idle.patch, as expected"
+
 # the resets at their minimum lengths from power-up, on the RTL
 RESET_X_RTL ?= rtl
 RESET_X_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(RESET_X_RTL)/%,$(DESIGN_FILES)) \
@@ -53,6 +68,18 @@ reset-x-sim: $(CELL_MODELS)
 	  grep -v "warning" $(RESET_X_LOGS)/$$order.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(RESET_X_LOGS)/$$order.log; then failed=1; fi; \
 	done; exit $$failed
+
+# a pkt_clk that stays high through the low phase of clk_fast must fail
+RESET_X_CASE := $(DFT)/reset_x_case
+
+test-reset-x-sim: $(CELL_MODELS)
+	@rm -rf $(RESET_X_CASE) && mkdir -p $(RESET_X_CASE) && cp -r rtl $(RESET_X_CASE)/rtl
+	@patch -s -p2 -d $(RESET_X_CASE)/rtl < tests/cases/reset_x_pkt_clk_stretched.patch
+	@if $(MAKE) --no-print-directory reset-x-sim RESET_X_RTL=$(RESET_X_CASE)/rtl > $(RESET_X_CASE)/case.log 2>&1; then \
+	  tail -5 $(RESET_X_CASE)/case.log; echo "reset simulation passed a stretched pkt_clk"; exit 1; fi
+	@grep -q "FAIL pkt_clk 1 in the low phase of clk_fast" $(RESET_X_CASE)/case.log || \
+	  { tail -20 $(RESET_X_CASE)/case.log; echo "reset simulation failed for another reason"; exit 1; }
+	@echo "reset simulation fails on tests/cases/reset_x_pkt_clk_stretched.patch, as expected"
 
 reset-random-sim: $(CELL_MODELS)
 	@mkdir -p $(RESET_X_LOGS)
@@ -106,3 +133,34 @@ test-idle-ratio:
 	@grep -q "figure macro_power_mw missing" $(DFT)/idle_ratio_case.log || \
 	  { cat $(DFT)/idle_ratio_case.log; echo "idle ratio check failed for another reason"; exit 1; }
 	@echo "idle ratio check fails on tests/cases/power_report_missing_figure.json, as expected"
+
+# clock cells of the final layout by tree
+CLOCK_CELLS := $(BUILD)/final/clock_cells.tsv
+
+$(CLOCK_CELLS): $(BUILD)/final/$(DESIGN).def flow/clock_cells.tcl
+	@CLOCK_CELLS_DEF=$< CLOCK_CELLS_FILE=$@.new openroad -no_init -no_splash -exit flow/clock_cells.tcl > $(basename $@).log 2>&1 || \
+	  { tail -20 $(basename $@).log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $(basename $@).log
+
+# power of both windows and of each clock tree, named by the run and commit of the layout
+POWER_RUN ?=
+POWER_COMMIT ?=
+POWER_TABLE ?= doc/power_figures.rst
+
+power-table: $(CLOCK_CELLS)
+	python3 flow/power_table.py --run "$(POWER_RUN)" --commit "$(POWER_COMMIT)" --clock-cells $(CLOCK_CELLS) \
+	  --out $(POWER_TABLE) $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
+
+# an idle instance list without one clock cell must fail, and write no table
+test-power-table:
+	@mkdir -p $(DFT)
+	@rm -f $(DFT)/power_table_case.rst
+	@if python3 flow/power_table.py --run case --commit case --clock-cells tests/cases/power_table/clock_cells.tsv \
+	  --out $(DFT)/power_table_case.rst tests/cases/power_table/full/report.json tests/cases/power_table/idle/report.json \
+	  > $(DFT)/power_table_case.log; then \
+	  cat $(DFT)/power_table_case.log; echo "power table passed a bad instance list"; exit 1; fi
+	@grep -q "1 clock cells not in the instance list, first clkbuf_4_qtr" $(DFT)/power_table_case.log || \
+	  { cat $(DFT)/power_table_case.log; echo "power table failed for another reason"; exit 1; }
+	@test ! -e $(DFT)/power_table_case.rst || { echo "power table wrote a table from a bad instance list"; exit 1; }
+	@echo "power table fails on tests/cases/power_table, as expected"
