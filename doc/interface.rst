@@ -1036,8 +1036,10 @@ sequencer and wait two steps before qtr_run is cleared. The vectors of the first
 D + 1 steps after the clk_qtr branch restarts are not specified.
 
 A reset of a divided domain runs that domain's branch while it is asserted, even
-with its gate closed, so that the logic behind it is cleared. GATES is cleared to
-0x7, all branches running, only by ``rst_fast_n``.
+with its gate closed, so that the logic behind it is cleared. ``trig_clk`` stays low
+through a ``rst_qtr_n`` while qtr_run is 0, and the receiver sees the cleared
+``trig_out`` at the first ``trig_clk`` edge after the branch restarts. GATES is
+cleared to 0x7, all branches running, only by ``rst_fast_n``.
 
 
 Resets
