@@ -16,3 +16,4 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 009-signoff-pass,2026-12-24,dc2502b,signoff,0.8,0,7.6,0,0,15919.1,66.3,full5: SIGNOFF PASS; idle ratio 14.1%; crossings within 57.5 ps; insertion 444 to 517 ps open
 010-divider-output,2026-12-24,t1 (e9368de with divider and group gate changes),global route,,,,1,,,,one M2 edge at capacity; placement wire 7.6% longer; not adopted
 010-divider-output,2026-12-24,t2 (e9368de with the divider change),"signoff --only slack,electrical,clocks",38.1,,7.1,0,,,,slack electrical and clocks pass; insertion 397 to 486 ps; crossing 60.3 ps over 60; not adopted
+012-exact-write-timing,2026-12-24,6c4b3fb,"signoff --only bench,mutants,coverage",,,,,,,,bench 11 of 11; mutants 100% of all and 90% of control; survivors 98 and 105 unobservable; lines 99.4% and branches 98.7%
