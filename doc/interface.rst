@@ -198,8 +198,18 @@ budget of ``rst_fast_n`` equals that of the links, because its release is
 distributed to the group in the same way. Every port is specified with a
 BUFx4_ASAP7_75t_R driver and a 4 fF load.
 
+The minimum budgets are 0 at every port that has a budget. An input may change
+from the rising edge of its clock on, and an output changes no earlier than that
+edge, each counted where its budget counts. For the north ports this is the
+forwarded clock's edge at its own pin, so the receiver needs no hold margin beyond
+its own.
+
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0, and
-``scan_out`` carries no information. Scan is described in the Napier-TSQ design
+``scan_out`` carries no information. ``test_mode`` may change only while ``clk_fast``
+and ``scan_clk`` are both stopped low, since the root clock mux is not glitch-free.
+Shift loads every register with scanned data and writes the SRAMs at random, so
+their contents are lost, and a group-wide ``rst_fast_n`` must follow before
+functional use. Scan is described in the Napier-TSQ design
 document, section Test mode.
 
 
@@ -1028,8 +1038,9 @@ the load of its local bits at edge E(s) + 12.
 
 While half_run is 0 the capture ring stores nothing, and a capture trigger that
 comes and goes while the branch is stopped is not taken. While qtr_run is 0
-``trig_clk`` is stopped low and ``trig_out`` keeps the value of its last edge, which
-the receiver sees again at the first ``trig_clk`` edge after the branch restarts.
+``trig_clk`` is stopped low and ``trig_out`` keeps the value of its last edge. The
+receiver, which saw no edge since, takes that value once, at the first ``trig_clk``
+edge after the branch restarts.
 The capture trigger is held in the same way, and so is the ``trig_in`` register,
 whose value the local bits keep using. To avoid a repeated trigger, halt every
 sequencer and wait two steps before qtr_run is cleared. The vectors of the first
@@ -1104,6 +1115,10 @@ and at edge 8 ``trig_out`` is 0. All logic works from edge 12, the start of step
 where ``pkt_in_ready`` rises, so a request word presented in the first ``pkt_clk``
 cycle after that edge is taken at edge 14.
 
+The network's logic at the north ports must be reset with every ``rst_fast_n`` of
+the block, since it gets no ``pkt_clk`` or ``trig_clk`` edge from edge R + 1 to
+edge 7 in which to drop a word that it presented across the reset.
+
 The release is a timed event that aligns the dividers of a group. Every chip of the
 group must release ``rst_fast_n`` in the same clk_fast cycle. A ``rst_fast_n`` of
 one chip alone takes that chip out of step with the group, and the whole group must
@@ -1113,11 +1128,15 @@ rst_half_n and rst_qtr_n
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both pins pass a three-stage synchronizer on the clk_half control branch, which
-never stops. The synchronized ``rst_qtr_n`` then passes two further stages on
-clk_qtr. Edge H1 is the first rising edge of ``pkt_clk`` at which the first stage
-takes the new value of the pin. That is the first edge after the change, or the next
-one when the change falls within the setup window of the first stage. H2, H3 and so
-on are the following rising edges of ``pkt_clk``. For ``rst_qtr_n``, edge Q1 is the
+runs in idle but stops with the other divided clocks under ``rst_fast_n``. The
+synchronized ``rst_qtr_n`` then passes two further stages on clk_qtr. Edge H1 is the
+first rising edge of clk_half at which the first stage takes the new value of the
+pin. That is the first edge after the change, or the next one when the change falls
+within the setup window of the first stage. H2, H3 and so on are the following
+rising edges of clk_half. Outside ``rst_fast_n`` these are the rising edges of
+``pkt_clk``. A pin released while ``rst_fast_n`` holds the block counts from the
+clk_half edges 4 and 6 after the release, which ``pkt_clk`` does not carry, so the
+logic then works from edge 12 as after ``rst_fast_n`` alone. For ``rst_qtr_n``, edge Q1 is the
 first rising edge of clk_qtr after H3, which is H4 or H5, and Q2 and Q3 are the
 clk_qtr rising edges that follow. A fall and a rise of the pin are counted in the
 same way.
@@ -1144,7 +1163,12 @@ same way.
 
 For ``rst_half_n``, ``pkt_in_ready`` rises at the edge at which the logic works
 again. GATES and the clk_qtr domain are not affected. Because LINK_CTRL and the
-local selects are cleared, the links send zeros from the reset on. LINK_STATUS is
+local selects are cleared, the links send zeros from the reset on. The reset
+therefore takes the chip out of the group's exchange. When the local select
+register is cleared between the frame load of a step (E(s) + 13) and its load into
+the delay line (E(s) + 16), the partners hold that step's bits while the block's
+own slot holds zeros. The group must bring the chip back as after a first
+configuration: GROUP_POS, GROUP_LATENCY and LINK_CTRL written, the links trained. LINK_STATUS is
 not reset, but with its link disabled both bits read 0 from the first update after
 LINK_CTRL is cleared, one step later at most.
 
