@@ -367,7 +367,9 @@ or are handled by the RTL or the constraints as stated.
        the clk_qtr logic can make up to two transitions before the reset takes
        hold when qtr_run is 0.
      - directed simulation before and after the fix; testbench check that
-       ``trig_clk`` never rises while qtr_run is 0
+       ``trig_clk`` never rises while qtr_run is 0, and the idle test's
+       ``rst_qtr_n`` pulse with a sequencer left running (``make
+       test-bench-trig-clk`` shows it failing on the earlier RTL)
    * - D2
      - After half_run is cleared and set again, the frames and the block's own
        slot of the steps around the restart were said to carry stale local bits.
@@ -377,7 +379,8 @@ or are handled by the RTL or the constraints as stated.
      - The interface states exactly when the local bits stop and restart around a
        half_run change, and that samples in flight at the stop are counted and
        written when the branch restarts.
-     - testbench, local bits around half_run changes
+     - testbench idle test, frames checked around a stop and a restart of the
+       data branch in both clk_half cycles
    * - D3
      - ``rst_half_n`` whose first reset edge falls two cycles after a step's frame
        load leaves that step's bits in the frames but not in the own slot, so the
