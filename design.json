@@ -5,7 +5,6 @@
     "rtl/tsq_clock_gate.sv",
     "rtl/tsq_clock_mux.sv",
     "rtl/tsq_clock_buffer.sv",
-    "rtl/tsq_sync.sv",
     "rtl/tsq_reset_sync.sv",
     "rtl/tsq_program_ram.sv",
     "rtl/tsq_capture_ram.sv",

@@ -98,7 +98,7 @@ synthesized cell count nearest 85,000. The local vector stays 64 bits for any va
 
 SRAMs, clock gates, clock muxes, clock buffers and synchronizers are instantiated
 through the wrappers tsq_program_ram, tsq_capture_ram, tsq_clock_gate,
-tsq_clock_mux, tsq_clock_buffer, tsq_sync and tsq_reset_sync.
+tsq_clock_mux, tsq_clock_buffer and tsq_reset_sync.
 
 Each sequencer has its own copy of the vector register, because its two branches
 hold eight 256:1 literal selectors and the four sequencers together hold the 32
