@@ -325,9 +325,11 @@ Crossings
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The divided trees start later than the clk_fast tree by the divider, mux and gate
-delays, about 175 ps at the slow corner, so the clk_fast tree is padded to meet them.
-The budget is set per crossing, at the slow corner and from the ``clk_fast`` port:
+Every tree starts at the root mux, and the divided trees and the probe tree one root
+gate later (about 35 ps at the slow corner). The clock control branch of clk_half
+carries the nested gates of the configuration registers and is the deepest tree, so
+the other trees are padded to meet it. The budget, at the slow corner and from the
+``clk_fast`` port, is:
 
 .. list-table::
    :header-rows: 1
@@ -335,25 +337,33 @@ The budget is set per crossing, at the slow corner and from the ``clk_fast`` por
 
    * - leaves
      - arrival
-   * - clk_fast registers
-     - 340 to 380 ps
+   * - clk_fast registers, the probe tree's included
+     - at most 380 ps
    * - divided registers that launch or capture a crossing
-     - within 60 ps of their clk_fast partners, at most 440 ps
+     - within 60 ps of the register at the other end, at most 440 ps
    * - other divided registers and the macros
      - at most 450 ps
+   * - skew within each domain, and between the two registers of any crossing,
+       clk_half to clk_qtr included
+     - at most 60 ps, in both modes and at both corners
 
-The divided trunks run on M5 and M6 with strong buffers. The root cells in series
-ahead of the divided trees (fast mux, divider, its inverter, bypass mux and root
-gate), the port buffer and the divided trees themselves take SLVT cells, and each
-bypass leg takes delay cells that match the divider and inverter in shift. Each SRAM
-clock pin has a leaf buffer of its own beside the pin. After the tree is built, a
-scripted step measures the register pairs of each crossing and adds delay buffers on
-the trunk of the early side, so that the clk_fast tree lands 30 ps and the probe tree
-40 ps ahead of the divided trees that they meet. The insertion delay, the skew within each domain and
-the crossing-skew table (each crossing, its register pairs, and the worst
-launch-to-capture skew at every corner in both modes) are measured by the project's
-own scripts. A trial tree is measured at placement, before the outline is frozen.
-The figures are recorded in the run table.
+The clk_fast window was 340 to 380 ps while the divided trees started a divider and
+a bypass mux later than clk_fast, so that the padding of clk_fast stayed bounded.
+Every tree now starts at the same root, the crossings' 60 ps bound the padding, and
+only the specification's 380 ps remains.
+
+The root gates are taken off the root net while the trees are built, so that the tree
+builder makes a tree for each gate and one for the clk_fast registers alone, rather
+than one tree balanced through every gate to the deepest gated branch. The trunks run
+on M5 and M6 with strong buffers. The fast mux, the root gates, the port buffer and
+the divided trees take SLVT cells. Each SRAM clock pin has a leaf buffer of its own
+beside the pin. After the trees are built, a scripted step measures the register
+pairs of each crossing and adds delay buffers on the trunk of the early side, so
+that the middle of each crossing's spread comes to zero. The probe tree leads the
+data tree by 10 ps. The insertion delay, the skew within each domain and the
+crossing-skew table (each crossing between two trees, its register pairs, and the
+worst launch-to-capture skew at every corner in both modes) are measured by the
+project's own scripts. The figures are recorded in the run table.
 
 
 Gating and idle

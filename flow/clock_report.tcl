@@ -51,7 +51,7 @@ proc arrival {pin} {
 }
 
 # targets at the slow corner in the functional mode; skews everywhere
-set fast_window {340 380}
+set fast_latest 380
 set crossing_latest 440
 set divided_latest 450
 set skew_limit 60
@@ -102,8 +102,8 @@ dict for {domain pins} $by_domain {
   if {$high - $low > $skew_limit} {
     lappend miss "skew over $skew_limit"
   }
-  if {$budgets && $domain eq "clk_fast" && ($low < [lindex $fast_window 0] || $high > [lindex $fast_window 1])} {
-    lappend miss "outside $fast_window"
+  if {$budgets && $domain eq "clk_fast" && $high > $fast_latest} {
+    lappend miss "over $fast_latest"
   }
   if {$budgets && $domain ne "clk_fast"} {
     set late_crossing 0
