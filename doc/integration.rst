@@ -1,12 +1,19 @@
 Napier-TSQ integration notes
 ============================
 
-Napier-TSQ is delivered as one flat ASAP7 block, ``napier_tsq``, with signal routing
-on M2 to M7 and its top power straps on M8 and M9. The chip provides one clock and
-three resets for function, and a test clock and test controls for scan shift. The
-block forwards two clocks of its own for the debug network and the trigger logic.
-The ports, registers and their timing are specified in the Napier-TSQ interface
-document.
+Napier-TSQ is delivered as one flat ASAP7 block, ``napier_tsq``, closed at 1.2 GHz
+at the SS corner (0.63 V, 100 C) and checked at FF. Signals are routed on M2 to M7,
+which also carry the block's inner power straps, and M8 and M9 hold only its top
+power straps. The chip provides one clock, three resets and the test controls. The
+block forwards two clocks of its own, ``pkt_clk`` for the packet port and
+``trig_clk`` for the trigger bits. The ports, registers and their behaviour are
+specified in the Napier-TSQ interface document, and the structure behind them in
+the Napier-TSQ design document.
+
+Layout figures below come from run full5, the whole sign-off run on commit
+dc2502b, or from run handoff, which wrote the hand-off views of the full5 layout
+and read them back. Their run records are "Whole sign-off runs after the clock and
+gating changes" and "Hand-off views read back".
 
 
 Clocks
@@ -14,36 +21,217 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 10 20 55
+   :widths: 12 7 16 65
 
    * - clock
      - dir
-     - frequency
-     - notes
+     - period
+     - waveform and use
    * - clk_fast
      - in
-     - 1.2 GHz
-     - From the chip PLL, to the pin at the middle of the south edge. It is the
-       reference of the whole block and of the links.
+     - 833.3 ps (1.2 GHz)
+     - From the chip PLL. The constraints take a 50% duty cycle, high for
+       416.7 ps from each rising edge. Reference of the block and of the links.
    * - scan_clk
      - in
-     - 100 MHz
-     - From the test controller, used only while ``test_mode`` is 1.
+     - 10 ns (100 MHz)
+     - From the test controller, used only while ``test_mode`` is 1. It may be
+       stopped in function.
    * - pkt_clk
      - out
-     - 600 MHz
-     - clk_half of the block. The packet port is timed against it at its pin,
-       750 ps each way. It stops low during ``rst_fast_n``.
+     - 1666.7 ps (600 MHz)
+     - clk_half of the block. It rises at every second rising edge of
+       ``clk_fast`` and is high for the high phase of ``clk_fast``, 416.7 ps.
+       The packet port is timed against its rising edge at its pin.
    * - trig_clk
      - out
-     - 300 MHz
-     - clk_qtr of the block. ``trig_in`` and ``trig_out`` are timed against it at
-       its pin, 1,800 ps each way. It stops low during ``rst_fast_n`` and while the
-       clk_qtr branch is stopped, and runs during ``rst_qtr_n``.
+     - 3333.3 ps (300 MHz)
+     - clk_qtr of the block. It rises at every fourth rising edge of
+       ``clk_fast``, together with a rising edge of ``pkt_clk``, and is high for
+       416.7 ps. ``trig_in`` and ``trig_out`` are timed against its rising edge
+       at its pin.
 
-Every rising edge of ``trig_clk`` falls on a rising edge of ``pkt_clk``. Logic that
-receives ``trig_out`` must take it on ``trig_clk``, because the value stays on the
-pins while ``trig_clk`` is stopped.
+The block is closed with a setup uncertainty of 3% of each period (25 ps on
+clk_fast, 50 ps on clk_half, 100 ps on clk_qtr, 300 ps on scan_clk) and a hold
+uncertainty of 10 ps. The PLL's jitter must fit within these figures. The timing
+models carry no uncertainty, so the chip applies its own to them. The divided and
+forwarded clocks take their high phase from ``clk_fast``, and the root gates take
+their enables in its low phase, so a duty-cycle error of ``clk_fast`` shortens one
+or the other.
+
+``clk_fast`` and ``scan_clk`` meet in one AO22 cell at the root
+(``u_clocks/u_fast_mux``), which ``test_mode`` selects. The cell has no glitch
+protection, so ``test_mode`` must change only while both clocks are stopped low.
+Shift overwrites the phase counter, GATES and the other registers, and the memory
+contents are lost in it, so a ``rst_fast_n`` of the whole group must follow every
+test session before the block is used in function.
+
+In run full5 the clock reached the ``clk_fast`` registers 444 to 471 ps after the
+``clk_fast`` pin at SS, and the divided registers 473 to 517 ps after it, by the
+project's clock report. Both miss the specification's insertion delay (380 ps and
+450 ps) and stand as an open item of the sign-off configuration. The budgets of
+the west, east and south ports count from the mean clock arrival at the port
+registers, so the chip must take the block's insertion delay from the timing models
+rather than assume an ideal clock at the pin.
+
+``pkt_clk`` and ``trig_clk`` leave through a clock gate and a buffer each
+(``u_clocks/u_pkt_clk_gate``, ``u_pkt_clk_buf``, ``u_trig_clk_gate`` and
+``u_trig_clk_buf``). In run handoff, at the 4 fF budget load, ``pkt_clk`` rose
+607.8 to 636.8 ps after ``clk_fast`` at the block's pin at SS and 371.2 to 397.4 ps
+at FF, and ``trig_clk`` 654.9 to 685.3 ps and 381.5 to 405.2 ps.
+
+Both forwarded clocks may rise at edge R, the first ``clk_fast`` edge that samples
+``rst_fast_n`` low, and then stay low until edge 8 after the release (interface,
+section Resets). From edge 8 ``pkt_clk`` rises at
+every even edge and ``trig_clk`` at edges 8 + 4k. ``pkt_clk`` runs through
+``rst_half_n`` and in idle. ``trig_clk`` stays low while qtr_run is 0, through a
+``rst_qtr_n`` in that time as well, and runs through ``rst_qtr_n`` while qtr_run is
+1. The receivers use only the rising edges, and the 416.7 ps high phase, after the
+chip's wiring, must meet their minimum pulse width. Logic that receives
+``trig_out`` must take it on ``trig_clk``, because the value stays on the pins while
+``trig_clk`` is stopped.
+
+
+Ports and budgets
+-----------------
+
+Every functional input is registered at the pin except ``pkt_out_ready``, and every
+output comes from a register. The budgets are the specification's. The constraints
+drive every input from a BUFx4_ASAP7_75t_R and load every output with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 22 26
+
+   * - ports
+     - edge
+     - clock
+     - maximum budget
+     - counted from
+   * - ``probe_data[255:0]``, ``probe_valid``
+     - west
+     - clk_fast (probe branch)
+     - input 375 ps
+     - mean clock arrival at the port registers
+   * - ``link_rx0``, ``link_rx1``, ``link_rx2``, 16 bits each
+     - east
+     - clk_fast
+     - input 420 ps
+     - mean clock arrival at the port registers
+   * - ``link_tx0``, ``link_tx1``, ``link_tx2``, 16 bits each
+     - east
+     - clk_fast
+     - output 420 ps
+     - mean clock arrival at the port registers
+   * - ``rst_fast_n``
+     - south
+     - clk_fast
+     - input 420 ps
+     - mean clock arrival at the port registers
+   * - ``pkt_in_data[31:0]``, ``pkt_in_valid``, ``pkt_in_last``,
+       ``pkt_out_ready``
+     - north
+     - pkt_clk
+     - input 750 ps
+     - rising edge of ``pkt_clk`` at its pin
+   * - ``pkt_in_ready``, ``pkt_out_data[31:0]``, ``pkt_out_valid``,
+       ``pkt_out_last``
+     - north
+     - pkt_clk
+     - output 750 ps
+     - rising edge of ``pkt_clk`` at its pin
+   * - ``trig_in[3:0]``
+     - north
+     - trig_clk
+     - input 1,800 ps
+     - rising edge of ``trig_clk`` at its pin
+   * - ``trig_out[3:0]``
+     - north
+     - trig_clk
+     - output 1,800 ps
+     - rising edge of ``trig_clk`` at its pin
+   * - ``rst_half_n``, ``rst_qtr_n``
+     - south
+     - asynchronous
+     - 833.3 ps to the first synchronizer stage, no hold check
+     - the pin
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - clk_fast, scan_clk
+     - 333 ps in func, 4,000 ps in shift
+     - mean clock arrival at the registers
+   * - ``scan_en``
+     - south
+     - scan_clk
+     - input 4,000 ps in shift, held at 0 in func
+     - mean clock arrival at the registers
+   * - ``test_mode``
+     - south
+     - static
+     - held at 0 in func and at 1 in shift
+     -
+
+An input budget is the latest arrival of the signal after the rising edge of its
+clock, and an output budget is the time that the receiver needs before the next
+rising edge. The minimum budget of every timed port is 0. An input may change at
+the rising edge of its clock and not before it, and an output changes no earlier
+than that edge, so a receiver with no hold time at the same reference takes the old
+value there. The north budgets count at the forwarded clock's pin, so the chip's
+skew between a forwarded clock and its data comes out of the budget. In shift every
+functional input and output is also timed at 40% of the ``scan_clk`` period.
+
+The timing models time the ports against ``clk_fast`` at the block's pin and give
+the forwarded clocks as arcs from it. The table lists the block's own figures from
+run handoff, taken on the routed netlist with its extracted parasitics, against
+``clk_fast`` at the block's pin or, for the north ports, against the forwarded
+clock at its pin. The models agree with them within 1.6 ps. A negative setup time
+means that the input may arrive after the edge, and a negative hold time that it
+may change before it.
+
+.. list-table:: Port timing at the block's pins, run handoff, in ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - figure
+     - SS
+     - FF
+   * - ``probe_data``, ``probe_valid``
+     - setup / hold at ``clk_fast``
+     - -172.6 / 359.1
+     - -127.5 / 222.7
+   * - ``link_rx*``
+     - setup / hold at ``clk_fast``
+     - -206.0 / 313.9
+     - -157.8 / 201.2
+   * - ``link_tx*``
+     - latest / earliest change after ``clk_fast``
+     - 623.3 / 557.9
+     - 350.8 / 323.7
+   * - ``rst_fast_n``
+     - setup / hold at ``clk_fast``
+     - -197.2 / 324.0
+     - -149.7 / 204.5
+   * - packet inputs
+     - setup / hold at ``pkt_clk``
+     - 607.9 / -349.9
+     - 350.9 / -189.0
+   * - packet outputs
+     - latest / earliest change after ``pkt_clk``
+     - 595.2 / 374.2
+     - 251.5 / 147.2
+   * - ``trig_in``
+     - setup / hold at ``trig_clk``
+     - 519.0 / -401.1
+     - 265.9 / -198.2
+   * - ``trig_out``
+     - latest / earliest change after ``trig_clk``
+     - 563.1 / 353.7
+     - 243.9 / 148.1
+
+The worst setup path of the block at SS starts at ``rst_fast_n``. In run full5 its
+path to the enable of the ``trig_clk`` gate had 0.8 ps of slack, so the 420 ps
+budget of that pin has no margin to give.
 
 
 Resets
@@ -51,47 +239,63 @@ Resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 30 20 35
+   :widths: 13 30 22 35
 
    * - reset
      - kind
      - minimum length
-     - notes
+     - clears
    * - rst_fast_n
-     - synchronous to clk_fast, input budget 420 ps
-     - low at 16 consecutive clk_fast edges
-     - resets the whole block, and its release aligns the group
+     - synchronous to ``clk_fast``, registered at the pin, input budget 420 ps
+     - low at 16 consecutive ``clk_fast`` edges
+     - the whole block, GATES and LINK_STATUS included. The memories keep
+       their contents.
    * - rst_half_n
-     - asynchronous
-     - 8 clk_fast cycles
-     - packet port, configuration, condition units and capture
+     - asynchronous, three-stage synchronizer on the clk_half control branch
+     - 4 clk_half cycles (8 ``clk_fast`` cycles)
+     - packet port, configuration, condition units, local selects and capture
    * - rst_qtr_n
-     - asynchronous
-     - 16 clk_fast cycles
-     - exchange, sequencers and trigger outputs
+     - asynchronous, three stages on the clk_half control branch, then two on
+       clk_qtr
+     - 4 clk_qtr cycles (16 ``clk_fast`` cycles)
+     - exchange, sequencers, ``trig_out``, ``trig_in`` register and capture
+       trigger. The program memories keep their contents.
 
-At power-on all three resets are asserted together, for at least the length of
-``rst_fast_n``. ``rst_half_n`` and ``rst_qtr_n`` can be asserted alone at any time,
-and the block then refuses or drops the affected requests as the interface
-specification states.
+The minimum lengths hold with ``clk_fast`` running. The full lists of what each
+reset clears, and the edges at which the ports follow, are in the interface
+document, section Resets.
+
+At power-up ``clk_fast`` must run and ``rst_fast_n`` must be low for at least 16
+consecutive edges, with ``test_mode`` and ``scan_en`` at 0. ``rst_fast_n`` clears
+everything that the two domain resets clear, so these need not be asserted with
+it. The forwarded clocks may rise once at the first ``clk_fast`` edge with the port
+registers at their power-up values, so the network's packet logic and the
+receiver of ``trig_out`` must be held in reset with the block until the release.
+``pkt_in_ready`` rises at edge 12 after the release, and a request word presented
+in the first ``pkt_clk`` cycle after that edge is taken at edge 14.
+
+``rst_half_n`` and ``rst_qtr_n`` can be asserted alone at any time. The block then
+refuses or drops the affected requests as the interface states. A ``rst_fast_n``
+after power-up cuts every transfer, and the network must drop a partial request or
+response as after ``rst_half_n`` (interface, section Transfers cut by a reset).
 
 Group reset rule
 ~~~~~~~~~~~~~~~~
 
-The release of ``rst_fast_n`` starts the divider, so it fixes which beats form a
-sample and which clk_fast cycles form a step. Every chip of a group must release
-``rst_fast_n`` in the same clk_fast cycle. The chip's reset controller launches it
-from a clk_fast register and distributes it with the same latency as the links, so
-that it meets the 420 ps budget at every block. A ``rst_fast_n`` on one chip alone
-takes that chip out of step with its group, and the whole group must then be reset
-together.
+The release of ``rst_fast_n`` starts the divided clocks, so it fixes which beats
+form a sample and which ``clk_fast`` cycles form a step. Every chip of a group must
+release ``rst_fast_n`` in the same ``clk_fast`` cycle. The chip's reset controller
+launches it from a ``clk_fast`` register and distributes it with the same latency
+as the links, so that it meets the 420 ps budget at every block. A ``rst_fast_n``
+on one chip alone takes that chip out of step with its group, and the whole group
+must then be reset together.
 
 After the group reset, the links are brought up on every chip:
 
 #. Write GROUP_POS with the chip's position, distinct within the group.
-#. Write GROUP_LATENCY with the link latency L of the group in clk_fast cycles,
-   from ``link_tx`` pins to the partners' ``link_rx`` pins. The chip's I/O makes it
-   the same on all links.
+#. Write GROUP_LATENCY with the link latency L of the group in ``clk_fast``
+   cycles, from ``link_tx`` pins to the partners' ``link_rx`` pins. The chip's
+   I/O makes it the same on all links.
 #. Write each LINK_CTRL with the partner's position, enable and training.
 #. Read LINK_STATUS until every link reads aligned, then clear training.
 
@@ -101,61 +305,126 @@ A link that does not align points to a wrong L or to a chip released out of step
 Pins
 ----
 
-East and west pins are on M4 and M6, north and south pins on M5 and M7. The exact
-pin positions are in the LEF view.
+East and west pins are on M4, and north and south pins on M5. Each pin is a
+24 nm by 84 nm shape on a routing track at the die edge. The pin script places
+them by rule from the macros and the die, so the exact positions of a layout are in
+its LEF view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 8 32
+   :widths: 8 7 45 8 32
 
    * - edge
+     - layer
      - pins
      - count
      - position
    * - west
+     - M4
      - ``probe_data[255:0]``, ``probe_valid``
      - 257
-     - along the edge above the capture rows
+     - spread evenly over the whole edge, 2 um clear of the corners, bits 0 to
+       127 south of ``probe_valid`` at the middle and bits 128 to 255 north of it
    * - east
-     - ``link_rx0``, ``link_rx1``, ``link_rx2``, ``link_tx0``, ``link_tx1``,
+     - M4
+     - ``link_rx0``, ``link_tx0``, ``link_rx1``, ``link_tx1``, ``link_rx2``,
        ``link_tx2``, 16 bits each
      - 96
-     - between the program memories in the north-east corner and the capture rows
-       on the south edge
+     - spread evenly in this order, bit 0 first, from 2 um above the south-east
+       corner to 2 um below the program memories
    * - north
+     - M5
      - ``pkt_clk``, ``pkt_in_data[31:0]``, ``pkt_in_valid``, ``pkt_in_last``,
        ``pkt_in_ready``, ``pkt_out_data[31:0]``, ``pkt_out_valid``,
        ``pkt_out_last``, ``pkt_out_ready``
      - 71
-     - west of centre
+     - west of centre, between 20% of the die width and 2 um short of the
+       centre
    * - north
+     - M5
      - ``trig_clk``, ``trig_in[3:0]``, ``trig_out[3:0]``
      - 9
-     - just west of the program memories
+     - within the 16 um west of the program memories, 2 um clear of them
    * - south
-     - ``clk_fast``, ``scan_clk``, ``rst_fast_n``, ``rst_half_n``, ``rst_qtr_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 39
-     - in the clock channel at the middle of the edge, ``clk_fast`` at the centre
+     - M5
+     - ``clk_fast``
+     - 1
+     - at the centre of the edge, in the clock channel between the capture
+       memories
+   * - south
+     - M5
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``rst_fast_n``,
+       ``rst_half_n``, ``rst_qtr_n``
+     - 6
+     - within 4.5 um of the centre, in the clock channel
+   * - south
+     - M5
+     - ``scan_in[15:0]``
+     - 16
+     - between the south-west corner and the capture memories
+   * - south
+     - M5
+     - ``scan_out[15:0]``
+     - 16
+     - between the capture memories and the south-east corner
 
-The budgets assume a BUFx4_ASAP7_75t_R driver and a 4 fF load at every port. The
-east ports and ``rst_fast_n`` have 420 ps each way between the block's pins and the
-chip's I/O, and the west ports 375 ps from the emulation fabric.
+Within a span the pin placer puts each pin near the logic that it connects to, and
+the packet and trigger pins stand two tracks apart. In run handoff the die was 234.144 by 233.280 um, the packet pins lay between x =
+108.3 and 115.0 um, the trigger pins between 143.2 and 144.0 um, ``clk_fast`` at
+117.1 um and the link pins between y = 2.7 and 132.4 um.
 
 
 Power
 -----
 
-The block has one supply, VDD and VSS. The chip's grid feeds it at points on the
-block's M9 top straps, where they cross the M8 top straps, spread over the whole
-block. The power grid script writes the list of feed points from the built grid,
-and the static IR analysis of the block uses the same list, so the points are
-confirmed by that script for each outline. The chip's grid must reach every listed
-point.
+The block has one supply, VDD and VSS.
 
-The block's static IR limit is 3% per rail, measured from these points. The drop in
-the chip's grid up to them adds to it and must be budgeted at the chip level. The
-capture memories along the south edge are the densest load of the block.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - layer
+     - direction
+     - straps
+   * - M1, M2
+     - horizontal
+     - rails along every cell row
+   * - M5
+     - vertical
+     - 0.12 um straps at a pitch of 5.4 um over the core, and at 2.7 um over
+       each macro, tied to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um straps at a pitch of 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um straps at a pitch of 21.6 um under the M9 straps, joining M6 to
+       M8
+   * - M8
+     - horizontal
+     - top straps, 1.6 um wide, VDD and VSS 1.0 um apart, a pair every 21.6 um
+   * - M9
+     - vertical
+     - top straps as on M8, carrying the feed points
+
+The LEF view gives VDD and VSS as pins on every M8 and M9 strap, 11 of each net on
+each layer (section Hand-off views). Between the strap pairs 17.4 um of each layer
+is free for the chip.
+
+The chip's grid feeds the block at points on its M9 straps, one every 43.2 um
+along each strap, 55 for each net. The power grid script writes the list from the
+built grid, and the static IR analysis of the block takes the same list, so the
+points are confirmed for each outline. They stand in the power section of the
+sign-off configuration. In the layout of run full5 the VDD straps lie at x = 8.92
++ 21.6k um (k = 0 to 10), the VSS straps 2.6 um west of them, and the points at
+y = 25.911 + 43.2j um (j = 0 to 4). The chip's grid must reach every listed point.
+
+The static IR limit is 3% per rail (18.9 mV at 0.63 V), measured from these
+points. Run full5 reported 2.12% (14.9 mV), with each capture memory taken at
+3 mW, each program memory at 1.5 mW and the standard cells at the activity of the
+testbench's workload run. The figure is an estimate (section SRAM views). The drop in the chip's grid up to the feed points adds to it and must be
+budgeted at the chip level. The capture memories along the south edge are the
+densest load of the block.
 
 
 Hand-off views
@@ -273,11 +542,6 @@ LEF without the pin ``trig_out``, a Liberty model without that port, model figur
 12 ps over the block's in hold, a netlist with an unknown cell, and a layout whose
 top cell has another name.
 
-The SRAMs have typical-only abstract views. Their layout is not part of the
-hand-off, their timing is derated by 10% in the constraints, and every figure that
-rests on them is an estimate. The timing models are written without that derate as
-well.
-
 
 Scan
 ----
@@ -293,8 +557,9 @@ Scan
    * - test_mode
      - in
      - 1
-     - 1 for the whole test session. It selects ``scan_clk`` for every clock tree,
-       bypasses the divider and holds the clock gates open. 0 in function.
+     - 1 for the whole test session. It selects ``scan_clk`` at the root mux and
+       holds every clock gate open, so ``scan_clk`` reaches every tree undivided
+       through the same cells as ``clk_fast`` in function. 0 in function.
    * - scan_clk
      - in
      - 1
@@ -312,8 +577,86 @@ Scan
      - 16
      - chain outputs, meaningless in function
 
-Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The 16 chains have equal
-length within one flop, and their length is measured after stitching and recorded
-in the run table. The shift mode is timed with 40% of the 10 ns period for the scan
-inputs and outputs. The reset synchronizers, the two-flop synchronizers and the
-divider are not on the chains.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. After the floorplan the flow
+replaces every flop by its scan twin, except the reset synchronizers, and after
+global placement it stitches the chains by location, with the flops of each clock
+tree together in 10 um bands across the die. The 16 chains differ by one flop at
+most. In the routed netlist of run handoff 19,329 scan flops form one chain of
+1,209 and fifteen of 1,208. Only the six flops of the reset synchronizers are left
+out, and in that layout also the two flops of its clock divider.
+
+Where a chain passes from one clock tree to another, a lockup latch
+(DLLx1_ASAP7_75t_L, named ``scan_lockup_*``) on the launching flop's clock passes
+the data only while that clock is low, which gives the next tree half a period of
+hold margin. The netlist of run handoff has four. Each scan flop feeds the next
+from its inverting output, so a chain inverts the shifted data when it holds an
+odd number of inversions. The order and polarity of each chain are read from the
+routed netlist, as the project's scan shift simulation does. That simulation
+shifted through all 16 chains of the full5 layout.
+
+The shift mode is timed at 100 MHz with a setup uncertainty of 300 ps and a hold
+uncertainty of 10 ps. ``scan_en``, ``scan_in``, the resets and the functional
+inputs arrive at most 4,000 ps (40% of the period) after the rising edge of
+``scan_clk`` at the registers, and every output leaves 4,000 ps before the next
+one, with minimum budgets of 0. In run full5 the shift mode had 410.1 ps of setup
+slack at SS, and hold was met with 7.6 ps at FF and 26.2 ps at SS over both modes.
+
+
+SRAM views
+----------
+
+The program memories (fakeram7_64x256, four) and the capture memories
+(fakeram_256x64, sixteen) have abstract views with typical timing only, which serve
+every corner. The GDS holds them as empty cells, and their layout is not part of
+the hand-off. Their timing is derated by 10% each way in the constraints, and the
+timing models are written without that derate, as without the others. Every figure
+that rests on these views is an estimate. That covers the paths into and out of
+the memories, the clock arrival at their pins, and the power and IR drop figures.
+In run full5 the memories took 86.0 mW of the 106.3 mW of the workload's full-load
+window.
+
+
+Not checked
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - layout of the current RTL
+     - The layout of runs full5 and handoff was built before the divided clocks
+       were made by their root gates. In it ``pkt_clk`` and ``trig_clk`` come
+       from a register divider with a 50% duty cycle, not with the waveform of
+       section Clocks. No layout of the current RTL has been signed off or
+       written as hand-off views.
+   * - clock insertion delay
+     - Missed at SS in run full5 and open in the sign-off configuration.
+   * - shift mode at the chip
+     - No timing model of the shift mode is written.
+   * - physical netlist
+     - Written but not read back.
+   * - chip-level routing
+     - No chip-level route to the LEF pins was tried. The pins lie inside the
+       full obstruction of their layers, as in the abstract that the layout tool
+       writes.
+   * - parasitics
+     - One extraction serves both corners, because the kit's extraction rules
+       have one corner.
+   * - constraints views
+     - They source the procedures that set the reference of the port budgets
+       from the sign-off installation (``/opt/signoff/sdc.tcl``), so they run
+       only where that installation exists.
+   * - power grid
+     - Static IR drop only, within the block and from the feed points. No
+       dynamic drop, electromigration or drop in the chip's grid was analysed.
+   * - antenna
+     - The sign-off command reported its antenna check as not applicable in
+       run full5.
+   * - scan
+     - No test patterns, no capture-mode timing and no chain description file
+       are delivered. The chain order comes from the netlist.
+   * - SRAMs
+     - Typical-only abstract views, so their timing and power figures are
+       estimates (section SRAM views).
