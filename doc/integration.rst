@@ -597,8 +597,8 @@ shifted through all 16 chains of the full5 layout.
 The shift mode is timed at 100 MHz with a setup uncertainty of 300 ps and a hold
 uncertainty of 10 ps. ``scan_en``, ``scan_in``, the resets and the functional
 inputs arrive at most 4,000 ps (40% of the period) after the rising edge of
-``scan_clk`` at the registers, and every output leaves 4,000 ps before the next
-one, with minimum budgets of 0. In run full5 the shift mode had 410.1 ps of setup
+``scan_clk`` at the registers, and the receiver of every output takes 4,000 ps
+before the next edge, with minimum budgets of 0. In run full5 the shift mode had 410.1 ps of setup
 slack at SS, and hold was met with 7.6 ps at FF and 26.2 ps at SS over both modes.
 
 
