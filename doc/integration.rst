@@ -10,10 +10,11 @@ block forwards two clocks of its own, ``pkt_clk`` for the packet port and
 specified in the Napier-TSQ interface document, and the structure behind them in
 the Napier-TSQ design document.
 
-Layout figures below come from run full5, the whole sign-off run on commit
-dc2502b, or from run handoff, which wrote the hand-off views of the full5 layout
-and read them back. Their run records are "Whole sign-off runs after the clock and
-gating changes" and "Hand-off views read back".
+Layout figures below come from run release-1.0, ``make signoff`` and ``make
+handoff`` from a clean checkout of commit a67b341, which signed off the final
+layout, wrote its hand-off views and read them back. Its record is the section
+Release 1.0 of the document Napier-TSQ. ``make signoff`` rewrites the committed
+``runs/signoff.csv``, so the README of those views marks the tree as modified.
 
 
 Clocks
@@ -66,19 +67,22 @@ Shift overwrites the phase counter, GATES and the other registers, and the memor
 contents are lost in it, so a ``rst_fast_n`` of the whole group must follow every
 test session before the block is used in function.
 
-In run full5 the clock reached the ``clk_fast`` registers 444 to 471 ps after the
-``clk_fast`` pin at SS, and the divided registers 473 to 517 ps after it, by the
-project's clock report. Both miss the specification's insertion delay (380 ps and
-450 ps) and stand as an open item of the sign-off configuration. The budgets of
-the west, east and south ports count from the mean clock arrival at the port
+In run release-1.0 the clock reached the ``clk_fast`` registers 336.6 to 367.0 ps
+after the ``clk_fast`` pin at SS, the divided registers 341.4 to 388.1 ps after it
+and the memories' clock pins 357.9 to 388.1 ps after it, by the project's clock
+report. At FF the figures are 204.0 to 222.5 ps, 213.2 to 246.7 ps and 225.6 to
+246.7 ps. Both meet the specification's insertion delay (380 ps for ``clk_fast``,
+450 ps for the divided clocks) at SS, TT and FF. The memories' figures rest on
+their abstract views and are estimates (section SRAM views). The budgets of the
+west, east and south ports count from the mean clock arrival at the port
 registers, so the chip must take the block's insertion delay from the timing models
 rather than assume an ideal clock at the pin.
 
 ``pkt_clk`` and ``trig_clk`` leave through a clock gate and a buffer each
 (``u_clocks/u_pkt_clk_gate``, ``u_pkt_clk_buf``, ``u_trig_clk_gate`` and
-``u_trig_clk_buf``). In run handoff, at the 4 fF budget load, ``pkt_clk`` rose
-607.8 to 636.8 ps after ``clk_fast`` at the block's pin at SS and 371.2 to 397.4 ps
-at FF, and ``trig_clk`` 654.9 to 685.3 ps and 381.5 to 405.2 ps.
+``u_trig_clk_buf``). In run release-1.0, at the 4 fF budget load, ``pkt_clk`` rose
+406.0 to 439.0 ps after ``clk_fast`` at the block's pin at SS and 253.8 to 276.2 ps
+at FF, and ``trig_clk`` 428.1 to 471.8 ps and 264.8 to 287.5 ps.
 
 Both forwarded clocks may rise at edge R, the first ``clk_fast`` edge that samples
 ``rst_fast_n`` low, and then stay low until edge 8 after the release (interface,
@@ -182,13 +186,13 @@ functional input and output is also timed at 40% of the ``scan_clk`` period.
 
 The timing models time the ports against ``clk_fast`` at the block's pin and give
 the forwarded clocks as arcs from it. The table lists the block's own figures from
-run handoff, taken on the routed netlist with its extracted parasitics, against
+run release-1.0, taken on the routed netlist with its extracted parasitics, against
 ``clk_fast`` at the block's pin or, for the north ports, against the forwarded
-clock at its pin. The models agree with them within 1.6 ps. A negative setup time
+clock at its pin. The models agree with them within 1.3 ps. A negative setup time
 means that the input may arrive after the edge, and a negative hold time that it
 may change before it.
 
-.. list-table:: Port timing at the block's pins, run handoff, in ps
+.. list-table:: Port timing at the block's pins, run release-1.0, in ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -198,40 +202,42 @@ may change before it.
      - FF
    * - ``probe_data``, ``probe_valid``
      - setup / hold at ``clk_fast``
-     - -172.6 / 359.1
-     - -127.5 / 222.7
+     - -94.3 / 219.3
+     - -90.9 / 150.2
    * - ``link_rx*``
      - setup / hold at ``clk_fast``
-     - -206.0 / 313.9
-     - -157.8 / 201.2
+     - -125.5 / 225.7
+     - -111.1 / 155.1
    * - ``link_tx*``
      - latest / earliest change after ``clk_fast``
-     - 623.3 / 557.9
-     - 350.8 / 323.7
+     - 546.7 / 453.1
+     - 307.2 / 265.7
    * - ``rst_fast_n``
      - setup / hold at ``clk_fast``
-     - -197.2 / 324.0
-     - -149.7 / 204.5
+     - -177.4 / 234.0
+     - -130.1 / 160.1
    * - packet inputs
      - setup / hold at ``pkt_clk``
-     - 607.9 / -349.9
-     - 350.9 / -189.0
+     - 530.1 / -262.3
+     - 278.2 / -129.9
    * - packet outputs
      - latest / earliest change after ``pkt_clk``
-     - 595.2 / 374.2
-     - 251.5 / 147.2
+     - 291.5 / 167.7
+     - 132.9 / 66.2
    * - ``trig_in``
      - setup / hold at ``trig_clk``
-     - 519.0 / -401.1
-     - 265.9 / -198.2
+     - 314.9 / -214.3
+     - 174.2 / -115.8
    * - ``trig_out``
      - latest / earliest change after ``trig_clk``
-     - 563.1 / 353.7
-     - 243.9 / 148.1
+     - 224.9 / 139.5
+     - 102.8 / 55.2
 
-The worst setup path of the block at SS starts at ``rst_fast_n``. In run full5 its
-path to the enable of the ``trig_clk`` gate had 0.8 ps of slack, so the 420 ps
-budget of that pin has no margin to give.
+``rst_fast_n`` reaches two registers of the clock control,
+``u_clocks/reset_pin_q`` directly and ``u_clocks/forward_run_q`` through one AND
+gate, and no clock gate enable. In run release-1.0 neither path is among the
+worst: the worst setup paths of the block at SS start at the ``link_rx`` inputs,
+with 100.1 ps of slack against their 420 ps budget.
 
 
 Resets
@@ -369,9 +375,10 @@ its LEF view.
      - between the capture memories and the south-east corner
 
 Within a span the pin placer puts each pin near the logic that it connects to, and
-the packet and trigger pins stand two tracks apart. In run handoff the die was 234.144 by 233.280 um, the packet pins lay between x =
-108.3 and 115.0 um, the trigger pins between 143.2 and 144.0 um, ``clk_fast`` at
-117.1 um and the link pins between y = 2.7 and 132.4 um.
+the packet and trigger pins stand two tracks apart. In run release-1.0 the die
+is 234.144 by 233.280 um, the packet pins lie between x = 108.3 and 115.0 um, the
+trigger pins between 143.2 and 144.0 um, ``clk_fast`` at 117.1 um and the link
+pins between y = 2.7 and 132.4 um.
 
 
 Power
@@ -415,16 +422,19 @@ The chip's grid feeds the block at points on its M9 straps, one every 43.2 um
 along each strap, 55 for each net. The power grid script writes the list from the
 built grid, and the static IR analysis of the block takes the same list, so the
 points are confirmed for each outline. They stand in the power section of the
-sign-off configuration. In the layout of run full5 the VDD straps lie at x = 8.92
-+ 21.6k um (k = 0 to 10), the VSS straps 2.6 um west of them, and the points at
-y = 25.911 + 43.2j um (j = 0 to 4). The chip's grid must reach every listed point.
+sign-off configuration. In the layout of run release-1.0 the VDD straps lie at
+x = 8.92 + 21.6k um (k = 0 to 10), the VSS straps 2.6 um west of them, and the
+points at y = 25.911 + 43.2j um (j = 0 to 4). The chip's grid must reach every
+listed point.
 
 The static IR limit is 3% per rail (18.9 mV at 0.63 V), measured from these
-points. Run full5 reported 2.12% (14.9 mV), with each capture memory taken at
-3 mW, each program memory at 1.5 mW and the standard cells at the activity of the
-testbench's workload run. The figure is an estimate (section SRAM views). The drop in the chip's grid up to the feed points adds to it and must be
-budgeted at the chip level. The capture memories along the south edge are the
-densest load of the block.
+points. Run release-1.0 reported 2.09% (14.6 mV) on VDD and 1.54% (10.8 mV) on
+VSS, both at a capture memory, with each capture memory taken at 3 mW, each
+program memory at 1.5 mW and the standard cells at the activity of the
+testbench's workload run. The figures are estimates (section SRAM views). The
+drop in the chip's grid up to the feed points adds to them and must be budgeted
+at the chip level. The capture memories along the south edge are the densest
+load of the block.
 
 
 Hand-off views
@@ -581,25 +591,27 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. After the floorplan the f
 replaces every flop by its scan twin, except the reset synchronizers, and after
 global placement it stitches the chains by location, with the flops of each clock
 tree together in 10 um bands across the die. The 16 chains differ by one flop at
-most. In the routed netlist of run handoff 19,329 scan flops form one chain of
-1,209 and fifteen of 1,208. Only the six flops of the reset synchronizers are left
-out, and in that layout also the two flops of its clock divider.
+most. In the routed netlist of run release-1.0 19,329 scan flops form one chain
+of 1,209 and fifteen of 1,208. Only the six flops of the reset synchronizers are
+left out.
 
 Where a chain passes from one clock tree to another, a lockup latch
 (DLLx1_ASAP7_75t_L, named ``scan_lockup_*``) on the launching flop's clock passes
 the data only while that clock is low, which gives the next tree half a period of
-hold margin. The netlist of run handoff has four. Each scan flop feeds the next
-from its inverting output, so a chain inverts the shifted data when it holds an
-odd number of inversions. The order and polarity of each chain are read from the
-routed netlist, as the project's scan shift simulation does. That simulation
-shifted through all 16 chains of the full5 layout.
+hold margin. The netlist of run release-1.0 has four, on chains 0, 1, 11 and 14.
+Each scan flop feeds the next from its inverting output, so a chain inverts the
+shifted data when it holds an odd number of inversions. The order and polarity of
+each chain are read from the routed netlist, as the project's scan shift
+simulation does. That simulation shifted through all 16 chains of the routed
+netlist of run release-1.0.
 
 The shift mode is timed at 100 MHz with a setup uncertainty of 300 ps and a hold
 uncertainty of 10 ps. ``scan_en``, ``scan_in``, the resets and the functional
 inputs arrive at most 4,000 ps (40% of the period) after the rising edge of
 ``scan_clk`` at the registers, and the receiver of every output takes 4,000 ps
-before the next edge, with minimum budgets of 0. In run full5 the shift mode had 410.1 ps of setup
-slack at SS, and hold was met with 7.6 ps at FF and 26.2 ps at SS over both modes.
+before the next edge, with minimum budgets of 0. In run release-1.0 the shift
+mode had 564.3 ps of setup slack at SS, and hold was met with 7.9 ps at FF and
+29.8 ps at SS over both modes.
 
 
 SRAM views
@@ -612,8 +624,8 @@ the hand-off. Their timing is derated by 10% each way in the constraints, and th
 timing models are written without that derate, as without the others. Every figure
 that rests on these views is an estimate. That covers the paths into and out of
 the memories, the clock arrival at their pins, and the power and IR drop figures.
-In run full5 the memories took 86.0 mW of the 106.3 mW of the workload's full-load
-window.
+In run release-1.0 the memories took 86.0 mW of the 106.2 mW of the workload's
+full-load window, both estimates.
 
 
 Not checked
@@ -625,14 +637,6 @@ Not checked
 
    * - item
      - state
-   * - layout of the current RTL
-     - The layout of runs full5 and handoff was built before the divided clocks
-       were made by their root gates. In it ``pkt_clk`` and ``trig_clk`` come
-       from a register divider with a 50% duty cycle, not with the waveform of
-       section Clocks. No layout of the current RTL has been signed off or
-       written as hand-off views.
-   * - clock insertion delay
-     - Missed at SS in run full5 and open in the sign-off configuration.
    * - shift mode at the chip
      - No timing model of the shift mode is written.
    * - physical netlist
@@ -653,7 +657,7 @@ Not checked
        dynamic drop, electromigration or drop in the chip's grid was analysed.
    * - antenna
      - The sign-off command reported its antenna check as not applicable in
-       run full5.
+       run release-1.0, since the kit has no antenna rules.
    * - scan
      - No test patterns, no capture-mode timing and no chain description file
        are delivered. The chain order comes from the netlist.

@@ -270,7 +270,7 @@ gate then passes it undivided, through the same cells as in func.
 of the clk_half control tree and of the clk_qtr tree. They are generated clocks on
 their output ports, with the same short high phase, and the north ports are timed
 against their rising edges. The forwarded gates close under ``rst_fast_n`` from the
-registered pin, so the pin's path ends at one register beside it.
+registered pin, so the pin's path ends at the clock controller's registers.
 
 Every crossing among clk_fast, clk_half and clk_qtr is timed as synchronous, with no
 false path, clock group or multicycle path. A path from a divided clock into

@@ -17,3 +17,11 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 010-divider-output,2026-12-24,t1 (e9368de with divider and group gate changes),global route,,,,1,,,,one M2 edge at capacity; placement wire 7.6% longer; not adopted
 010-divider-output,2026-12-24,t2 (e9368de with the divider change),"signoff --only slack,electrical,clocks",38.1,,7.1,0,,,,slack electrical and clocks pass; insertion 397 to 486 ps; crossing 60.3 ps over 60; not adopted
 012-exact-write-timing,2026-12-24,6c4b3fb,"signoff --only bench,mutants,coverage",,,,,,,,bench 11 of 11; mutants 100% of all and 90% of control; survivors 98 and 105 unobservable; lines 99.4% and branches 98.7%
+013-dividing-root-gates,2026-12-24,t1 (6d00774 with root gates on the root net during the tree),clock tree,,,,,,,,placement wires: clk_fast 455 to 482 ps and clk_half up to 583 ps; one tree through every gate; not adopted
+013-dividing-root-gates,2026-12-24,t2 (root gates held off the root net),clock tree,40.4,0,10.0,,,,,placement wires: clk_fast 405 to 433 ps and clk_half 423 to 516 ps
+013-dividing-root-gates,2026-12-24,t3 (t2 routed),detailed route,98.8,0,-0.4,0,0,,,flow extraction: clk_fast 307 to 346 ps; divided 358 to 414 ps; crossings within 59.5 ps
+013-dividing-root-gates,2026-12-24,t4 (4d19b5e),detailed route,78.1,0,9.4,0,0,,,flow extraction: clk_fast 313 to 377 ps with the probe leaves early; divided 347 to 384 ps; crossings within 45.2 ps; equivalence exit 0 with gate cuts
+013-dividing-root-gates,2026-12-24,t5 (4c51468 and probe leads 20 and 25 ps),global route,,,,1,,,,one edge a track over its reserve with free tracks in each
+013-dividing-root-gates,2026-12-24,t6 (75979c6),detailed route,99.3,0,6.9,0,0,,,frozen outline: clk_fast 333.5 to 362.7 ps; divided 337.8 to 381.9 ps; crossings within 38.9 ps
+013-dividing-root-gates,2026-12-24,t7 (8bb9025 with clk_fast 10 ps behind),detailed route,99.3,0,6.9,0,0,,,same delay buffers and layout as t6; not adopted
+013-dividing-root-gates,2026-12-24,75979c6,signoff,100.1,0,7.9,0,0,15425.1,65.4,full6: SIGNOFF PASS; clk_fast 336.6 to 367.0 ps and divided 341.8 to 388.1 ps at SS; crossings within 41.0 ps; the clock report's former 340 ps floor missed
