@@ -25,3 +25,4 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 013-dividing-root-gates,2026-12-24,t6 (75979c6),detailed route,99.3,0,6.9,0,0,,,frozen outline: clk_fast 333.5 to 362.7 ps; divided 337.8 to 381.9 ps; crossings within 38.9 ps
 013-dividing-root-gates,2026-12-24,t7 (8bb9025 with clk_fast 10 ps behind),detailed route,99.3,0,6.9,0,0,,,same delay buffers and layout as t6; not adopted
 013-dividing-root-gates,2026-12-24,75979c6,signoff,100.1,0,7.9,0,0,15425.1,65.4,full6: SIGNOFF PASS; clk_fast 336.6 to 367.0 ps and divided 341.8 to 388.1 ps at SS; crossings within 41.0 ps; the clock report's former 340 ps floor missed
+013-dividing-root-gates,2026-12-24,a67b341,signoff and handoff,100.1,0,7.9,0,0,15425.1,65.4,release-1.0: clean checkout; SIGNOFF PASS and --release SIGNOFF PASS; every own script passes; clk_fast 336.6 to 367.0 ps and divided 341.4 to 388.1 ps at SS; crossings within 41.0 ps; idle ratio 14.60%; hand-off read-back passes

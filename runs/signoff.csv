@@ -13,16 +13,16 @@ napier_tsq,bench_remote_to_state_cycles_latency31,11
 napier_tsq,bench_remote_to_state_cycles_latency6,12
 napier_tsq,bench_samples_per_half_cycle,1
 napier_tsq,bench_steps_per_qtr_cycle,1
-napier_tsq,cell_area_um2,15919.1
+napier_tsq,cell_area_um2,15425.1
 napier_tsq,core_area_um2,50657.2
 napier_tsq,die_area_um2,54621.1
 napier_tsq,excepted_endpoints,4
 napier_tsq,exceptions,5
-napier_tsq,hold_slack_ns,0.007614
+napier_tsq,hold_slack_ns,0.007889
 napier_tsq,max_delays_ns,0.8333
 napier_tsq,period_ns,0.8333
-napier_tsq,power_mw,106.284
-napier_tsq,setup_slack_ns,0.000804
-napier_tsq,synth_cells,84604
-napier_tsq,timed_endpoints,102173
-napier_tsq,wire_length_um,1.06098e+06
+napier_tsq,power_mw,106.241
+napier_tsq,setup_slack_ns,0.100099
+napier_tsq,synth_cells,79806
+napier_tsq,timed_endpoints,102171
+napier_tsq,wire_length_um,1.08672e+06
