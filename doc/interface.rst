@@ -373,26 +373,36 @@ bits [16b+15:16b] of the frame. The frame of step *s* holds the local bits of st
 and 1).
 
 A link is controlled by LINK_CTRL[k]. A disabled link sends zeros and contributes
-zeros to the vector. An enabled link in training mode sends the training frame in
-every step:
+zeros to the vector. An enabled link in training mode sends the training frame of
+step *s* in the frame of step *s*. It carries the step number n(s) = *s* mod 256 in
+bits [7:0] of beat 0:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 28 18 18 18 18
 
-   * - beat 0
+   * - training frame
+     - beat 0
      - beat 1
      - beat 2
      - beat 3
-   * - 0xB4C3
+   * - numbered (``fixed_frame`` = 0)
+     - 0xB400 + n(s)
+     - 0x5A1E
+     - 0xE12D
+     - 0x3C78
+   * - fixed (``fixed_frame`` = 1)
+     - 0xB4C3
      - 0x5A1E
      - 0xE12D
      - 0x3C87
 
-The four words differ from each other, so a frame received one to three beats off
-its phase never equals the training frame. The frame register loads the whole frame
-of step *s* at edge E(s) + 13 with the enable and training held before that edge,
-so no frame mixes beats of two settings.
+The upper bytes of the four beats differ from each other, so a frame received one to
+three beats off its phase never equals a training frame of either kind. The two kinds
+differ in beat 3, so a numbered frame never equals the fixed one. The fixed frame is
+the only training frame of release 1.0 (section Mixed groups). The frame register loads
+the whole frame of step *s* at edge E(s) + 13 with the enable, training and
+``fixed_frame`` settings held before that edge, so no frame mixes beats of two settings.
 
 The frame carries the local bits of step *s* only if the clk_half data branch ran
 in each of the steps *s* to *s* + 3 (section Gating and idle). Otherwise the frame
@@ -418,12 +428,34 @@ Alignment status
 
 LINK_STATUS[k] reports the alignment of link *k*. Both bits are updated once per
 step. Bit ``aligned`` is 1 when the link is enabled and in training mode and the
-frame last held equals the training frame, and 0 otherwise. Bit ``seen`` is set
-whenever ``aligned`` is set, is kept while the link stays enabled, also in data
-mode, and is cleared while the link is disabled and by ``rst_fast_n``. Frames that
-arrive one to three cycles off the programmed phase, from a partner out of step or a wrong L, give
-``aligned`` = 0. An error of a whole step cannot be seen, because the training frame
-is the same in every step.
+frame last held equals the training frame that the partner sends in the step whose
+frame the hold takes, and 0 otherwise. The receiver takes that step from its own
+count: the hold that loads at edge E(s) + 19 + L is compared with the training frame
+of step *s*, of the kind that ``fixed_frame`` selects. Bit ``seen`` is set whenever
+``aligned`` is set, is kept while the link stays enabled, also in data mode, and is
+cleared while the link is disabled and by ``rst_fast_n``.
+
+With numbered frames, ``aligned`` is 0 for a partner whose frames arrive one to three
+cycles off the programmed phase, and for one whose frames arrive a whole number of
+steps (1 to 255, mod 256) early or late. A wrong L gives such offsets, as does a
+partner released from ``rst_fast_n`` one or more steps apart from this chip. With the
+right L and a partner released in the same cycle, ``aligned`` is 1 from the status
+update that follows the hold's load of the first training frame, where *s* is the
+first step whose frame carries the training setting on both ends. That update is at
+most four edges after E(s) + 19 + L.
+With fixed frames a whole-step error cannot be seen, as in release 1.0.
+
+Mixed groups
+~~~~~~~~~~~~
+
+Release 1.0 of the block (ID revision 0x01) sends and expects only the fixed frame,
+and has no ``fixed_frame`` bit. A release 1.1 link with ``fixed_frame`` = 0 and a
+release 1.0 partner never report ``aligned`` = 1 on either side, because the numbered
+and fixed frames never match. To train a group that holds both releases, set
+``fixed_frame`` on every release 1.1 link whose partner is a release 1.0 chip. Those
+links then train as in release 1.0 and cannot see a whole-step error. The revision
+byte of the ID register tells the releases apart. Data mode is the same in both
+releases, so a trained mixed group exchanges vectors as a group of either release.
 
 Slot placement
 ~~~~~~~~~~~~~~
@@ -730,9 +762,9 @@ what a request needs, in addition to the port itself being out of reset.
    * - 0x00000
      - ID
      - R
-     - 0x5453_5101
+     - 0x5453_5102
      -
-     - block identity
+     - block identity, [7:0] revision (0x01 in release 1.0, 0x02 in release 1.1)
    * - 0x00001
      - GATES
      - RW
@@ -769,7 +801,8 @@ what a request needs, in addition to the port itself being out of reset.
      - RW
      - 0
      - rst_half_n
-     - [0] enable, [1] training, [5:4] partner position
+     - [0] enable, [1] training, [2] ``fixed_frame`` (release 1.1), [5:4] partner
+       position
    * - 0x00018 + k
      - LINK_STATUS[k]
      - R

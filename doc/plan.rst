@@ -731,3 +731,29 @@ Threshold voltages
 LVT is the primary threshold for flops and clock buffers. RVT and SLVT are available
 to the mapper and to repair, and SLVT is held to at most 35% of cells, as measured
 by the project's own script.
+
+
+Release 1.1 change
+------------------
+
+Release 1.1 numbers the training frame (Napier-TSQ interface, sections Frames and
+Alignment status), so that a link trained with a wrong group latency or with a
+partner released steps apart reports ``aligned`` = 0. It is made as a functional
+ECO on the routed release 1.0 database. The release 1.0 RTL and scripts stay as
+they are, and the change is a patch in ``eco/`` that the build applies to a copy.
+
+One step counter of 8 bits on clk_fast leaves, cleared by ``rst_fast_n`` with the
+phase counter, gives the step number to the three transmitters. One register of 8
+bits beside it holds the step number that the receivers expect in their frame holds,
+formed from the count and the group latency, since every link has the same L. Each
+receiver compares its hold with the numbered or fixed frame, as its ``fixed_frame``
+bit selects. The three ``fixed_frame`` bits are configuration registers on the
+clk_half control branch beside LINK_CTRL, and reach the links like the training
+bits. The ID register reads revision 0x02. The change adds 19 registers and no
+clk_half data, clk_qtr or macro logic. The probe-to-east and remote-beat latencies
+are unchanged, since no stage is added to either path.
+
+The new registers are scan flops on the clk_fast and clk_half control trees, which
+both run in idle. The step counter toggles its low bit on every step and the other
+registers load once per step at most, so idle power grows by about 19 flops'
+clock pins.
