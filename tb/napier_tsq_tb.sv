@@ -211,21 +211,25 @@ module napier_tsq_tb;
     if (total_edges > 20)
       trig_posedges++;
 
-  // trig_clk stopped low while qtr_run is 0
-  // The response to a GATES write is sent only once the write is in effect, so the step
-  // at which qtr_run fell is not known exactly. trig_clk is therefore checked from four
-  // whole steps after that response until the next GATES write is sent or rst_fast_n falls.
-  int qtr_stop_step = NEVER;
+  // trig_clk follows qtr_run step by step
+  // A GATES write whose data word moves at pkt_clk edge w is in effect from step n, the
+  // first with E(n) > w + 4, so trig_clk rises at E(n - 1) and not at E(n) when it clears
+  // qtr_run. The check holds from the first step whose setting the model knows exactly,
+  // and stops when a GATES write passes that the model does not follow.
+  int gates_known_step = 0;
   int qtr_stop_cycles = 0;
 
-  function automatic bit qtr_stop_checked();
-    return !scan_phase && edge_count >= 0 && current_step() >= qtr_stop_step + 4;
+  function automatic bit gates_known(int s);
+    return gates_known_step != NEVER && s >= gates_known_step;
   endfunction
 
-  always @(posedge trig_clk)
-    if (qtr_stop_checked())
-      fail($sformatf("trig_clk rose while qtr_run is 0, in step %0d, %0d steps after GATES cleared it", current_step(),
-                     current_step() - qtr_stop_step));
+  function automatic void gates_unknown();
+    gates_known_step = NEVER;
+  endfunction
+
+  function automatic bit qtr_stop_checked();
+    return !scan_phase && edge_count >= 8 && gates_known(current_step()) && !model.gates_in(current_step())[2];
+  endfunction
 
   always @(posedge clk_fast) begin
     #(drive_ns);
@@ -233,12 +237,9 @@ module napier_tsq_tb;
       qtr_stop_cycles++;
       checks++;
       if (trig_clk !== 1'b0)
-        fail($sformatf("trig_clk %b while qtr_run is 0", trig_clk));
+        fail($sformatf("trig_clk %b while qtr_run is 0, in step %0d", trig_clk, current_step()));
     end
   end
-
-  always @(negedge rst_fast_n)
-    qtr_stop_step = NEVER;
 
   // Reset windows seen from the pins. Edge H1 is the first pkt_clk rise after a pin
   // changes, Q1 the first trig_clk rise after H3 of rst_qtr_n.
@@ -342,6 +343,8 @@ module napier_tsq_tb;
         // from the first step that starts after w + 4
         effect.step = w / 4 + 1;
         model.gates_from(effect.step, effect.value[2:0]);
+        if (gates_known_step == NEVER)
+          gates_known_step = effect.step;
         if (trace)
           $display("trace %s: GATES %b from step %0d", now(), effect.value[2:0], effect.step);
       end
@@ -709,6 +712,17 @@ module napier_tsq_tb;
                        edge_count, pkt_now, trig_now, want_pkt, want_trig));
     end
 
+    // trig_clk at the start of each step, with the gate setting of that step
+    if (edge_count >= 8 && edge_count % 4 == 0 && gates_known(current_step())) begin
+      bit qtr_run;
+      qtr_run = model.gates_in(current_step())[2];
+      checks++;
+      if (trig_rise && !qtr_run)
+        fail($sformatf("trig_clk rose while qtr_run is 0, at the start of step %0d", current_step()));
+      if (!trig_rise && qtr_run)
+        fail($sformatf("trig_clk did not rise at the start of step %0d, with qtr_run in effect", current_step()));
+    end
+
     // handshake and trigger outputs while the logic behind is in reset
     if (pkt_rise) begin
       real edge_ns;
@@ -928,6 +942,9 @@ module napier_tsq_tb;
 
   function automatic void new_timebase();
     epoch++;
+    model.gate_step.delete();
+    model.gate_value.delete();
+    gates_known_step = 0;
     steps.delete();
     trig_expected.delete();
     command_edge.delete();
@@ -1043,9 +1060,16 @@ module napier_tsq_tb;
     rx_discard = 1;
   endfunction
 
+  // a write that covers GATES
+  function automatic bit writes_gates(tsq_packet request);
+    bit [31:0] head;
+    head = request.words[0];
+    return head[31:28] == OP_WRITE && head[19:0] <= A_GATES && int'(head[19:0]) + int'(head[27:20]) >= int'(A_GATES);
+  endfunction
+
   function automatic void submit(tsq_packet request, output int ticket);
-    if (request.words[0][31:28] == OP_WRITE && request.words[0][19:0] == A_GATES)
-      qtr_stop_step = NEVER;
+    if (writes_gates(request) && (request.effect.size() < 2 || request.effect[1] == null))
+      gates_unknown();
     foreach (request.words[i]) begin
       tx_words.push_back(request.words[i]);
       tx_last.push_back(request.last[i]);
@@ -1374,6 +1398,8 @@ module napier_tsq_tb;
   function automatic void gates_read(bit [2:0] value);
     model.gates = value;
     model.gates_from(current_step(), value);
+    if (gates_known_step == NEVER)
+      gates_known_step = current_step() + 1;
   endfunction
 
   task automatic write_gates(bit [2:0] value);
@@ -1381,8 +1407,6 @@ module napier_tsq_tb;
     bit [3:0] status;
     words.push_back({29'h0, value});
     write_words(A_GATES, words, status);
-    if (status == ST_OK && !value[2])
-      qtr_stop_step = current_step() + 1;
     wait_steps(3);
   endtask
 
@@ -3223,7 +3247,7 @@ module napier_tsq_tb;
   // random start: garbage on the inputs, requests included when asked
   task automatic garbage(int cycles, bit packets);
     unknown_begin();
-    qtr_stop_step = NEVER;
+    gates_unknown();
     rx_discard = packets;
     for (int i = 0; i < cycles; i++) begin
       @(posedge clk_fast);
