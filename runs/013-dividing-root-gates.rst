@@ -69,7 +69,7 @@ t5
   tracks). Leads of 20 and 25 ps, and reserves of 17% on M2 and M3 or 9% on M4,
   left the same edge or its neighbour over.
 t6
-  The synthesis of the dividing gates gave 3,863 fewer cells, and the sizing had
+  The synthesis of the dividing gates gave 4,798 fewer cells, and the sizing had
   shrunk the core to 224.640 um square. With the outline frozen at RTL freeze again
   (225.504 x 224.640 um, 61.8% filled), global routing ended with no overflow:
   clk_fast 333.5 to 362.7 ps, divided 337.8 to 381.9 ps, crossings within 38.9 ps.
@@ -106,7 +106,7 @@ setup slack, func, SS / TT / FF                +0.8 / +98.7 /  +100.1 / +200.1
 setup slack, shift, SS                         +410 ps         +564.3 ps
 hold slack, FF / SS                            +7.6 / +26.2    +7.9 / +29.8 ps
 clock slew at register pins, TT                37.9 ps         26.9 ps
-synthesized cells                              83,844          79,806
+synthesized cells                              84,604          79,806
 cell area                                      15,919 um2      15,425 um2
 utilization                                    66.3%           65.4%
 SLVT share                                     6.33%           5.24%
@@ -192,5 +192,5 @@ those groups, not of every endpoint.
 
 The divided clocks' short high phase meets every pulse-width check: the sign-off
 minimum pulse width report of func at SS has 345 ps of slack at its worst pin, and
-no register or SRAM of the RTL uses a falling edge. The synthesis of the new RTL gave 3,863 fewer cells than that of the
-frozen RTL (mostly inverters and OR/AND gates remapped); no cause was looked for.
+no register or SRAM of the RTL uses a falling edge. The synthesis of the new RTL gave 4,798 fewer cells than that of the
+frozen RTL, 4,795 of them inverters. Record 015 gives the cause.
