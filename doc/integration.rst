@@ -592,8 +592,21 @@ replaces every flop by its scan twin, except the reset synchronizers, and after
 global placement it stitches the chains by location, with the flops of each clock
 tree together in 10 um bands across the die. The 16 chains differ by one flop at
 most. In the routed netlist of run release-1.0 19,329 scan flops form one chain
-of 1,209 and fifteen of 1,208. Only the six flops of the reset synchronizers are
-left out.
+of 1,209 and fifteen of 1,208. Only the six flops of the two reset synchronizers
+are left out, since the flop swap keeps every flop under ``u_resets/u_*_sync`` as a
+plain flop. They are ``u_resets/u_half_sync/stage_q[0]`` to ``stage_q[2]`` and
+``u_resets/u_qtr_sync/stage_q[0]`` to ``stage_q[2]``. Shift neither loads nor reads
+them, so a fault in these flops or on the reset pins' paths into them is not
+observable through the chains.
+
+The stitching step also keeps every flop whose name holds ``/stage_q[0]`` from being
+the last flop of a chain. The rule was written for the first stage of a data
+synchronizer, which the RTL no longer has, and by name it now matches
+``u_bridge/stage_q[0]``, bit 0 of the program-line staging register in the clk_qtr
+bridge. That flop is a scan flop like the others (in release 1.0 the 20th flop of
+chain 6), so it is shifted and observed, and the rule can only move it away from a
+chain's end. The rule is to be narrowed to synchronizer stages in the next base
+release.
 
 Where a chain passes from one clock tree to another, a lockup latch
 (DLLx1_ASAP7_75t_L, named ``scan_lockup_*``) on the launching flop's clock passes
