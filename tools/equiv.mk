@@ -8,7 +8,9 @@ EQUIV_WALL_S := 300
 EQUIV_CUTS = --cut u_clocks/u_half_ctrl_gate/u_icg/GCLK=clk_half_ctrl_root --cut u_clocks/u_half_data_gate/u_icg/GCLK=clk_half_data_root \
   --cut u_clocks/u_qtr_gate/u_icg/GCLK=clk_qtr_root
 
-RTL_SOURCES = rtl/tsq_pkg.sv $(filter-out rtl/tsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQUIV_RTL_DIR ?= rtl
+EQUIV_SYNTH ?= $(BUILD)/synth
+RTL_SOURCES = $(EQUIV_RTL_DIR)/tsq_pkg.sv $(filter-out $(EQUIV_RTL_DIR)/tsq_pkg.sv,$(sort $(wildcard $(EQUIV_RTL_DIR)/*.sv)))
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -28,7 +30,7 @@ $(foreach stage,route final,$(BUILD)/$(stage)/$(DESIGN).v): $(BUILD)/%/$(DESIGN)
 # EQUIV_CUTS can name cut points (INSTANCE/PIN=NAME); every clock now comes
 # from clk_fast through instantiated gates, so none is needed.
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN).v
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/$(DESIGN).v
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in/lib
 	@for lib in $(EQUIV_LIBS); do zcat -f $$lib > $(EQUIV_DIR)/in/lib/$$(basename $$lib .gz); done
@@ -38,7 +40,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN).v
 	@mv $(EQUIV_DIR)/ref_whole.v.boxes $(EQUIV_DIR)/in/ref.v.boxes
 	@python3 tools/drop_ports.py $(EQUIV_DIR)/ref_whole.v $(EQUIV_DIR)/in/ref.v $(DESIGN) $(EQUIV_CUTS)
 	@python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) $(EQUIV_CUTS) scan_out
-	@cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/in/hints
+	@cp -r $(EQUIV_SYNTH)/hints $(EQUIV_DIR)/in/hints
 	@for stage in $$(awk '$$1 == "stage" {print $$3}' $(EQUIV_DIR)/in/hints/ladder.txt); do \
 	  python3 tools/drop_ports.py $(EQUIV_DIR)/in/hints/$$stage $(EQUIV_DIR)/in/hints/$$stage $(DESIGN) $(EQUIV_CUTS) scan_out || exit 1; \
 	done
