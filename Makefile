@@ -111,6 +111,8 @@ ci:
 -include flow/clock.mk
 -include flow/handoff.mk
 -include tests/tests.mk
+-include tools/eco.mk
+-include eco/eco.mk
 
 # sign-off: the command on the final layout, then the project's own scripts
 # Every part runs; the target fails if any part failed.

@@ -1,6 +1,6 @@
-release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; apply with patch -p0 in the folder that holds rtl/
---- rtl/napier_tsq.sv
-+++ rtl/napier_tsq.sv
+diff -ruN a/rtl/napier_tsq.sv b/rtl/napier_tsq.sv
+--- a/rtl/napier_tsq.sv	2026-12-24 23:08:01.887216450 +0000
++++ b/rtl/napier_tsq.sv	2026-12-24 23:08:01.905777831 +0000
 @@ -54,6 +54,9 @@
    logic       half_gate_hold;
    logic       qtr_gate_hold;
@@ -65,8 +65,9 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
      .link_position      (link_position),
      .link_status        (link_status)
    );
---- rtl/tsq_clock_control.sv
-+++ rtl/tsq_clock_control.sv
+diff -ruN a/rtl/tsq_clock_control.sv b/rtl/tsq_clock_control.sv
+--- a/rtl/tsq_clock_control.sv	2026-12-24 23:08:01.887569105 +0000
++++ b/rtl/tsq_clock_control.sv	2026-12-24 23:08:02.225225700 +0000
 @@ -8,6 +8,7 @@
    input  logic [2:0] gates_wdata,
    input  logic       half_gate_hold,
@@ -84,7 +85,7 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
    output logic       half_step_phase,
    output logic [2:0] gates_state,
    output logic       local_live
-@@ -196,6 +199,38 @@
+@@ -196,6 +199,41 @@
  
    assign fast_phase = phase_q;
  
@@ -97,8 +98,8 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
 +  always_ff @(posedge clk_fast_clock) begin
 +    if (fast_reset_q) begin
 +      step_count_q <= 8'hFF;
-+    end else if (phase_q == 2'd0) begin
-+      step_count_q <= step_count_q + 8'd1;
++    end else begin
++      step_count_q <= step_count_q + 8'(phase_q == 2'd0);
 +    end
 +  end
 +
@@ -106,15 +107,18 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
 +
 +  // expected step
 +  // The status of the frame of step s is taken in the phase 0 (L mod 4 = 0) or phase 2 cycle
-+  // in which the count reads s + 2 + L/4 rounded up. This register loads in phase 2 of the
-+  // step before, when the count reads s + 2 + L/4 rounded down in both cases.
++  // that follows a cycle in which the count reads s + 2 + L/4 rounded up. Both registers
++  // load in every cycle, since the ECO that adds them cannot add clock gates to the tree.
 +  logic [7:0] expected_step_q;
++  logic [3:0] latency_steps;
++
++  assign latency_steps = 4'(group_latency[4:2]) + 4'(group_latency[1:0] != 2'd0);
 +
 +  always_ff @(posedge clk_fast_clock) begin
 +    if (fast_reset_q) begin
 +      expected_step_q <= '0;
-+    end else if (phase_q == 2'd2) begin
-+      expected_step_q <= step_count_q - 8'd2 - 8'(group_latency[4:2]);
++    end else begin
++      expected_step_q <= step_count_q - 8'd2 - 8'(latency_steps);
 +    end
 +  end
 +
@@ -123,8 +127,9 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
    // high in the clk_half cycle that ends at a clk_qtr rising edge, copied from a flag
    // that changes at odd edges
    logic half_phase_q;
---- rtl/tsq_config_regs.sv
-+++ rtl/tsq_config_regs.sv
+diff -ruN a/rtl/tsq_config_regs.sv b/rtl/tsq_config_regs.sv
+--- a/rtl/tsq_config_regs.sv	2026-12-24 23:08:01.891821987 +0000
++++ b/rtl/tsq_config_regs.sv	2026-12-24 23:08:01.906534410 +0000
 @@ -21,6 +21,7 @@
    output logic [4:0]                  group_latency,
    output logic [LINKS-1:0]            link_enable,
@@ -157,8 +162,9 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
              cfg_rdata[5:4] = link_position[k];
            end
            if (cfg_addr == ADDRESS_LINK_STATUS[4:0] + 5'(k)) begin
---- rtl/tsq_link_rx.sv
-+++ rtl/tsq_link_rx.sv
+diff -ruN a/rtl/tsq_link_rx.sv b/rtl/tsq_link_rx.sv
+--- a/rtl/tsq_link_rx.sv	2026-12-24 23:08:01.892155963 +0000
++++ b/rtl/tsq_link_rx.sv	2026-12-24 23:08:01.906776934 +0000
 @@ -8,12 +8,15 @@
    input  logic [1:0]  group_latency,
    input  logic        link_enable,
@@ -189,8 +195,9 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
  
    always_ff @(posedge clk) begin
      if (status_phase) begin
---- rtl/tsq_link_tx.sv
-+++ rtl/tsq_link_tx.sv
+diff -ruN a/rtl/tsq_link_tx.sv b/rtl/tsq_link_tx.sv
+--- a/rtl/tsq_link_tx.sv	2026-12-24 23:08:01.892223871 +0000
++++ b/rtl/tsq_link_tx.sv	2026-12-24 23:08:01.906938858 +0000
 @@ -8,11 +8,14 @@
    input  logic        local_live,
    input  logic        link_enable,
@@ -219,8 +226,9 @@ release 1.1 change to the release 1.0 rtl/ (commit a67b341), made by diff -u; ap
      end else begin
        frame_next = local_bits;
      end
---- rtl/tsq_pkg.sv
-+++ rtl/tsq_pkg.sv
+diff -ruN a/rtl/tsq_pkg.sv b/rtl/tsq_pkg.sv
+--- a/rtl/tsq_pkg.sv	2026-12-24 23:08:01.892639120 +0000
++++ b/rtl/tsq_pkg.sv	2026-12-24 23:08:01.907116812 +0000
 @@ -1,7 +1,7 @@
  package tsq_pkg;
  
