@@ -421,29 +421,58 @@ beat's cycle on a chip's ``link_tx`` pins to its cycle on the partners' ``link_r
 pins. It must be the same on all links of the group. Beat *b* of a partner's frame
 of step *s* is therefore on ``link_rxK`` in cycle E(s) + 14 + L + *b*. The receiver
 registers each beat at the following edge and loads the whole frame into its frame
-hold at edge E(s) + 19 + L.
+hold at edge E(s) + 19 + L, or E(s) + 20 + L where L mod 4 = 1.
 
 Alignment status
 ~~~~~~~~~~~~~~~~
 
 LINK_STATUS[k] reports the alignment of link *k*. Both bits are updated once per
-step. Bit ``aligned`` is 1 when the link is enabled and in training mode and the
-frame last held equals the training frame that the partner sends in the step whose
-frame the hold takes, and 0 otherwise. The receiver takes that step from its own
-count: the hold that loads at edge E(s) + 19 + L is compared with the training frame
-of step *s*, of the kind that ``fixed_frame`` selects. Bit ``seen`` is set whenever
-``aligned`` is set, is kept while the link stays enabled, also in data mode, and is
-cleared while the link is disabled and by ``rst_fast_n``.
+step, at the edge U(s) that follows the hold's load of the partner's frame of step *s*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - L mod 4
+     - hold of step *s* loads at
+     - status update U(s)
+   * - 0 or 2
+     - E(s) + 19 + L
+     - E(s) + 21 + L
+   * - 1
+     - E(s) + 20 + L
+     - E(s) + 22 + L
+   * - 3
+     - E(s) + 19 + L
+     - E(s) + 20 + L
+
+At U(s), bit ``aligned`` becomes 1 if the link is enabled and in training mode and
+the hold equals the training frame of step *s* of the kind that ``fixed_frame``
+selects, all with the LINK_CTRL settings in effect before U(s), and 0 otherwise. The
+receiver takes *s* from its own count. Bit ``seen`` is set at the same update as
+``aligned``, is kept while the link stays enabled, also in data mode, and is cleared
+while the link is disabled and by ``rst_fast_n``.
+
+With the right L and a partner released in the same cycle, the hold of step *s*
+equals the expected frame exactly when the partner's link was enabled in training
+mode with the same ``fixed_frame`` setting before its edge E(s) + 13. ``aligned`` is
+therefore 1 from the first update U(s) for which that holds on the partner and this
+chip's own setting is in effect before U(s).
 
 With numbered frames, ``aligned`` is 0 for a partner whose frames arrive one to three
 cycles off the programmed phase, and for one whose frames arrive a whole number of
-steps (1 to 255, mod 256) early or late. A wrong L gives such offsets, as does a
-partner released from ``rst_fast_n`` one or more steps apart from this chip. With the
-right L and a partner released in the same cycle, ``aligned`` is 1 from the status
-update that follows the hold's load of the first training frame, where *s* is the
-first step whose frame carries the training setting on both ends. That update is at
-most four edges after E(s) + 19 + L.
-With fixed frames a whole-step error cannot be seen, as in release 1.0.
+steps early or late, unless that number is a multiple of 256. A wrong L gives such
+offsets (at most 8 steps), as does a partner released from ``rst_fast_n`` one or more
+steps apart from this chip. A partner released a multiple of 1,024 cycles apart
+trains as aligned, so training does not replace the reset of the whole group that a
+lone ``rst_fast_n`` requires (section Resets). With fixed frames a whole-step error
+cannot be seen, as in release 1.0.
+
+After GROUP_LATENCY is written while a link is enabled, that link's ``aligned`` and
+``seen`` are not specified until the link is disabled, because the expected step
+number follows the new L before the hold has taken a frame at the new phase. A
+search for L therefore writes GROUP_LATENCY with every link disabled and then
+enables the links in training mode.
 
 Mixed groups
 ~~~~~~~~~~~~
@@ -465,7 +494,9 @@ of step *s* of the chip at position *k*. The block places its own local bits in 
 slot of GROUP_POS and the frame of each enabled link in the slot of that link's
 partner position. A slot with no source is zero. Two sources with the same position
 are a programming error, and the slot then holds the OR of their bits. An enabled
-link in training contributes the frame it receives.
+link in training contributes the frame it receives, so in release 1.1 a training
+slot carries the partner's step number in bits [7:0] and 0x3C78 in bits [63:48]
+where release 1.0 carried the fixed frame.
 
 Local delay
 ~~~~~~~~~~~

@@ -742,18 +742,67 @@ partner released steps apart reports ``aligned`` = 0. It is made as a functional
 ECO on the routed release 1.0 database. The release 1.0 RTL and scripts stay as
 they are, and the change is a patch in ``eco/`` that the build applies to a copy.
 
-One step counter of 8 bits on clk_fast leaves, cleared by ``rst_fast_n`` with the
-phase counter, gives the step number to the three transmitters. One register of 8
-bits beside it holds the step number that the receivers expect in their frame holds,
-formed from the count and the group latency, since every link has the same L. Each
-receiver compares its hold with the numbered or fixed frame, as its ``fixed_frame``
-bit selects. The three ``fixed_frame`` bits are configuration registers on the
-clk_half control branch beside LINK_CTRL, and reach the links like the training
-bits. The ID register reads revision 0x02. The change adds 19 registers and no
-clk_half data, clk_qtr or macro logic. The probe-to-east and remote-beat latencies
-are unchanged, since no stage is added to either path.
+One step counter of 8 bits on clk_fast leaves gives the step number to the three
+transmitters. ``rst_fast_n`` sets it to 0xFF, so that it reads *s* when the frame
+of step *s* loads at E(s) + 13. One register of 8 bits beside it holds the step
+number that the receivers expect, the count less 2 + ⌈L/4⌉, since every link has the
+same L. Both registers load in every cycle: synthesis would infer clock gates for
+registers that load once per step, and the ECO cannot add a gate to the routed tree.
+Each receiver compares its hold with the numbered or fixed frame, as its
+``fixed_frame`` bit selects. The three ``fixed_frame`` bits are configuration
+registers on the clk_half control branch beside LINK_CTRL, and reach the links like
+the training bits. The ID register reads revision 0x02. The change adds 19
+registers and no clk_half data, clk_qtr or macro logic. The probe-to-east and
+remote-beat latencies are unchanged, since no stage is added to either path.
+
+The new crossings are those of the training bits, from the clk_half control branch
+into clk_fast: GROUP_LATENCY into the expected step, and ``fixed_frame`` into the
+transmit frames and the status. They are timed as synchronous like every other
+crossing, and the clock report's crossing table measures their pairs.
+
+ECO count
+~~~~~~~~~
+
+The patch is counted on the synthesized netlist of the changed RTL before any
+layout work. The registers whose next state changes are listed by name in
+``eco/targets.txt``: 48 transmit frame bits (beat 0 bits 7:0 and beat 3 bits 7:0 of
+each link), the six status bits, and read data bits 2:0 of the packet port. Their
+fan-in cones are copied from the new netlist as far as a net of the release
+database carries the same structure, and the old cones that lose every load are
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - count
+   * - registers added (scan flops)
+     - 19
+   * - gates added by the copied cones
+     - 796
+   * - lockup latches, where a clk_fast register joins a chain of another tree
+     - 30
+   * - cells added, before repair of the new logic
+     - 845
+   * - gates removed
+     - 707
+   * - nets of the patch to route
+     - about 2,300
+   * - cells moved
+     - 0
+
+Read data bits 2:0 take about 470 of the added gates, because the read
+multiplexer of those bits is copied whole: the resynthesized multiplexer shares no
+structure with the released one. The 16 clk_fast registers sit in the links' part of
+the clk_fast tree, which is all on chain 0, so 15 of them go into other chains
+between lockup latches to keep the 16 chains within one flop. The ECO's sign-off
+configuration holds these counts as goals: no cell moved, at most 1,000 cells added
+(845, and the buffers with which repair drives the nets that the copied cones load,
+about 120 in a trial), and at most 4,000 nets rerouted. The router
+also reroutes nets around the changed ones to clear congestion, and a trial on a
+smaller patch rerouted 1.7 nets for each net it changed.
 
 The new registers are scan flops on the clk_fast and clk_half control trees, which
-both run in idle. The step counter toggles its low bit on every step and the other
-registers load once per step at most, so idle power grows by about 19 flops'
-clock pins.
+both run in idle. Their outputs change once per step at most, so idle power grows by
+little more than the clock pins of 19 flops and 30 latches.
