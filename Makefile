@@ -114,10 +114,12 @@ ci:
 -include tools/eco.mk
 -include eco/eco.mk
 
-# sign-off: the command on the final layout, then the project's own scripts
-# Every part runs; the target fails if any part failed.
-signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
-signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
+# sign-off: the command on the final layout, then the project's own scripts, for
+# release 1.0 and then for the release 1.1 ECO on its database
+# Every part runs; the target fails if any part failed. The run compares its
+# figures with the committed runs/signoff.csv, which only signoff-record writes.
+signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio $(eco_signoff_parts)
+signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
 signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
@@ -126,11 +128,17 @@ signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUI
   CLOCK_SPEF_fast=build/signoff/$(DESIGN)/parasitics/FF.spef
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 
-.PHONY: signoff
-signoff: final gds
+.PHONY: signoff signoff-record
+signoff: final gds eco
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary.txt
 	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
 	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" | tee -a build/signoff/summary.txt;) \
 	test $$(grep -c '^FAIL' build/signoff/summary.txt) -eq 0
+
+# after a change that moves the figures: both configurations write their rows of
+# runs/signoff.csv, which is then committed
+signoff-record: final gds eco
+	$(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --record --out build/signoff/$(DESIGN)_eco1

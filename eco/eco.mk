@@ -15,17 +15,21 @@ eco-final: $(ECO)/final/$(DESIGN).def
 eco: $(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).gds
 
 # a copy of the release sources with the change applied
-eco_sources = $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*.sdc)) eco/rtl.patch eco/bench.patch
+eco_sources = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x/*.sv constraints/*.sdc)) \
+  eco/rtl.patch eco/bench.patch eco/tests.patch
 $(ECO_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(eco_sources) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb constraints $(ECO_SRC)/
+	cp -r tests/reset_x $(ECO_SRC)/tests/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/tests.patch
 	@touch $@
 
 # synthesis of the changed RTL, with the release's script and settings
@@ -78,3 +82,44 @@ $(ECO)/final/$(DESIGN).v: $(ECO)/final/$(DESIGN).odb
 eco-equiv: $(ECO)/final/$(DESIGN).v $(ECO)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO)/final/$(DESIGN).v EQUIV_DIR=$(ECO)/equiv \
 	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH=$(ECO)/synth
+
+# the removed gates that the configuration's [frozen] table lists
+.PHONY: eco-except eco-except-check test-eco-except-check
+eco-except: $(ECO)/patch.tcl
+	python3 eco/frozen_except.py $(ECO)/patch.json signoff/$(DESIGN)_eco1.toml --write
+
+eco-except-check: $(ECO)/patch.tcl
+	python3 eco/frozen_except.py $(ECO)/patch.json signoff/$(DESIGN)_eco1.toml --check
+
+test-eco-except-check:
+	@python3 eco/frozen_except.py tests/cases/eco_patch_summary.json signoff/$(DESIGN)_eco1.toml --check > $(ECO)/except_case.log 2>&1; \
+	  status=$$?; cat $(ECO)/except_case.log; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL .* the patch removes 2:" $(ECO)/except_case.log
+
+# the ECO netlist for the scan shift simulation, and the reset simulation on it
+$(ECO)/dft/$(DESIGN).v: $(ECO)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(DFT_WRITE_NETLIST) > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+
+ECO_RESET_X_FILES = $(CELL_MODELS) $(SIM_MODELS) $(ECO)/dft/$(DESIGN).v $(ECO_SRC)/tests/reset_x/reset_x_tb.sv
+
+.PHONY: eco-scan-sim eco-reset-x-sim
+eco-scan-sim: $(ECO)/dft/$(DESIGN).v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO)/dft/$(DESIGN).v
+
+eco-reset-x-sim: $(ECO)/dft/$(DESIGN).v $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory reset-x-sim RESET_X_FILES="$(ECO_RESET_X_FILES)" RESET_X_LOGS=$(ECO)/dft/reset_x
+
+# sign-off of the ECO: the command on its configuration, then the project's own scripts on its layout
+eco_signoff_parts = eco-command eco-except eco-scan-sim eco-reset-x-sim eco-slvt-share eco-clock-report eco-idle-ratio
+signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --out build/signoff/$(DESIGN)_eco1
+signoff_eco-except = $(MAKE) --no-print-directory eco-except-check
+signoff_eco-scan-sim = $(MAKE) --no-print-directory eco-scan-sim
+signoff_eco-reset-x-sim = $(MAKE) --no-print-directory eco-reset-x-sim
+signoff_eco-slvt-share = $(MAKE) --no-print-directory slvt-share SLVT_DESIGN=$(ECO)/final/$(DESIGN).def
+signoff_eco-clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO)/final/$(DESIGN).def \
+  CLOCK_REPORT_DIR=$(ECO)/clock_report CLOCK_SPEF_slow=build/signoff/$(DESIGN)_eco1/parasitics/SS.spef \
+  CLOCK_SPEF_typical=build/signoff/$(DESIGN)_eco1/parasitics/TT.spef CLOCK_SPEF_fast=build/signoff/$(DESIGN)_eco1/parasitics/FF.spef
+eco_power = POWER_CONFIG=signoff/$(DESIGN)_eco1.toml IDLE_FULL_REPORT=build/power_eco/full/report.json \
+  IDLE_IDLE_REPORT=build/power_eco/idle/report.json
+signoff_eco-idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio $(eco_power)

@@ -33,7 +33,7 @@ proc pin_of {inst pin} {
 # start: every cell's place and status, for the comparison after placement
 set start_places {}
 foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 
 # fill cells come out, to leave room for the new cells; they are placed again at the end
@@ -360,34 +360,77 @@ foreach name $new_registers {
 }
 puts $report "chain lengths: [dict values $chain_length], $lockups lockup latches"
 
-# only the new cells move: the others are locked through the legalization
-set held {}
+# only the new cells move: the others are locked through each legalization
+# Repair's sizing can shift a start cell by a site, so each start cell goes back
+# to its own place first.
+proc legalize {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_places $name]} {
+      continue
+    }
+    lassign [dict get $::start_places $name] x y
+    if {[$inst getLocation] ne [list $x $y]} {
+      $inst setLocation $x $y
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+legalize
+
+# The copied cones come with the sizes of a synthesis that saw none of these
+# wires, and they add loads to nets of the start cells. Repair buffers and sizes
+# the new logic on estimated wires, with every start cell marked untouchable.
+estimate_parasitics -placement
+set untouchable {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[lsearch -exact $new_cells $name] >= 0} {
-    continue
-  }
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouchable $inst
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 10 -skip_pin_swap
+foreach inst $untouchable {
+  $inst setDoNotTouch 0
 }
-check_placement
+legalize
+
+# every cell that the start did not have is new, repair's buffers included
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    lappend new_cells [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+}
+puts $report "cells added with repair: [llength $new_cells]"
 
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_places $name]} {
-    lassign [dict get $start_places $name] x y status
+    lassign [dict get $start_places $name] x y status master
     lassign [$inst getLocation] new_x new_y
     if {$x != $new_x || $y != $new_y} {
       incr moved
-      puts $report "moved $name"
+      puts $report "moved $name ($master at $x $y, now [[$inst getMaster] getName] at $new_x $new_y)"
     }
   }
 }
@@ -417,6 +460,10 @@ if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+if {[file size $drc_report] > 0} {
+  error "eco: the router left violations, see $drc_report"
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -107,15 +107,16 @@ test-slvt-share:
 
 # idle over full-load standard-cell power, from the power reports of the two windows
 POWER_CORES ?= 4
+POWER_CONFIG ?= signoff/$(DESIGN).toml
 IDLE_FULL_REPORT ?= build/power/full/report.json
 IDLE_IDLE_REPORT ?= build/power/idle/report.json
 
 # the workload's windows, named by the FIGURE lines that it prints, side by side
 power-windows:
 	@mkdir -p $(dir $(IDLE_FULL_REPORT)) $(dir $(IDLE_IDLE_REPORT))
-	@$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_FULL_REPORT)) \
+	@$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(POWER_CORES) --out $(dir $(IDLE_FULL_REPORT)) \
 	  -D power_from=full_start_ns -D power_to=full_end_ns > $(patsubst %/,%.log,$(dir $(IDLE_FULL_REPORT))) 2>&1 & full=$$!; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only power -j $(POWER_CORES) --out $(dir $(IDLE_IDLE_REPORT)) \
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(POWER_CORES) --out $(dir $(IDLE_IDLE_REPORT)) \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns > $(patsubst %/,%.log,$(dir $(IDLE_IDLE_REPORT))) 2>&1 & idle=$$!; \
 	wait $$full; full_status=$$?; wait $$idle; idle_status=$$?; \
 	tail -n 3 $(patsubst %/,%.log,$(dir $(IDLE_FULL_REPORT))) $(patsubst %/,%.log,$(dir $(IDLE_IDLE_REPORT))); \
