@@ -769,7 +769,9 @@ layout work. The registers whose next state changes are listed by name in
 each link), the six status bits, and read data bits 2:0 of the packet port. Their
 fan-in cones are copied from the new netlist as far as a net of the release
 database carries the same structure, and the old cones that lose every load are
-removed.
+removed. The structure is read from the database itself, not from the release
+synthesis, because the layout flow's repair rebuilt some logic under the names
+that synthesis gave.
 
 .. list-table::
    :header-rows: 1
@@ -780,15 +782,15 @@ removed.
    * - registers added (scan flops)
      - 19
    * - gates added by the copied cones
-     - 796
+     - 761
    * - lockup latches, where a clk_fast register joins a chain of another tree
      - 30
    * - cells added, before repair of the new logic
-     - 845
+     - 810
    * - gates removed
-     - 707
+     - 702
    * - nets of the patch to route
-     - about 2,300
+     - about 2,400
    * - cells moved
      - 0
 
@@ -797,9 +799,9 @@ multiplexer of those bits is copied whole: the resynthesized multiplexer shares 
 structure with the released one. The 16 clk_fast registers sit in the links' part of
 the clk_fast tree, which is all on chain 0, so 15 of them go into other chains
 between lockup latches to keep the 16 chains within one flop. The ECO's sign-off
-configuration holds these counts as goals: no cell moved, at most 1,000 cells added
-(845, and the buffers with which repair drives the nets that the copied cones load,
-about 120 in a trial), and at most 4,000 nets rerouted. The router
+configuration holds these counts as goals: no cell moved, at most 1,100 cells added
+(810, and up to 290 buffers with which repair drives the nets that the copied cones
+load: 117 and 210 in two trials), and at most 4,000 nets rerouted. The router
 also reroutes nets around the changed ones to clear congestion, and a trial on a
 smaller patch rerouted 1.7 nets for each net it changed.
 

@@ -35,7 +35,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 # synthesis of the changed RTL, with the release's script and settings
 $(ECO)/synth/$(DESIGN).v: $(ECO_SRC)/applied $(SYNTH_SCRIPT) tools/tools.mk tools/eco.mk
 	@mkdir -p $(@D)
-	$(ECO_SYNTH_RUN) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	( $(ECO_SYNTH_RUN) ) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO)/synth/synth.log
 
 # the release database's netlist, and the patch against it

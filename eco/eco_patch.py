@@ -288,15 +288,15 @@ def main():
         if name != "port" and name not in database.cells:
             sys.exit(f"error: register {name} is not in the database")
 
-    # old nets by signature, kept where the database still has them
+    # Database nets by their own structure. The layout flow's repair can rebuild
+    # logic under old net names, so a name alone does not tell what a net carries.
+    database_structure = Structure(database, outputs)
     by_signature = defaultdict(list)
-    for net in sorted(set(old.driver) | {p for p, d in old.ports.items() if d == "input"}):
-        by_signature[old_structure.of(net)].append(net)
+    for net in sorted(set(database.driver) | {p for p, d in database.ports.items() if d == "input"}):
+        by_signature[database_structure.of(net)].append(net)
 
-    def database_net(old_net):
-        if old_net in database.driver or database.ports.get(old_net) == "input":
-            return old_net
-        return None
+    def database_net(net):
+        return net
 
     created_cells = []
     created_nets = []

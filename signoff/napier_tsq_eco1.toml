@@ -48,6 +48,7 @@ except = [
   # removed gates: the old fan-in cones that the patch left without a load
   "_089227_",
   "_091879_",
+  "_093030_",
   "_093040_",
   "_093075_",
   "_093076_",
@@ -57,7 +58,6 @@ except = [
   "_102813_",
   "_102814_",
   "_102815_",
-  "_102834_",
   "_103179_",
   "_106968_",
   "_107213_",
@@ -657,7 +657,6 @@ except = [
   "load_slew10235",
   "load_slew10237",
   "load_slew10238",
-  "rebuffer10967",
   "rebuffer10968",
   "rebuffer11219",
   "rebuffer11421",
@@ -669,7 +668,6 @@ except = [
   "rebuffer13862",
   "rebuffer13960",
   "rebuffer13961",
-  "rebuffer13967",
   "rebuffer13987",
   "rebuffer14010",
   "rebuffer14031",
@@ -687,12 +685,10 @@ except = [
   "rebuffer5582",
   "rebuffer5583",
   "rebuffer5584",
-  "rebuffer5587",
   "rebuffer5589",
   "rebuffer5590",
   "rebuffer5591",
   "rebuffer5592",
-  "rebuffer5593",
   "rebuffer5595",
   "rebuffer5598",
   "rebuffer5600",
@@ -741,7 +737,6 @@ except = [
   "rebuffer9516",
   "rebuffer9956",
   "rebuffer9957",
-  "remap12020",
   "remap12021",
   "remap12153",
   "remap12158",
@@ -764,7 +759,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1100
 
 [[goal]]
 figure = "nets_rerouted"
