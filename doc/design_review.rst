@@ -466,3 +466,79 @@ or are handled by the RTL or the constraints as stated.
      - The interface states that the network's north-port logic is reset with every
        ``rst_fast_n``.
      - none; wording
+
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 numbers the training frame (section Release 1.1 change of the design
+document). One further reviewer had only the requirements, the design document, the
+interface document and the change to both, and worked the cases through the
+interface's own edge numbering with a small arithmetic model of the beats, holds,
+step count and status updates, over every true and programmed L from 0 to 31. The
+findings were then checked against the RTL by a loop-back simulation of two patched
+blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A GROUP_LATENCY write while a link trains. With the true latency 3 and L
+       written from 7 to 6, the status update between the write and the next hold
+       load compares the hold of partner frame 23 with the number formed from the
+       new L, which is 23, so ``aligned`` reads 1 with L three cycles wrong and
+       ``seen`` stays set.
+     - serious
+     - The interface states that ``aligned`` and ``seen`` are not specified after a
+       GROUP_LATENCY write while the link is enabled, until it is disabled, and
+       that a search for L writes GROUP_LATENCY with every link disabled. The RTL
+       is not changed, because the expected number is shared by the three links.
+     - testbench run 12, tests wrong_latency and right_latency (L written with the
+       links disabled)
+   * - E2
+     - The first ``aligned`` = 1 was given only as a bound after the first training
+       frame of both ends. With L = 31 and the partner training first, the update
+       that first reads 1 is about 36 edges before the stated point, so two benches
+       could disagree.
+     - minor
+     - The interface defines the update edge U(s) and the first 1 as the first U(s)
+       whose hold carries a training frame that the partner sent with the same kind
+       selected, with this chip's setting in effect before U(s).
+     - testbench tests right_latency and reset_count (status predicted from the
+       beats on ``link_rx``)
+   * - E3
+     - The status update edge was not given. With L = 1 an update at the step
+       boundary and one an edge after the hold both met the bound of four edges.
+     - minor
+     - The interface gives U(s) for each L mod 4, the same for both bits, and the
+       late hold of L mod 4 = 1 at E(s) + 20 + L.
+     - testbench checks every LINK_STATUS read against the values allowed
+       between its request and response; the exact edge is not checked (a status
+       one step late was not caught)
+   * - E4
+     - A partner released a multiple of 256 steps apart trains as aligned.
+     - minor
+     - Stated in the interface, with the rule that training does not replace the
+       reset of the whole group after a lone ``rst_fast_n``.
+     - none; wording
+   * - E5
+     - A training slot of the vector now carries the step number and 0x3C78, so a
+       program that looks for the release 1.0 frame in a slot no longer finds it.
+     - minor
+     - Stated in the interface, section Slot placement.
+     - testbench test training_to_data checks the vectors against the model
+   * - E6
+     - The plan did not say how the 19 registers join the routed database: the new
+       crossings from the clk_half control branch, scan chains across clock
+       branches, and the ECO's own sign-off configuration.
+     - minor
+     - The design document gives the crossings, the lockup latches and chain
+       lengths, and the ECO count with the goals of the ECO configuration.
+     - clock report and scan shift simulation on the ECO layout; sign-off of the
+       ECO configuration
