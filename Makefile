@@ -85,7 +85,7 @@ early: $(BUILD)/place/$(DESIGN).def
 
 # continuous integration
 # Every step runs, even after a failure, and prints one line. Its log is in build/ci/.
-ci_steps = lock function route early floorplan route-check equiv own-checks
+ci_steps = lock function route early floorplan route-check equiv own-checks eco eco-function eco-checks
 ci_lock = $(SIGNOFF) lock
 ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/function
 ci_route = $(MAKE) --no-print-directory route
@@ -96,6 +96,13 @@ ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-che
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
 ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-idle-ratio test-power-table \
   test-crossing-table && echo "reset simulation and own checks pass"
+
+# release 1.1: the ECO stage on the release database, the bench on the patched RTL,
+# and the checks of the patch; its equivalence and whole sign-off run in make signoff
+ci_eco = $(MAKE) --no-print-directory final eco && grep -h "^patch:\|^chain lengths\|^cells added\|^start cells moved" $(ECO)/route/report.txt
+ci_eco-function = $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/ci/eco_function
+ci_eco-checks = $(MAKE) --no-print-directory eco-except-check test-eco-except-check $(ECO)/dft/$(DESIGN).chains && \
+  echo "ECO except list and scan chains pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \

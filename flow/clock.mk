@@ -28,12 +28,14 @@ clock_case = CLOCK_MODE=$(word 1,$(subst -, ,$(1))) CLOCK_CORNER=$(word 2,$(subs
   CLOCK_TABLE=$(CLOCK_REPORT_DIR)/$(1).txt CLOCK_SPEF=$(CLOCK_SPEF_$(word 2,$(subst -, ,$(1))))
 
 .PHONY: clock-report test-clock-report crossing-table test-crossing-table
+# three cases at a time, each in a session of its own
+CLOCK_JOBS ?= 3
+
 clock-report:
 	@mkdir -p $(CLOCK_REPORT_DIR)
-	@status=0; for case in $(CLOCK_CASES); do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report-$$case CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
-	    CLOCK_SPEF_slow=$(CLOCK_SPEF_slow) CLOCK_SPEF_typical=$(CLOCK_SPEF_typical) CLOCK_SPEF_fast=$(CLOCK_SPEF_fast) || status=1; \
-	done; \
+	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(CLOCK_JOBS) \
+	  $(addprefix clock-report-,$(CLOCK_CASES)) CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	  CLOCK_SPEF_slow=$(CLOCK_SPEF_slow) CLOCK_SPEF_typical=$(CLOCK_SPEF_typical) CLOCK_SPEF_fast=$(CLOCK_SPEF_fast) || status=1; \
 	cat $(foreach case,$(CLOCK_CASES),$(CLOCK_REPORT_DIR)/$(case).txt) > $(CLOCK_REPORT_DIR)/clock_skew.txt; \
 	cat $(CLOCK_REPORT_DIR)/clock_skew.txt; exit $$status
 
