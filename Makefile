@@ -109,7 +109,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 -include flow/clock.mk
--include flow/handoff.mk
+-include handoff/handoff.mk
 -include tests/tests.mk
 
 # sign-off: the command on the final layout, then the project's own scripts

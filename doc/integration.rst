@@ -487,15 +487,23 @@ Each names the run and the commit of the layout that it measured.
      - full-load and idle power of the SRAMs, the standard cells and each clock
        tree, with the idle ratio, all estimates
 
-The views are written from ``build/napier_tsq/final``, and ``HANDOFF_LAYOUT_RUN``
-names the layout run in the README. Through the top Makefile, ``make handoff``
-first brings every stage up to date. Marking the final files as old with ``-o``
-does not stop that, since make still refreshes the stage stamps below them and
-rebuilds synthesis and the early stages when a stamp changes. To take an existing
-layout as it is, read the hand-off rules without the stage rules::
+The views are written from the layout in ``HANDOFF_SOURCE`` (by default
+``build/napier_tsq/final``, which holds the routed database, DEF and GDS) into
+``HANDOFF``, and read back into ``HANDOFF_CHECK``. ``HANDOFF_LAYOUT_RUN`` names the
+layout run in the README. The parasitics are extracted from the source database,
+or copied from the file that ``HANDOFF_PARASITICS`` names. The hand-off scripts
+are in ``handoff/``, outside the layout stages' inputs, so a change to them does
+not start a new layout. Through the top Makefile, ``make handoff`` first brings
+the final layout up to date. To take an existing layout as it is, mark its files
+as old::
 
-   make -f tools/tools.mk -f flow/clock.mk -f flow/handoff.mk handoff \
-     HANDOFF_LAYOUT_RUN="..."
+   make handoff -o build/napier_tsq/final/napier_tsq.odb \
+     -o build/napier_tsq/final/napier_tsq.def -o build/napier_tsq/final/napier_tsq.gds
+
+A layout made elsewhere, such as an ECO's, needs no stage rule::
+
+   make handoff HANDOFF_SOURCE=build/eco/final HANDOFF=build/eco/handoff \
+     HANDOFF_CHECK=build/eco/handoff_check HANDOFF_LAYOUT_RUN="..."
 
 Read-back
 ~~~~~~~~~

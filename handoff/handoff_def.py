@@ -92,7 +92,7 @@ def strap_rect(strap):
 def write_reference(design, path):
     dbu = design["dbu"]
     with open(path, "w") as out:
-        out.write("# written by flow/handoff_def.py\n")
+        out.write("# written by handoff/handoff_def.py\n")
         x1, y1, x2, y2 = design["die"]
         out.write(f"design {design['name']}\n")
         out.write(f"die {x1 / dbu} {y1 / dbu} {x2 / dbu} {y2 / dbu}\n")
@@ -125,7 +125,7 @@ def write_wrapper(design, path):
             declarations.append(f"  {directions[base]} [{max(indices)}:{min(indices)}] {base}")
         connections.append(f"    .{base}({base})")
     with open(path, "w") as out:
-        out.write("// written by flow/handoff_def.py\n")
+        out.write("// written by handoff/handoff_def.py\n")
         out.write(f"module {design['name']}_wrapper (\n")
         out.write(",\n".join(declarations) + "\n);\n\n")
         out.write(f"  {design['name']} u_block (\n")

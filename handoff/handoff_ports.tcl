@@ -109,7 +109,7 @@ proc last_arrival {check key} {
 }
 
 set figures [open $::env(HANDOFF_FIGURES) w]
-puts $figures "# written by flow/handoff_ports.tcl, $side side"
+puts $figures "# written by handoff/handoff_ports.tcl, $side side"
 foreach port $inputs {
   foreach {quantity delay} {setup max hold min} {
     set worst ""

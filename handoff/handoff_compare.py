@@ -78,7 +78,7 @@ def main():
                 rows.append(compare(f"{interface} at {clock}", quantity, ports, flat, model, clock, failures))
 
     with open(args.table, "w") as table:
-        table.write(f"# written by flow/handoff_compare.py, corner {args.corner}, figures in ps, "
+        table.write(f"# written by handoff/handoff_compare.py, corner {args.corner}, figures in ps, "
                     f"tolerance {TOLERANCE_PS:.0f} ps\n")
         header = ("interface", "figure", "block", "model", "worst diff", "at port", "verdict")
         widths = (32, 10, 9, 9, 10, 18, 7)
