@@ -6,9 +6,12 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
+handoff_cases := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+handoff_libs_func := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
+handoff_libs_shift := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_shift_$(corner).lib)
 handoff_views := $(DESIGN).odb $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN).v $(DESIGN)_physical.v \
-  $(DESIGN).spef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
-handoff_checks := lef.pass gds.pass $(foreach corner,$(HANDOFF_CORNERS),table_$(corner).txt) \
+  $(DESIGN).spef $(handoff_libs_func) $(handoff_libs_shift) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+handoff_checks := lef.pass wrapper.pass gds.pass $(foreach case,$(handoff_cases),table_$(case).txt sdc_$(case).pass) \
   $(foreach mode,$(HANDOFF_MODES),netlist_$(mode).pass)
 
 # where the layout came from, for the README
@@ -29,9 +32,16 @@ $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).odb: $(HA
 	cp $< $@
 	@$(handoff_origin)
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+# The constraints stand alone: every budget's reference register, which the
+# project's constraints pick by procedure from the timed tree, is written out as
+# its pin. One session holds all corners, so that each reference serves every
+# corner, as the chip's timer reads them.
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call clock_libs,$(corner))") \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v HANDOFF_TOP=$(DESIGN) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN).spef \
+	  HANDOFF_PROJECT_SDC=$< HANDOFF_FILE=$@ sta -no_splash -exit handoff/handoff_sdc.tcl > $(basename $@)_sdc.log 2>&1 || \
+	  { tail -5 $(basename $@)_sdc.log; rm -f $@; exit 1; }
 	@$(handoff_origin)
 
 handoff_view = HANDOFF_VIEW=$(1) HANDOFF_DB=$(HANDOFF_SOURCE)/$(DESIGN).odb HANDOFF_FILE=$@ \
@@ -50,10 +60,11 @@ $(HANDOFF)/$(DESIGN)_physical.v: $(HANDOFF_SOURCE)/$(DESIGN).odb handoff/handoff
 	@mkdir -p $(@D)
 	$(call handoff_view,physical)
 
-# The parasitics of the views and of every read-back are extracted from the
-# source database, or copied from HANDOFF_PARASITICS where a sign-off run has
-# extracted them.
-HANDOFF_PARASITICS ?=
+# The parasitics of the views and of every read-back are those of the sign-off
+# run on the final layout, or, for a layout from elsewhere, extracted from the
+# source database unless HANDOFF_PARASITICS names a file. ASAP7's extraction
+# rules have one corner, so one file serves every corner.
+HANDOFF_PARASITICS ?= $(if $(filter $(BUILD)/final,$(HANDOFF_SOURCE)),build/signoff/$(DESIGN)/parasitics/SS.spef)
 ifeq ($(HANDOFF_PARASITICS),)
 $(HANDOFF)/$(DESIGN).spef: $(HANDOFF_SOURCE)/$(DESIGN).odb handoff/handoff.tcl
 	@mkdir -p $(@D)
@@ -69,13 +80,20 @@ endif
 # to every arc from a port, and the derates, which the model put into its
 # checks but not into its output arcs. The chip applies its own to the model.
 # Each view is written in a session with its corner alone.
-$(HANDOFF)/timing_views.sdc: constraints/$(DESIGN)_func.sdc
+$(HANDOFF)/timing_views_%.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/timing_views.sdc handoff/handoff.tcl
-	HANDOFF_LIBS="$(call clock_libs,$*)" HANDOFF_SDC=$(HANDOFF)/timing_views.sdc HANDOFF_SPEF=$(HANDOFF)/$(DESIGN).spef \
-	  $(call handoff_view,liberty)
+handoff_liberty = HANDOFF_LIBS="$(call clock_libs,$(2))" HANDOFF_SDC=$(HANDOFF)/timing_views_$(1).sdc \
+  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN).spef $(call handoff_view,liberty)
+
+$(addprefix $(HANDOFF)/,$(handoff_libs_func)): $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef \
+  $(HANDOFF)/timing_views_func.sdc handoff/handoff.tcl
+	$(call handoff_liberty,func,$*)
+
+$(addprefix $(HANDOFF)/,$(handoff_libs_shift)): $(HANDOFF)/$(DESIGN)_shift_%.lib: $(HANDOFF_SOURCE)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef \
+  $(HANDOFF)/timing_views_shift.sdc handoff/handoff.tcl
+	$(call handoff_liberty,shift,$*)
 
 $(HANDOFF)/README.txt: $(addprefix $(HANDOFF)/,$(handoff_views)) $(addprefix $(HANDOFF_CHECK)/,$(handoff_checks)) \
   handoff/handoff_readme.py
@@ -85,7 +103,7 @@ $(HANDOFF)/README.txt: $(addprefix $(HANDOFF)/,$(handoff_views)) $(addprefix $(H
 
 handoff-check: $(addprefix $(HANDOFF_CHECK)/,$(handoff_checks))
 	@cat $(HANDOFF_CHECK)/*.pass
-	@cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/table_$(corner).txt) > $(HANDOFF_CHECK)/timing_table.txt
+	@cat $(foreach case,$(handoff_cases),$(HANDOFF_CHECK)/table_$(case).txt) > $(HANDOFF_CHECK)/timing_table.txt
 
 # a check passes only with its PASS line, and its log keeps every FAIL line
 handoff_verdict = { status=$$?; grep -h -e '^FAIL' -e '^PASS' $(1) | head -20; \
@@ -106,28 +124,67 @@ handoff_lef_check = HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(1) HANDOF
 $(HANDOFF_CHECK)/lef.pass: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/block_reference.txt handoff/handoff_lef.tcl
 	@$(call handoff_lef_check,$<,block,$(DESIGN)) > $(HANDOFF_CHECK)/lef.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/lef.log)
 
+# the block alone in a larger die, each pin joined to a port beyond its edge on the same layer
+HANDOFF_WRAPPER_MARGIN := 2
+handoff_wrapper = HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(1) HANDOFF_WRAPPER=$(HANDOFF_CHECK)/$(2)_wrapper.v \
+  HANDOFF_WRAPPER_TOP=$(3)_wrapper HANDOFF_TOP_SIGNAL_LAYER=$(HANDOFF_TOP_SIGNAL_LAYER) HANDOFF_MARGIN=$(HANDOFF_WRAPPER_MARGIN) \
+  HANDOFF_DRC=$(HANDOFF_CHECK)/$(2)_wrapper_drc.rpt $(PNR) handoff/handoff_wrapper.tcl
+
+$(HANDOFF_CHECK)/wrapper.pass: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/block_reference.txt handoff/handoff_wrapper.tcl
+	@$(call handoff_wrapper,$<,block,$(DESIGN)) > $(HANDOFF_CHECK)/wrapper.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/wrapper.log)
+
 $(HANDOFF_CHECK)/gds.pass: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def handoff/handoff_gds.py
 	@mkdir -p $(@D)
 	@$(PYTHON_EXE) handoff/handoff_gds.py $< $(HANDOFF)/$(DESIGN).def > $(HANDOFF_CHECK)/gds.log 2>&1; \
 	  $(call handoff_verdict,$(HANDOFF_CHECK)/gds.log)
 
+# A case is a mode and a corner, such as func_SS.
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_model = $(HANDOFF)/$(DESIGN)_$(if $(filter shift,$(call handoff_mode,$(1))),shift_)$(call handoff_corner,$(1)).lib
+
 # port timing of each model in a wrapper against the block's own, flat with the extracted wires
 handoff_ports = HANDOFF_SIDE=$(1) HANDOFF_LIBS="$(2)" HANDOFF_NETLIST=$(3) HANDOFF_TOP=$(4) \
-  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN).spef HANDOFF_SDC=constraints/$(DESIGN)_func.sdc HANDOFF_FIGURES=$(5) \
+  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN).spef HANDOFF_SDC=$(6) HANDOFF_FIGURES=$(5) \
   sta -no_splash -exit handoff/handoff_ports.tcl
 
-$(HANDOFF_CHECK)/model_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_CHECK)/block_wrapper.v handoff/handoff_ports.tcl constraints/$(DESIGN)_func.sdc
-	$(call handoff_ports,model,$<,$(HANDOFF_CHECK)/block_wrapper.v,$(DESIGN)_wrapper,$@) > $(basename $@).log 2>&1 || \
+$(HANDOFF_CHECK)/model_%.txt: $$(call handoff_model,$$*) $(HANDOFF_CHECK)/block_wrapper.v handoff/handoff_ports.tcl \
+  constraints/$(DESIGN)_$$(call handoff_mode,$$*).sdc
+	$(call handoff_ports,model,$<,$(HANDOFF_CHECK)/block_wrapper.v,$(DESIGN)_wrapper,$@,$(lastword $^)) > $(basename $@).log 2>&1 || \
 	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
 
-$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_ports.tcl handoff/handoff_gates.tcl constraints/$(DESIGN)_func.sdc
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_ports.tcl handoff/handoff_gates.tcl \
+  constraints/$(DESIGN)_$$(call handoff_mode,$$*).sdc
 	@mkdir -p $(@D)
-	$(call handoff_ports,flat,$(call clock_libs,$*),$<,$(DESIGN),$@) > $(basename $@).log 2>&1 || \
+	$(call handoff_ports,flat,$(call clock_libs,$(call handoff_corner,$*)),$<,$(DESIGN),$@,$(lastword $^)) > $(basename $@).log 2>&1 || \
 	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
 
 $(HANDOFF_CHECK)/table_%.txt: $(HANDOFF_CHECK)/model_%.txt $(HANDOFF_CHECK)/flat_%.txt handoff/handoff_compare.py
-	@python3 handoff/handoff_compare.py --model $< --flat $(HANDOFF_CHECK)/flat_$*.txt --corner $* --table $@.new \
-	  > $(HANDOFF_CHECK)/table_$*.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/table_$*.log) && mv $@.new $@
+	@python3 handoff/handoff_compare.py --model $< --flat $(HANDOFF_CHECK)/flat_$*.txt --mode $(call handoff_mode,$*) \
+	  --corner $(call handoff_corner,$*) --table $@.new > $(HANDOFF_CHECK)/table_$*.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_CHECK)/table_$*.log) && mv $@.new $@
+
+# Slack at every port with the stand-alone constraints against the project's,
+# each in a session of its own on the same netlist and parasitics.
+handoff_sdc_check = HANDOFF_SIDE=$(1) HANDOFF_LIBS="$(2)" HANDOFF_NETLIST=$(3) HANDOFF_TOP=$(4) HANDOFF_SPEF=$(5) \
+  HANDOFF_SDC=$(6) HANDOFF_FIGURES=$(7) sta -no_splash -exit handoff/handoff_sdc_check.tcl
+
+$(HANDOFF_CHECK)/sdc_project_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_sdc_check.tcl \
+  constraints/$(DESIGN)_$$(call handoff_mode,$$*).sdc
+	@mkdir -p $(@D)
+	$(call handoff_sdc_check,project,$(call clock_libs,$(call handoff_corner,$*)),$<,$(DESIGN),$(HANDOFF)/$(DESIGN).spef,$(lastword $^),$@) \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK)/sdc_handoff_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_sdc_check.tcl \
+  $(HANDOFF)/$(DESIGN)_$$(call handoff_mode,$$*).sdc
+	@mkdir -p $(@D)
+	$(call handoff_sdc_check,handoff,$(call clock_libs,$(call handoff_corner,$*)),$<,$(DESIGN),$(HANDOFF)/$(DESIGN).spef,$(lastword $^),$@) \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK)/sdc_%.pass: $(HANDOFF_CHECK)/sdc_project_%.txt $(HANDOFF_CHECK)/sdc_handoff_%.txt handoff/handoff_sdc_compare.py
+	@python3 handoff/handoff_sdc_compare.py --project $< --handoff $(HANDOFF_CHECK)/sdc_handoff_$*.txt \
+	  --case "$(call handoff_mode,$*) $(call handoff_corner,$*)" --table $(HANDOFF_CHECK)/sdc_table_$*.txt \
+	  > $(HANDOFF_CHECK)/sdc_$*.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/sdc_$*.log)
 
 # The filler, tap and decap cells are absent from the functional netlist, so
 # their nets are not either. Tie cells drive their pin by abutment, so their
@@ -150,12 +207,22 @@ handoff_case = if ( $(1) ) > $(HANDOFF_CHECK)/case_$(2).log 2>&1; then \
   { cat $(HANDOFF_CHECK)/case_$(2).log; echo "handoff check $(2) failed for another reason"; exit 1; }; \
   echo "handoff check $(2) fails on its bad case, as expected"
 
+handoff_sdc_case = $(call handoff_sdc_check,$(1),$(call clock_libs,SS),tests/cases/handoff_sdc_case.v,handoff_sdc_case,,$(2),$(HANDOFF_CHECK)/case_sdc_$(1).txt)
+
 test-handoff-check: $(HANDOFF_CHECK)/case_reference.txt
 	@$(call handoff_case,$(call handoff_lef_check,tests/cases/handoff_pin_missing.lef,case,handoff_case),lef,FAIL lef: pin trig_out missing)
-	@$(call handoff_case,$(call handoff_ports,model,tests/cases/handoff_port_missing.lib,$(HANDOFF_CHECK)/case_wrapper.v,handoff_case_wrapper,$(HANDOFF_CHECK)/case_model.txt),model,FAIL model: port trig_out reaches no pin)
+	@$(call handoff_case,$(call handoff_lef_check,tests/cases/handoff_pin_blocked.lef,case,handoff_case),lef_channel,FAIL lef: pin trig_in has no channel to the north edge)
+	@$(call handoff_case,$(call handoff_wrapper,tests/cases/handoff_pin_blocked.lef,case,handoff_case),wrapper,FAIL wrapper: 1 wires within spacing of an obstruction on their pin's layer: trig_in)
+	@$(call handoff_case,$(call handoff_ports,model,tests/cases/handoff_port_missing.lib,$(HANDOFF_CHECK)/case_wrapper.v,handoff_case_wrapper,$(HANDOFF_CHECK)/case_model.txt,constraints/$(DESIGN)_func.sdc),model,FAIL model: port trig_out reaches no pin)
 	@$(call handoff_case,python3 handoff/handoff_compare.py --model tests/cases/handoff_model_figures.txt \
-	  --flat tests/cases/handoff_block_figures.txt --corner case --table $(HANDOFF_CHECK)/case_table.txt,compare,FAIL case west probe hold)
+	  --flat tests/cases/handoff_block_figures.txt --mode func --corner case --table $(HANDOFF_CHECK)/case_table.txt,compare,FAIL func case west probe hold)
 	@$(call handoff_case,$(call handoff_netlist,case,tests/cases/handoff_unlinked.v,handoff_case,/dev/null,/dev/null),netlist,without a cell in the libraries)
 	@$(call handoff_case,$(PYTHON_EXE) handoff/handoff_gds.py tests/cases/handoff_wrong_top.gds.txt tests/cases/handoff_case.def,gds,FAIL gds: top cell)
+	@$(call handoff_case,$(call handoff_sdc_case,project,tests/cases/handoff_sdc_project.sdc) && \
+	  $(call handoff_sdc_case,handoff,tests/cases/handoff_sdc_budget.sdc) && \
+	  python3 handoff/handoff_sdc_compare.py --project $(HANDOFF_CHECK)/case_sdc_project.txt --handoff $(HANDOFF_CHECK)/case_sdc_handoff.txt \
+	  --case case --table $(HANDOFF_CHECK)/case_sdc_table.txt,sdc,FAIL sdc case: link_rx setup slack 357.9 ps with the hand-off constraints)
+	@$(call handoff_case,$(call handoff_sdc_case,handoff,tests/cases/handoff_sdc_project.sdc),sdc_alone,FAIL sdc: tests/cases/handoff_sdc_project.sdc does not stand alone)
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_$(corner).txt $(HANDOFF_CHECK)/flat_$(corner).txt)
+.SECONDARY: $(foreach case,$(handoff_cases),$(HANDOFF_CHECK)/model_$(case).txt $(HANDOFF_CHECK)/flat_$(case).txt \
+  $(HANDOFF_CHECK)/sdc_project_$(case).txt $(HANDOFF_CHECK)/sdc_handoff_$(case).txt)

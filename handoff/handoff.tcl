@@ -13,6 +13,53 @@ proc um {value dbu} {
   format %.3f [expr {double($value) / $dbu}]
 }
 
+# The outline less the cut rectangles, as rectangles: vertical slabs between
+# the cuts' x edges, each split where cuts cross it, and equal neighbouring slabs
+# joined.
+proc free_rects {outline cuts} {
+  lassign $outline left bottom right top
+  set edges [list $left $right]
+  foreach cut $cuts {
+    lappend edges [lindex $cut 0] [lindex $cut 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set slabs {}
+  foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+    set spans {}
+    foreach cut $cuts {
+      lassign $cut cx1 cy1 cx2 cy2
+      if {$cx1 < $x2 && $cx2 > $x1} {
+        lappend spans [list $cy1 $cy2]
+      }
+    }
+    set free {}
+    set y $bottom
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if {$y1 > $y} {
+        lappend free [list $y $y1]
+      }
+      set y [expr {max($y, $y2)}]
+    }
+    if {$y < $top} {
+      lappend free [list $y $top]
+    }
+    if {[llength $slabs] && [lindex $slabs end 2] eq $free} {
+      lset slabs end 1 $x2
+    } else {
+      lappend slabs [list $x1 $x2 $free]
+    }
+  }
+  set rects {}
+  foreach slab $slabs {
+    lassign $slab x1 x2 free
+    foreach span $free {
+      lappend rects [list $x1 [lindex $span 0] $x2 [lindex $span 1]]
+    }
+  }
+  return $rects
+}
+
 proc compare_names {first second} {
   string compare [$first getName] [$second getName]
 }
@@ -26,7 +73,6 @@ switch $view {
     set dbu [$block getDefUnits]
     set top_signal [[[[ord::get_db] getTech] findLayer $::env(HANDOFF_TOP_SIGNAL_LAYER)] getRoutingLevel]
     set die [$block getDieArea]
-    set die_box "[um [$die xMin] $dbu] [um [$die yMin] $dbu] [um [$die xMax] $dbu] [um [$die yMax] $dbu]"
     set lef [open $output w]
     puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
     puts $lef "MACRO [$block getName]\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN [$block getName] 0 0 ;"
@@ -70,11 +116,46 @@ switch $view {
       puts $lef "    END\n  END [$net getName]"
     }
 
-    # obstructions on every signal layer
+    # A channel runs from each signal pin to its die edge on the pin's layer,
+    # clear of obstruction by the spacing that a wide shape needs, so that the
+    # chip can reach the pin on that layer from outside the block.
+    set channels {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          set clearance [$layer getSpacing [$die dx] [$die dx]]
+          set x1 [expr {[$box xMin] - $clearance}]
+          set y1 [expr {[$box yMin] - $clearance}]
+          set x2 [expr {[$box xMax] + $clearance}]
+          set y2 [expr {[$box yMax] + $clearance}]
+          if {[$box xMin] == [$die xMin]} {
+            set x1 [$die xMin]
+          } elseif {[$box xMax] == [$die xMax]} {
+            set x2 [$die xMax]
+          } elseif {[$box yMin] == [$die yMin]} {
+            set y1 [$die yMin]
+          } elseif {[$box yMax] == [$die yMax]} {
+            set y2 [$die yMax]
+          } else {
+            error "pin [$bterm getName] does not touch the die edge"
+          }
+          dict lappend channels [$layer getName] [list \
+            [expr {max($x1, [$die xMin])}] [expr {max($y1, [$die yMin])}] \
+            [expr {min($x2, [$die xMax])}] [expr {min($y2, [$die yMax])}]]
+        }
+      }
+    }
+
+    # obstructions on every signal layer, the die less the channels
     puts $lef "  OBS"
     foreach layer [[[ord::get_db] getTech] getLayers] {
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_signal} {
-        puts $lef "    LAYER [$layer getName] ;\n      RECT $die_box ;"
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_signal} continue
+      puts $lef "    LAYER [$layer getName] ;"
+      set cuts [expr {[dict exists $channels [$layer getName]] ? [dict get $channels [$layer getName]] : {}}]
+      foreach rect [free_rects [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $cuts] {
+        puts $lef "      RECT [join [lmap value $rect {um $value $dbu}]] ;"
       }
     }
     puts $lef "  END\nEND [$block getName]\n\nEND LIBRARY"

@@ -10,17 +10,24 @@ import sys
 # carries, so a model within it cannot hide a larger hold miss at the chip.
 TOLERANCE_PS = 5.0
 
-INTERFACES = [
-    ("west probe", r"probe_data\[\d+\]|probe_valid", None),
-    ("east links in", r"link_rx\d\[\d+\]", None),
-    ("east links out", r"link_tx\d\[\d+\]", None),
-    ("north packet in", r"pkt_in_data\[\d+\]|pkt_in_valid|pkt_in_last|pkt_out_ready", "pkt_clk"),
-    ("north packet out", r"pkt_out_data\[\d+\]|pkt_out_valid|pkt_out_last|pkt_in_ready", "pkt_clk"),
-    ("north trigger in", r"trig_in\[\d+\]", "trig_clk"),
-    ("north trigger out", r"trig_out\[\d+\]", "trig_clk"),
-    ("south reset", r"rst_fast_n", None),
-]
-FORWARDED = ["pkt_clk", "trig_clk"]
+INTERFACES = {
+    "func": [
+        ("west probe", r"probe_data\[\d+\]|probe_valid", None),
+        ("east links in", r"link_rx\d\[\d+\]", None),
+        ("east links out", r"link_tx\d\[\d+\]", None),
+        ("north packet in", r"pkt_in_data\[\d+\]|pkt_in_valid|pkt_in_last|pkt_out_ready", "pkt_clk"),
+        ("north packet out", r"pkt_out_data\[\d+\]|pkt_out_valid|pkt_out_last|pkt_in_ready", "pkt_clk"),
+        ("north trigger in", r"trig_in\[\d+\]", "trig_clk"),
+        ("north trigger out", r"trig_out\[\d+\]", "trig_clk"),
+        ("south reset", r"rst_fast_n", None),
+    ],
+    "shift": [
+        ("south scan in", r"scan_in\[\d+\]", None),
+        ("south scan out", r"scan_out\[\d+\]", None),
+        ("south scan enable", r"scan_en", None),
+    ],
+}
+FORWARDED = {"func": ["pkt_clk", "trig_clk"], "shift": []}
 QUANTITIES = {"setup": max, "hold": max, "output_max": max, "output_min": min}
 
 
@@ -53,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True)
     parser.add_argument("--flat", required=True)
+    parser.add_argument("--mode", choices=sorted(INTERFACES), required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -61,10 +69,10 @@ def main():
 
     rows = []
     failures = []
-    for clock in FORWARDED:
+    for clock in FORWARDED[args.mode]:
         for quantity in ("output_max", "output_min"):
             rows.append(compare(f"forwarded {clock}", quantity, [clock], flat, model, None, failures))
-    for interface, pattern, clock in INTERFACES:
+    for interface, pattern, clock in INTERFACES[args.mode]:
         ports = sorted({port for port, _ in flat} | {port for port, _ in model})
         ports = [port for port in ports if re.fullmatch(pattern, port)]
         if not ports:
@@ -78,7 +86,7 @@ def main():
                 rows.append(compare(f"{interface} at {clock}", quantity, ports, flat, model, clock, failures))
 
     with open(args.table, "w") as table:
-        table.write(f"# written by handoff/handoff_compare.py, corner {args.corner}, figures in ps, "
+        table.write(f"# written by handoff/handoff_compare.py, {args.mode} mode, corner {args.corner}, figures in ps, "
                     f"tolerance {TOLERANCE_PS:.0f} ps\n")
         header = ("interface", "figure", "block", "model", "worst diff", "at port", "verdict")
         widths = (32, 10, 9, 9, 10, 18, 7)
@@ -86,10 +94,11 @@ def main():
         for row in rows:
             table.write("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
     for failure in failures:
-        print(failure.replace("FAIL ", f"FAIL {args.corner} ", 1))
+        print(failure.replace("FAIL ", f"FAIL {args.mode} {args.corner} ", 1))
     if failures:
         sys.exit(1)
-    print(f"PASS {args.corner}: {len(rows)} rows within {TOLERANCE_PS:.0f} ps")
+    print(f"PASS {args.mode} {args.corner}: {len(rows)} rows within {TOLERANCE_PS:.0f} ps, largest difference "
+          f"{max((abs(float(row[4])) for row in rows if row[4] != '-'), default=0.0):.1f} ps")
 
 
 def compare(interface, quantity, ports, flat, model, clock, failures):

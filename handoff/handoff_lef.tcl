@@ -125,6 +125,56 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# every signal pin reachable from its die edge on its own layer, through a
+# channel clear of obstruction by the spacing that a wide shape needs
+set channels 0
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set width [$master getWidth]
+set height [$master getHeight]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      set clearance [$layer getSpacing $width $width]
+      set x1 [expr {[$box xMin] - $clearance}]
+      set y1 [expr {[$box yMin] - $clearance}]
+      set x2 [expr {[$box xMax] + $clearance}]
+      set y2 [expr {[$box yMax] + $clearance}]
+      if {[$box xMin] == 0} {
+        lassign {0 west} x1 edge
+      } elseif {[$box xMax] == $width} {
+        lassign [list $width east] x2 edge
+      } elseif {[$box yMin] == 0} {
+        lassign {0 south} y1 edge
+      } elseif {[$box yMax] == $height} {
+        lassign [list $height north] y2 edge
+      } else {
+        fail "pin [$mterm getName] does not touch the die edge"
+        continue
+      }
+      set covered 0
+      if {[dict exists $obstructions [$layer getName]]} {
+        foreach rect [dict get $obstructions [$layer getName]] {
+          lassign $rect ox1 oy1 ox2 oy2
+          if {$ox1 < $x2 && $ox2 > $x1 && $oy1 < $y2 && $oy2 > $y1} {
+            set covered 1
+            break
+          }
+        }
+      }
+      if {$covered} {
+        fail "pin [$mterm getName] has no channel to the $edge edge on [$layer getName]: an obstruction lies within [expr {double($clearance) / $dbu}] um of it"
+      } else {
+        incr channels
+      }
+    }
+  }
+}
+
 # one instance of the block in a wrapper, every port joined to a pin
 if {[catch {link_design $::env(HANDOFF_WRAPPER_TOP)} message]} {
   fail "wrapper does not link: $message"
@@ -149,4 +199,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS lef: $signal_pins signal pins as in the DEF, $straps supply straps on [join [dict keys $strap_layers] { }], obstructions on [join $blocked { }]"
+puts "PASS lef: $signal_pins signal pins as in the DEF, $channels with a clear channel to their edge, $straps supply straps on [join [dict keys $strap_layers] { }], obstructions on [join $blocked { }]"

@@ -8,14 +8,17 @@ DESCRIPTIONS = {
     ".odb": "routed database of the final layout",
     ".gds": "layout",
     ".def": "routed layout as DEF",
-    ".lef": "abstract: outline, signal pins, supply pins on the top straps, obstructions on the signal layers",
+    ".lef": "abstract: outline, signal pins with a channel to their edge, supply pins on the top straps, "
+            "obstructions on the signal layers",
     "_physical.v": "netlist with fill, decap and tap cells and supply pins",
     ".v": "netlist without fill, decap and tap cells",
     ".spef": "extracted parasitics, one set for both corners",
     "_SS.lib": "timing model at SS, 0.63 V, 100 C, functional mode",
     "_FF.lib": "timing model at FF, functional mode",
-    "_func.sdc": "constraints of the functional mode",
-    "_shift.sdc": "constraints of the scan shift mode",
+    "_shift_SS.lib": "timing model at SS, shift mode",
+    "_shift_FF.lib": "timing model at FF, shift mode",
+    "_func.sdc": "constraints of the functional mode, standing alone",
+    "_shift.sdc": "constraints of the scan shift mode, standing alone",
 }
 
 

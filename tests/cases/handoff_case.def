@@ -16,11 +16,11 @@ PINS 5 ;
     - clk_fast + NET clk_fast + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 84 )
-        + FIXED ( 5000 0 ) N ;
+        + FIXED ( 4992 0 ) N ;
     - trig_in + NET trig_in + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -84 ) ( 12 0 )
-        + FIXED ( 4000 8000 ) N ;
+        + FIXED ( 4032 8000 ) N ;
     - trig_out + NET trig_out + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -84 ) ( 12 0 )

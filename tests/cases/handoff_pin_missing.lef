@@ -12,7 +12,7 @@ MACRO handoff_case
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 4.988 0.000 5.012 0.084 ;
+        RECT 4.980 0.000 5.004 0.084 ;
     END
   END clk_fast
   PIN trig_in
@@ -20,7 +20,7 @@ MACRO handoff_case
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 3.988 7.916 4.012 8.000 ;
+        RECT 4.020 7.916 4.044 8.000 ;
     END
   END trig_in
   PIN VDD
@@ -53,7 +53,11 @@ MACRO handoff_case
     LAYER M4 ;
       RECT 0.000 0.000 10.000 8.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 10.000 8.000 ;
+      RECT 0.000 0.000 3.948 8.000 ;
+      RECT 3.948 0.000 4.116 7.844 ;
+      RECT 4.116 0.000 4.908 8.000 ;
+      RECT 4.908 0.156 5.076 8.000 ;
+      RECT 5.076 0.000 10.000 8.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 10.000 8.000 ;
     LAYER M7 ;
