@@ -11,7 +11,7 @@ handoff_libs_func := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib
 handoff_libs_shift := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_shift_$(corner).lib)
 handoff_views := $(DESIGN).odb $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN).v $(DESIGN)_physical.v \
   $(DESIGN).spef $(handoff_libs_func) $(handoff_libs_shift) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
-handoff_checks := lef.pass wrapper.pass gds.pass $(foreach case,$(handoff_cases),table_$(case).txt sdc_$(case).pass) \
+handoff_checks := lef.pass wrapper.pass channels.pass gds.pass $(foreach case,$(handoff_cases),table_$(case).txt sdc_$(case).pass) \
   $(foreach mode,$(HANDOFF_MODES),netlist_$(mode).pass)
 
 # where the layout came from, for the README
@@ -133,6 +133,13 @@ handoff_wrapper = HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(1) HANDOFF_
 $(HANDOFF_CHECK)/wrapper.pass: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/block_reference.txt handoff/handoff_wrapper.tcl
 	@$(call handoff_wrapper,$<,block,$(DESIGN)) > $(HANDOFF_CHECK)/wrapper.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/wrapper.log)
 
+# the layout's own metal where the abstract leaves a signal layer open
+$(HANDOFF_CHECK)/channels.pass: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).lef handoff/handoff_channels.py \
+  handoff/handoff_def.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) handoff/handoff_channels.py $< $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_CHECK)/channels.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_CHECK)/channels.log)
+
 $(HANDOFF_CHECK)/gds.pass: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def handoff/handoff_gds.py
 	@mkdir -p $(@D)
 	@$(PYTHON_EXE) handoff/handoff_gds.py $< $(HANDOFF)/$(DESIGN).def > $(HANDOFF_CHECK)/gds.log 2>&1; \
@@ -218,6 +225,8 @@ test-handoff-check: $(HANDOFF_CHECK)/case_reference.txt
 	  --flat tests/cases/handoff_block_figures.txt --mode func --corner case --table $(HANDOFF_CHECK)/case_table.txt,compare,FAIL func case west probe hold)
 	@$(call handoff_case,$(call handoff_netlist,case,tests/cases/handoff_unlinked.v,handoff_case,/dev/null,/dev/null),netlist,without a cell in the libraries)
 	@$(call handoff_case,$(PYTHON_EXE) handoff/handoff_gds.py tests/cases/handoff_wrong_top.gds.txt tests/cases/handoff_case.def,gds,FAIL gds: top cell)
+	@$(call handoff_case,$(PYTHON_EXE) handoff/handoff_channels.py tests/cases/handoff_channel_stray.gds.txt tests/cases/handoff_case.def \
+	  tests/cases/handoff_pin_missing.lef,channels,FAIL channels: M5 metal at .* touches no pin)
 	@$(call handoff_case,$(call handoff_sdc_case,project,tests/cases/handoff_sdc_project.sdc) && \
 	  $(call handoff_sdc_case,handoff,tests/cases/handoff_sdc_budget.sdc) && \
 	  python3 handoff/handoff_sdc_compare.py --project $(HANDOFF_CHECK)/case_sdc_project.txt --handoff $(HANDOFF_CHECK)/case_sdc_handoff.txt \

@@ -117,15 +117,18 @@ switch $view {
     }
 
     # A channel runs from each signal pin to its die edge on the pin's layer,
-    # clear of obstruction by the spacing that a wide shape needs, so that the
-    # chip can reach the pin on that layer from outside the block.
+    # clear of obstruction by the layer's spacing, so that the chip can reach the
+    # pin on that layer from outside the block. The block routes other nets on
+    # the neighbouring tracks, so a channel cannot be as wide as the spacing to a
+    # wide shape. The obstruction of a pin layer is therefore given the layer's
+    # minimum width as its width for the spacing rules.
     set channels {}
     foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} continue
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
           set layer [$box getTechLayer]
-          set clearance [$layer getSpacing [$die dx] [$die dx]]
+          set clearance [$layer getSpacing]
           set x1 [expr {[$box xMin] - $clearance}]
           set y1 [expr {[$box yMin] - $clearance}]
           set x2 [expr {[$box xMax] + $clearance}]
@@ -152,8 +155,13 @@ switch $view {
     puts $lef "  OBS"
     foreach layer [[[ord::get_db] getTech] getLayers] {
       if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_signal} continue
-      puts $lef "    LAYER [$layer getName] ;"
-      set cuts [expr {[dict exists $channels [$layer getName]] ? [dict get $channels [$layer getName]] : {}}]
+      set cuts {}
+      if {[dict exists $channels [$layer getName]]} {
+        set cuts [dict get $channels [$layer getName]]
+        puts $lef "    LAYER [$layer getName] DESIGNRULEWIDTH [um [$layer getWidth] $dbu] ;"
+      } else {
+        puts $lef "    LAYER [$layer getName] ;"
+      }
       foreach rect [free_rects [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $cuts] {
         puts $lef "      RECT [join [lmap value $rect {um $value $dbu}]] ;"
       }

@@ -126,7 +126,7 @@ foreach layer [$tech getLayers] {
 }
 
 # every signal pin reachable from its die edge on its own layer, through a
-# channel clear of obstruction by the spacing that a wide shape needs
+# channel clear of obstruction by the layer's spacing
 set channels 0
 set obstructions {}
 foreach box [$master getObstructions] {
@@ -139,7 +139,7 @@ foreach mterm [$master getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]
-      set clearance [$layer getSpacing $width $width]
+      set clearance [$layer getSpacing]
       set x1 [expr {[$box xMin] - $clearance}]
       set y1 [expr {[$box yMin] - $clearance}]
       set x2 [expr {[$box xMax] + $clearance}]

@@ -110,8 +110,7 @@ foreach net [$block getNets] {
 set wiring_faults [check_wiring -verbose]
 
 # The router lets a wire end on a pin that an obstruction covers, so each wire
-# is also held to the spacing of a wide shape from the obstructions on its pin's
-# layer.
+# is also held to the layer's spacing from the obstructions on its pin's layer.
 set obstructions {}
 foreach box [$master getObstructions] {
   dict lappend obstructions [[$box getTechLayer] getName] \
@@ -123,7 +122,7 @@ foreach bterm [$block getBTerms] {
   if {$wire eq "NULL"} continue
   set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
   if {![dict exists $obstructions [$layer getName]]} continue
-  set clearance [$layer getSpacing [$master getWidth] [$master getWidth]]
+  set clearance [$layer getSpacing]
   set bounds [$wire getBBox]
   foreach rect [dict get $obstructions [$layer getName]] {
     lassign $rect x1 y1 x2 y2
