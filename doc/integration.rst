@@ -80,9 +80,10 @@ rather than assume an ideal clock at the pin.
 
 ``pkt_clk`` and ``trig_clk`` leave through a clock gate and a buffer each
 (``u_clocks/u_pkt_clk_gate``, ``u_pkt_clk_buf``, ``u_trig_clk_gate`` and
-``u_trig_clk_buf``). In run release-1.0, at the 4 fF budget load, ``pkt_clk`` rose
-406.0 to 439.0 ps after ``clk_fast`` at the block's pin at SS and 253.8 to 276.2 ps
-at FF, and ``trig_clk`` 428.1 to 471.8 ps and 264.8 to 287.5 ps.
+``u_trig_clk_buf``). On the layout of run release-1.0 with the sign-off run's
+parasitics, at the 4 fF budget load, ``pkt_clk`` rose 419.0 to 453.0 ps after
+``clk_fast`` at the block's pin at SS and 264.4 to 288.8 ps at FF, and ``trig_clk``
+440.4 to 484.9 ps and 273.9 to 297.9 ps (section Hand-off views).
 
 Both forwarded clocks may rise at edge R, the first ``clk_fast`` edge that samples
 ``rst_fast_n`` low, and then stay low until edge 8 after the release (interface,
@@ -185,10 +186,11 @@ skew between a forwarded clock and its data comes out of the budget. In shift ev
 functional input and output is also timed at 40% of the ``scan_clk`` period.
 
 The timing models time the ports against ``clk_fast`` at the block's pin and give
-the forwarded clocks as arcs from it. The table lists the block's own figures from
-run release-1.0, taken on the routed netlist with its extracted parasitics, against
-``clk_fast`` at the block's pin or, for the north ports, against the forwarded
-clock at its pin. The models agree with them within 1.3 ps. A negative setup time
+the forwarded clocks as arcs from it. The table lists the block's own figures on the
+layout of run release-1.0, taken on the routed netlist with the sign-off run's
+parasitics, against ``clk_fast`` at the block's pin or, for the north ports, against
+the forwarded clock at its pin. The models agree with them within 1.4 ps. A
+negative setup time
 means that the input may arrive after the edge, and a negative hold time that it
 may change before it.
 
@@ -202,36 +204,36 @@ may change before it.
      - FF
    * - ``probe_data``, ``probe_valid``
      - setup / hold at ``clk_fast``
-     - -94.3 / 219.3
-     - -90.9 / 150.2
+     - -98.3 / 220.7
+     - -95.5 / 154.9
    * - ``link_rx*``
      - setup / hold at ``clk_fast``
-     - -125.5 / 225.7
-     - -111.1 / 155.1
+     - -130.8 / 230.9
+     - -115.5 / 159.3
    * - ``link_tx*``
      - latest / earliest change after ``clk_fast``
-     - 546.7 / 453.1
-     - 307.2 / 265.7
+     - 548.1 / 455.8
+     - 309.8 / 269.0
    * - ``rst_fast_n``
      - setup / hold at ``clk_fast``
-     - -177.4 / 234.0
-     - -130.1 / 160.1
+     - -182.9 / 239.4
+     - -134.1 / 164.1
    * - packet inputs
      - setup / hold at ``pkt_clk``
-     - 530.1 / -262.3
-     - 278.2 / -129.9
+     - 534.1 / -268.2
+     - 284.0 / -134.7
    * - packet outputs
      - latest / earliest change after ``pkt_clk``
-     - 291.5 / 167.7
-     - 132.9 / 66.2
+     - 277.6 / 153.6
+     - 124.4 / 56.7
    * - ``trig_in``
      - setup / hold at ``trig_clk``
-     - 314.9 / -214.3
-     - 174.2 / -115.8
+     - 326.3 / -223.0
+     - 182.6 / -121.3
    * - ``trig_out``
      - latest / earliest change after ``trig_clk``
-     - 224.9 / 139.5
-     - 102.8 / 55.2
+     - 209.9 / 123.0
+     - 94.8 / 46.3
 
 ``rst_fast_n`` reaches two registers of the clock control,
 ``u_clocks/reset_pin_q`` directly and ``u_clocks/forward_run_q`` through one AND
@@ -448,7 +450,9 @@ it comes from. The crossing-skew table and the power figures are the documents
 Napier-TSQ crossing skew and Napier-TSQ power figures. ``make crossing-table``
 writes the first from the clock report, and ``make power-table`` writes the second
 from the power windows, after ``make signoff`` has run both on the final layout.
-Each names the run and the commit of the layout that it measured.
+Each names the run and the commit of the layout that it measured. The figures of
+this section come from ``make handoff`` at commit 39e8e23 on the layout of run
+release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -461,24 +465,31 @@ Each names the run and the commit of the layout that it measured.
    * - ``napier_tsq.def``, ``napier_tsq.gds``
      - the routed layout as DEF and as GDS
    * - ``napier_tsq.lef``
-     - outline, signal pins on their edges and layers, obstructions over the whole
-       die on M1 to M7, and the supply pins VDD and VSS on every M8 and M9 strap.
-       M8 and M9 carry nothing else, so the chip can route between the straps.
+     - outline, signal pins on their edges and layers, obstructions over the die
+       on M1 to M7, and the supply pins VDD and VSS on every M8 and M9 strap. M8
+       and M9 carry nothing else, so the chip can route between the straps. The
+       obstruction of a pin's own layer leaves a channel from the pin to its edge
+       (see below).
    * - ``napier_tsq_SS.lib``, ``napier_tsq_FF.lib``
      - timing model of the functional mode at each corner, written in a session with
        that corner alone, from the functional constraints without the input driving
        cell and without the derates. The chip applies its own derates and
        uncertainty to the model. ``pkt_clk`` and ``trig_clk`` have arcs from
        ``clk_fast`` with the latency of each edge at the 4 fF budget load.
+   * - ``napier_tsq_shift_SS.lib``, ``napier_tsq_shift_FF.lib``
+     - timing model of the shift mode at each corner, written in the same way from
+       the shift constraints. Every port is timed against ``scan_clk``.
    * - ``napier_tsq.v``
      - the routed netlist, scan chains included, without fill, decap and tap cells
    * - ``napier_tsq_physical.v``
      - the same netlist with the fill, decap and tap cells and the supply pins
    * - ``napier_tsq.spef``
-     - extracted parasitics, one set for both corners, since the kit's extraction
-       rules have one corner
+     - the sign-off run's extracted parasitics, one set for both corners, since
+       the kit's extraction rules have one corner
    * - ``napier_tsq_func.sdc``, ``napier_tsq_shift.sdc``
-     - constraints of the functional and shift modes
+     - constraints of the functional and shift modes, which stand alone: every
+       value is a plain number and every budget names its reference register's
+       clock pin
    * - crossing-skew table
      - each crossing between clock trees, its register pairs and the worst skew
        at SS, TT and FF in both modes, with the insertion delay and skew of each
@@ -487,13 +498,37 @@ Each names the run and the commit of the layout that it measured.
      - full-load and idle power of the SRAMs, the standard cells and each clock
        tree, with the idle ratio, all estimates
 
+The project's constraints set the reference of each port budget by a procedure of
+the sign-off installation, which picks the register nearest the mean clock
+arrival from the timed tree. The stand-alone constraints are written by the timer
+after it has read the project's constraints on the routed netlist and parasitics,
+with SS and FF loaded together, so each budget names the clock pin of the register
+nearest the mean at both corners (``-reference_pin`` of ``set_input_delay`` and
+``set_output_delay``). Sign-off times each corner alone and may pick a
+neighbouring register, which moves a port's slack by a fraction of a picosecond
+(section Read-back).
+
+A pin channel is the pin's shape widened on each side, and extended inward, by the
+layer's minimum spacing (0.024 um on M4 and M5), and carried out to the die edge.
+Each channel is therefore 0.072 um wide. The obstruction of that layer is written
+as rectangles around the channels. Between the channels of pins two tracks apart,
+as the packet pins are, a 0.024 um strip of obstruction remains. Only the pin's
+own layer is opened, so the chip reaches each pin from outside the block on the
+pin's layer and track. The block routes other nets on the tracks beside its pins,
+up to the die edge, so the channels cannot be widened to the 0.072 um spacing that
+a wide shape needs. The M4 and M5 obstructions therefore carry
+``DESIGNRULEWIDTH 0.024``, so that the chip's router applies the minimum-width
+spacing to them.
+
 The views are written from the layout in ``HANDOFF_SOURCE`` (by default
 ``build/napier_tsq/final``, which holds the routed database, DEF and GDS) into
 ``HANDOFF``, and read back into ``HANDOFF_CHECK``. ``HANDOFF_LAYOUT_RUN`` names the
-layout run in the README. The parasitics are extracted from the source database,
-or copied from the file that ``HANDOFF_PARASITICS`` names. The hand-off scripts
-are in ``handoff/``, outside the layout stages' inputs, so a change to them does
-not start a new layout. Through the top Makefile, ``make handoff`` first brings
+layout run in the README. For the final layout the parasitics are those of the
+sign-off run (``build/signoff/napier_tsq/parasitics/SS.spef``). For a layout from
+elsewhere they are copied from the file that ``HANDOFF_PARASITICS`` names, or else
+extracted from the source database without the sign-off's via resistances. The
+hand-off scripts are in ``handoff/``, outside the layout stages' inputs, so a
+change to them does not start a new layout. Through the top Makefile, ``make handoff`` first brings
 the final layout up to date. To take an existing layout as it is, mark its files
 as old::
 
@@ -524,18 +559,42 @@ when it passes, and a check that cannot run fails.
        of class BLOCK and of the die's size, every DEF pin is in it with the same
        direction, layer and shape, every strap above M7 is a shape of its supply
        pin, M1 to M7 are obstructed over 99% of the die or more, no strap layer is
-       obstructed, and every port of the wrapper reaches a pin.
+       obstructed, and every port of the wrapper reaches a pin. Every signal pin
+       touches the die edge, and no obstruction of its layer lies within its
+       channel to that edge.
+   * - wrapper route
+     - The router places the abstract in the middle of a die 2 um larger on every
+       side and, for each signal pin, a port of the same shape and layer at the
+       wrapper's edge opposite the pin. Global and detailed routing on M2 to M7
+       must leave no net unrouted, no wiring fault (open or dead end) and no
+       violation. The router does not count a wire that ends on a pin under an
+       obstruction as a violation, so every routed wire must also keep the
+       layer's spacing from the obstructions of its pin's layer.
+   * - channels in the layout
+     - KLayout's Python reads the GDS, the DEF's pins and the abstract's
+       obstructions. Every piece of the layout's metal on M4 and M5 inside the
+       area that the abstract leaves open must touch a pin of that layer, so
+       that no other net of the block lies in a channel.
    * - timing models
      - The timer reads each model in the wrapper, and the routed netlist with the
-       extracted parasitics at the same corner, both with the functional clocks
-       and case analysis but without port budgets, derates and uncertainty. For
-       every port of the west probe, the east links, the packet port, the trigger
-       bits and ``rst_fast_n`` it measures setup and hold, or the latest and
-       earliest output, against the ``clk_fast`` edge at the block's pin, and for
-       ``pkt_clk`` and ``trig_clk`` their latency. The packet and trigger figures
-       are also taken against the forwarded clock at its pin. The model may differ
-       from the block by 5 ps at most at any port. The side-by-side table is
-       ``timing_table.txt``.
+       parasitics at the same corner, both with the mode's clocks and case
+       analysis but without port budgets, derates and uncertainty. In the
+       functional mode, for every port of the west probe, the east links, the
+       packet port, the trigger bits and ``rst_fast_n`` it measures setup and
+       hold, or the latest and earliest output, against the ``clk_fast`` edge at
+       the block's pin, and for ``pkt_clk`` and ``trig_clk`` their latency. The
+       packet and trigger figures are also taken against the forwarded clock at
+       its pin. In the shift mode it measures ``scan_in``, ``scan_out`` and
+       ``scan_en`` against the ``scan_clk`` edge at the block's pin. The model may
+       differ from the block by 5 ps at most at any port. The side-by-side tables
+       of all four models are ``timing_table.txt``.
+   * - constraints
+     - For each mode at SS and at FF, the timer reads the routed netlist and the
+       parasitics twice, once with the project's constraints and once with the
+       stand-alone ones, which must contain no ``source``, ``proc`` or
+       ``package`` line. The worst setup and hold slack through every input and
+       output port must agree within 1 ps, and a port checked on one side only
+       fails. The side-by-side tables are ``sdc_table_MODE_CORNER.txt``.
    * - netlist and SPEF
      - The timer reads the netlist with the SS libraries and links every instance
        to a library cell. The SPEF annotates every driven net (the tie cells'
@@ -549,6 +608,15 @@ when it passes, and a check that cannot run fails.
      - KLayout's Python finds ``napier_tsq`` as the only top cell, with an outline
        equal to the DEF's die area.
 
+The hand-off of the layout of run release-1.0 at commit 39e8e23 passed every
+check (run record Hand-off views that stand alone). The stand-alone constraints
+gave every port's slack within 0.47 ps of the project's constraints in both modes
+at SS and FF. The functional models agreed with the block within 1.4 ps at SS and
+0.5 ps at FF, and the shift models within 1.0 ps and 0.9 ps. The wrapper routed
+472 nets with 948 um of wire, all on M4 and M5, without a via or a violation.
+The open areas of M4 and M5 held 472 pieces of the layout's metal, one on each
+pin.
+
 The timer passes no edge through a clock gate whose enable or test enable is held
 high, so the flat sessions of both checks leave each gate's test enable and any
 tied enable open, as the clock report does. Without that, the divided clocks lose
@@ -556,9 +624,14 @@ the latency of their root, and in shift mode every gated register is unclocked.
 
 ``make test-handoff-check`` runs each check on its bad case in ``tests/cases``
 (``handoff_*``) and passes only when the check fails with the expected message: a
-LEF without the pin ``trig_out``, a Liberty model without that port, model figures
-12 ps over the block's in hold, a netlist with an unknown cell, and a layout whose
-top cell has another name.
+LEF without the pin ``trig_out``, a LEF whose M5 obstruction covers the pin
+``trig_in`` (for the LEF check and for the wrapper route), a Liberty model without
+the port ``trig_out``, model figures 12 ps over the block's in hold, a netlist with
+an unknown cell, a layout whose top cell has another name, a layout with another
+net's M5 wire 36 nm beside ``clk_fast`` inside its channel, stand-alone
+constraints of a three-register design with one input budget 20 ps larger than
+its project constraints give, and those project constraints offered as
+stand-alone ones.
 
 
 Scan
@@ -621,6 +694,13 @@ before the next edge, with minimum budgets of 0. In run release-1.0 the shift
 mode had 564.3 ps of setup slack at SS, and hold was met with 7.9 ps at FF and
 29.8 ps at SS over both modes.
 
+The timing models of the shift mode give ``scan_in``, ``scan_out`` and ``scan_en``
+against ``scan_clk`` at the block's pin. On the layout of run release-1.0 at SS,
+``scan_in`` may arrive up to 133.0 ps after the edge (setup -133.0 ps) and must be
+held for 290.5 ps, ``scan_en`` has a setup time of 531.6 ps and a hold time of
+277.6 ps, and ``scan_out`` changes 518.4 to 645.2 ps after the edge. At FF the
+figures are -68.1 / 171.6 ps, 223.1 / 176.9 ps and 306.4 to 387.4 ps.
+
 
 SRAM views
 ----------
@@ -645,21 +725,32 @@ Not checked
 
    * - item
      - state
-   * - shift mode at the chip
-     - No timing model of the shift mode is written.
    * - physical netlist
      - Written but not read back.
    * - chip-level routing
-     - No chip-level route to the LEF pins was tried. The pins lie inside the
-       full obstruction of their layers, as in the abstract that the layout tool
-       writes.
+     - Only a one-block wrapper is routed, with each port straight opposite its
+       pin. No route from the chip's own placement of the block was tried. The
+       router accepts a wire that ends on a pin under an obstruction, so the
+       wrapper route shows reachability only together with the check of the
+       wires' spacing to the obstructions.
+   * - pin layer obstructions
+     - The M4 and M5 obstructions are given the minimum width for the spacing
+       rules, which holds only where the block's metal near the channels is of
+       the minimum width. On the layout of run release-1.0 a one-off measurement
+       of the GDS found no wider metal within 0.072 um of a channel. No check
+       repeats that for another layout.
    * - parasitics
      - One extraction serves both corners, because the kit's extraction rules
        have one corner.
    * - constraints views
-     - They source the procedures that set the reference of the port budgets
-       from the sign-off installation (``/opt/signoff/sdc.tcl``), so they run
-       only where that installation exists.
+     - The reference registers are picked with SS and FF loaded together and
+       differ from those that the project's constraints pick at one corner
+       alone, by up to 0.47 ps of port slack on the release-1.0 layout. The
+       views were compared at SS and FF only, and in the timer of the open
+       tools only.
+   * - shift mode at the chip
+     - The shift models are compared with the block at the scan ports only. The
+       functional ports also have shift arcs in them, which were not compared.
    * - power grid
      - Static IR drop only, within the block and from the feed points. No
        dynamic drop, electromigration or drop in the chip's grid was analysed.
