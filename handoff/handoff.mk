@@ -126,11 +126,13 @@ $(HANDOFF_CHECK)/lef.pass: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/block_refer
 
 # the block alone in a larger die, each pin joined to a port beyond its edge on the same layer
 HANDOFF_WRAPPER_MARGIN := 2
+# the router's own count of opens and dead ends, which the tools folder defines
+HANDOFF_WIRING_FAULTS := tools/wiring_faults.tcl
 handoff_wrapper = HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(1) HANDOFF_WRAPPER=$(HANDOFF_CHECK)/$(2)_wrapper.v \
   HANDOFF_WRAPPER_TOP=$(3)_wrapper HANDOFF_TOP_SIGNAL_LAYER=$(HANDOFF_TOP_SIGNAL_LAYER) HANDOFF_MARGIN=$(HANDOFF_WRAPPER_MARGIN) \
-  HANDOFF_DRC=$(HANDOFF_CHECK)/$(2)_wrapper_drc.rpt $(PNR) handoff/handoff_wrapper.tcl
+  HANDOFF_DRC=$(HANDOFF_CHECK)/$(2)_wrapper_drc.rpt HANDOFF_WIRING_FAULTS=$(HANDOFF_WIRING_FAULTS) $(PNR) handoff/handoff_wrapper.tcl
 
-$(HANDOFF_CHECK)/wrapper.pass: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/block_reference.txt handoff/handoff_wrapper.tcl
+$(HANDOFF_CHECK)/wrapper.pass: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/block_reference.txt handoff/handoff_wrapper.tcl $(HANDOFF_WIRING_FAULTS)
 	@$(call handoff_wrapper,$<,block,$(DESIGN)) > $(HANDOFF_CHECK)/wrapper.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/wrapper.log)
 
 # the layout's own metal where the abstract leaves a signal layer open

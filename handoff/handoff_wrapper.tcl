@@ -107,7 +107,8 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-set wiring_faults [check_wiring -verbose]
+source $::env(HANDOFF_WIRING_FAULTS)
+set wiring_faults [wiring_faults]
 
 # The router lets a wire end on a pin that an obstruction covers, so each wire
 # is also held to the layer's spacing from the obstructions on its pin's layer.
