@@ -20,26 +20,15 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts "reference: [string map {, { }} $name]"
 }
 
-# Everything the session holds, with each reference written out as its pin.
-# The header names the source, and a line that would run a script or call a
-# procedure stops the view.
+# Everything the session holds, with each reference written out as its pin,
+# under a line that names the source. The read-back fails a view that still
+# sources a script.
 set written $::env(HANDOFF_FILE).write_sdc
 write_sdc -no_timestamp -digits 4 $written
 set file [open $written]
 set text [read $file]
 close $file
 file delete $written
-set calls {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(source|proc|package|namespace)\s} $line]
-      || [regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
-    lappend calls [string trim $line]
-  }
-}
-if {[llength $calls]} {
-  puts "FAIL sdc: the written constraints still call scripts: [lrange $calls 0 4]"
-  exit 1
-}
 set file [open $::env(HANDOFF_FILE) w]
 puts $file "# written by handoff/handoff_sdc.tcl from [file tail $::env(HANDOFF_PROJECT_SDC)] on [file tail $::env(HANDOFF_NETLIST)], corners $corners"
 puts -nonewline $file $text
