@@ -451,8 +451,8 @@ Napier-TSQ crossing skew and Napier-TSQ power figures. ``make crossing-table``
 writes the first from the clock report, and ``make power-table`` writes the second
 from the power windows, after ``make signoff`` has run both on the final layout.
 Each names the run and the commit of the layout that it measured. The figures of
-this section come from ``make handoff`` at commit 39e8e23 on the layout of run
-release-1.0.
+this section come from the hand-off of the layout of run release-1.0 that the run
+record Hand-off views that stand alone describes.
 
 .. list-table::
    :header-rows: 1
@@ -608,8 +608,8 @@ when it passes, and a check that cannot run fails.
      - KLayout's Python finds ``napier_tsq`` as the only top cell, with an outline
        equal to the DEF's die area.
 
-The hand-off of the layout of run release-1.0 at commit 39e8e23 passed every
-check (run record Hand-off views that stand alone). The stand-alone constraints
+The hand-off of the layout of run release-1.0 passed every check (run record
+Hand-off views that stand alone). The stand-alone constraints
 gave every port's slack within 0.47 ps of the project's constraints in both modes
 at SS and FF. The functional models agreed with the block within 1.4 ps at SS and
 0.5 ps at FF, and the shift models within 1.0 ps and 0.9 ps. The wrapper routed

@@ -2,8 +2,12 @@ Hand-off views that stand alone
 ===============================
 
 Run: ``make handoff`` with the final layout of run release-1.0 marked as old
-(``-o``), on the scripts of commit 39e8e23, from an empty hand-off folder. No
-layout step ran. ``make test-handoff-check`` followed on the same commit.
+(``-o``), from an empty hand-off folder, on the scripts of commit 39e8e23. The
+wrapper route was repeated at commit 17896d6, which takes its count of wiring
+faults from the tools folder, and the constraints views and their read-back at
+commit 8a98120, whose writer leaves the stand-alone test to the read-back. Both
+gave the same results. No layout step ran. ``make test-handoff-check`` ran at
+commit 8a98120.
 
 Three views of release 1.0 could not be used by the chip team as delivered. The
 constraints sourced the sign-off installation's procedures to set the reference
@@ -110,6 +114,13 @@ extraction. The earliest ``trig_out`` change after ``trig_clk`` at SS is now
 123.0 ps against 139.5 ps, and ``pkt_clk`` at SS rises 419.0 to 453.0 ps after
 ``clk_fast`` against 406.0 to 439.0 ps. The integration notes give the new
 figures.
+
+The same make call with ``HANDOFF_SOURCE``, ``HANDOFF`` and ``HANDOFF_CHECK``
+pointed at another folder, which held links to the same final layout, ran no
+stage rule, extracted the parasitics from the database and passed every check
+(1,261 s with four jobs). With that extraction the constraints agreed within
+0.63 ps, the functional models within 1.3 ps at SS and 0.5 ps at FF, and the
+shift models within 1.0 ps and 0.8 ps.
 
 Not checked
 -----------
