@@ -116,7 +116,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 -include flow/clock.mk
--include flow/handoff.mk
+-include handoff/handoff.mk
 -include tests/tests.mk
 -include tools/eco.mk
 -include eco/eco.mk
