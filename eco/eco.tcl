@@ -6,8 +6,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 
+# the database keeps the netlist's escaped brackets in instance names
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc inst_of {name} {
   set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [escaped $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -82,7 +90,7 @@ proc eco_register {name synth_master} {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $synth_master -> drive flavour]} {
     error "eco: no scan twin for $synth_master"
   }
-  eco_cell $name SDFHx${drive}_ASAP7_75t_$flavour $name
+  eco_cell [escaped $name] SDFHx${drive}_ASAP7_75t_$flavour $name
   lappend ::new_registers $name
 }
 
