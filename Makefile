@@ -116,6 +116,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 -include flow/clock.mk
+# the hand-off is made from the current release, the release 1.1 ECO layout, with
+# the parasitics of its sign-off run
+HANDOFF_SOURCE ?= build/eco/final
+HANDOFF ?= build/eco/handoff
+HANDOFF_CHECK ?= build/eco/handoff_check
+HANDOFF_PARASITICS ?= build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
+HANDOFF_LAYOUT_RUN ?= the release 1.1 ECO layout in build/eco/final
 -include handoff/handoff.mk
 -include tests/tests.mk
 -include tools/eco.mk
