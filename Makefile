@@ -28,8 +28,7 @@ layout_stages = floorplan place cts route final
 .SECONDEXPANSION:
 $(foreach stage,synth $(layout_stages),$(BUILD)/$(stage)/inputs.sha256): $(BUILD)/%/inputs.sha256: FORCE $$(inputs_$$*)
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(inputs_$*) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: FORCE
 .SECONDARY:
@@ -129,10 +128,14 @@ HANDOFF_LAYOUT_RUN ?= the release 1.1 ECO layout in build/eco/final
 -include eco/eco.mk
 
 # sign-off: the command on the final layout, then the project's own scripts, for
-# release 1.0 and then for the release 1.1 ECO on its database
-# Every part runs; the target fails if any part failed. The run compares its
-# figures with the committed runs/signoff.csv, which only signoff-record writes.
-signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio $(eco_signoff_parts)
+# release 1.0 and for the release 1.1 ECO on its database. The two configurations
+# run side by side as two lanes, each part after the other within its lane.
+# Every part runs; the target fails if any part failed or did not report.
+# The run compares its figures with the committed runs/signoff.csv, which only
+# signoff-record writes. ECO_SIGNOFF_ARGS = --release holds the ECO to the release bars.
+signoff_lane_release = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
+signoff_lane_eco = $(eco_signoff_parts)
+SIGNOFF_LANES_AT_ONCE ?= 2
 signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
@@ -143,13 +146,19 @@ signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUI
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 
 .PHONY: signoff signoff-record
-signoff: final gds eco
+signoff: final gds eco $(CELL_MODELS) $(ECO)/dft/$(DESIGN).v
 	@mkdir -p build/signoff
-	@rm -f build/signoff/summary.txt
-	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
+	@rm -f build/signoff/summary*.txt
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES_AT_ONCE) signoff-lane-release signoff-lane-eco || true
+	@cat build/signoff/summary_release.txt build/signoff/summary_eco.txt > build/signoff/summary.txt
+	@cat build/signoff/summary.txt
+	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_lane_release) $(signoff_lane_eco))
+
+.PHONY: signoff-lane-release signoff-lane-eco
+signoff-lane-release signoff-lane-eco: signoff-lane-%:
+	@$(foreach part,$(signoff_lane_$*),start=$$(date +%s); \
 	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" | tee -a build/signoff/summary.txt;) \
-	test $$(grep -c '^FAIL' build/signoff/summary.txt) -eq 0
+	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary_$*.txt;) true
 
 # after a change that moves the figures: both configurations write their rows of
 # runs/signoff.csv, which is then committed

@@ -19,8 +19,7 @@ eco_sources = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x/*.
   eco/rtl.patch eco/bench.patch eco/tests.patch
 $(ECO_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(eco_sources) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(eco_sources) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints $(ECO_SRC)/tests
@@ -112,7 +111,8 @@ eco-reset-x-sim: $(ECO)/dft/$(DESIGN).v $(ECO_SRC)/applied
 
 # sign-off of the ECO: the command on its configuration, then the project's own scripts on its layout
 eco_signoff_parts = eco-command eco-except eco-scan-sim eco-reset-x-sim eco-slvt-share eco-clock-report eco-idle-ratio
-signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --out build/signoff/$(DESIGN)_eco1
+ECO_SIGNOFF_ARGS ?=
+signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml $(ECO_SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco1
 signoff_eco-except = $(MAKE) --no-print-directory eco-except-check
 signoff_eco-scan-sim = $(MAKE) --no-print-directory eco-scan-sim
 signoff_eco-reset-x-sim = $(MAKE) --no-print-directory eco-reset-x-sim
