@@ -6,9 +6,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 
-# the database keeps the netlist's escaped brackets in instance names
+# the database keeps the netlist's escaped brackets and dividers in instance names
 proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  return [string map {[ \\[ ] \\] / \\/} $name]
 }
 
 proc inst_of {name} {

@@ -41,7 +41,7 @@ clock-report:
 
 clock-report-%:
 	@mkdir -p $(CLOCK_REPORT_DIR)
-	$(call clock_case,$*) openroad -no_splash -exit flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1
+	@$(call clock_case,$*) openroad -no_splash -exit flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1
 
 # a placed design has no tree, so every insertion delay misses
 test-clock-report:
