@@ -128,14 +128,15 @@ HANDOFF_LAYOUT_RUN ?= the release 1.1 ECO layout in build/eco/final
 -include eco/eco.mk
 
 # sign-off: the command on the final layout, then the project's own scripts, for
-# release 1.0 and for the release 1.1 ECO on its database. The two configurations
-# run side by side as two lanes, each part after the other within its lane.
+# release 1.0 and for the release 1.1 ECO on its database, as two lanes with each
+# part after the other within its lane. A whole sign-off run takes about 36 GB, so
+# the lanes run one after the other unless SIGNOFF_LANES_AT_ONCE allows two.
 # Every part runs; the target fails if any part failed or did not report.
 # The run compares its figures with the committed runs/signoff.csv, which only
 # signoff-record writes. ECO_SIGNOFF_ARGS = --release holds the ECO to the release bars.
 signoff_lane_release = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
 signoff_lane_eco = $(eco_signoff_parts)
-SIGNOFF_LANES_AT_ONCE ?= 2
+SIGNOFF_LANES_AT_ONCE ?= 1
 signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
