@@ -13,8 +13,10 @@ the Napier-TSQ design document.
 Layout figures below come from run release-1.0, ``make signoff`` and ``make
 handoff`` from a clean checkout of commit a67b341, which signed off the final
 layout, wrote its hand-off views and read them back. Its record is the section
-Release 1.0 of the document Napier-TSQ. ``make signoff`` rewrites the committed
-``runs/signoff.csv``, so the README of those views marks the tree as modified.
+Release 1.0 of the document Napier-TSQ. Release 1.1 changes only the links'
+training frame, LINK_CTRL and the ID, as an ECO on that layout that moves no cell
+of it, so the pins, the outline, the power grid and the clock structure below hold
+for both releases.
 
 
 Clocks
@@ -304,10 +306,16 @@ After the group reset, the links are brought up on every chip:
 #. Write GROUP_LATENCY with the link latency L of the group in ``clk_fast``
    cycles, from ``link_tx`` pins to the partners' ``link_rx`` pins. The chip's
    I/O makes it the same on all links.
-#. Write each LINK_CTRL with the partner's position, enable and training.
+#. Write each LINK_CTRL with the partner's position, enable and training, and
+   ``fixed_frame`` set where the partner is a release 1.0 chip (ID revision 0x01).
 #. Read LINK_STATUS until every link reads aligned, then clear training.
 
 A link that does not align points to a wrong L or to a chip released out of step.
+From release 1.1 a wrong L by a whole number of steps, or a partner released steps
+apart, also keeps ``aligned`` at 0, except on links with ``fixed_frame`` set. To
+try another L, disable the links, write GROUP_LATENCY and enable them again in
+training, since the status of a link is not specified after GROUP_LATENCY changes
+under it (Napier-TSQ interface, section Alignment status).
 
 
 Pins
