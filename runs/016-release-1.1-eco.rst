@@ -69,8 +69,54 @@ four-state reset simulation, ECO netlist       PASS, ID reads 0x5453_5102
 SLVT share                                     5.23% (release 5.24%)
 =============================================  =========================
 
+Sign-off
+--------
+
+Run eco-full2 ran ``signoff run signoff/napier_tsq_eco1.toml --record`` on the ECO
+layout built from commit 086fc8d, in the working build, and recorded its figures in
+``runs/signoff.csv``. Lines of its report:
+
+::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  mutants      2 of 2 items passed
+          pass all: 100 % (at least 85), 30 of 30 caught
+          pass control: 90 % (at least 70), 18 of 20 caught
+          pass cells_added: 1020 (at most 1100)
+  SIGNOFF PASS napier_tsq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutant survivors are 98 and 105, the two of release 1.0 (record 012); none
+lies in the new logic. The worst setup path at SS is new, from a ``fixed_frame``
+bit on the clk_half control tree to a link's ``seen`` flop on clk_fast.
+
+===============================  ===============  ===============
+figure                           release-1.0      eco-full2
+===============================  ===============  ===============
+setup, func, SS                  +100.1 ps        +80.1 ps
+hold, func, FF                   +7.9 ps          +7.9 ps
+synthesized cells                79,806           79,994
+cell area                        15,425 um2       15,464 um2
+utilization                      65.4%            65.4%
+power, full-load window          106.2 mW         106.4 mW
+IR drop                          2.09%            2.09%
+clk_fast insertion, SS           336.6-367.0 ps   336.7-371.5 ps
+crossing skew, worst             41.0 ps          40.7 ps
+lines / branches covered         99.4 / 98.7%     99.4 / 98.7%
+===============================  ===============  ===============
+
+A rehearsal of CI from a fresh clone of commit 086fc8d with an empty home passed
+11 steps of 11 in 49 minutes, the ECO stage taking 275 s and the bench on the
+patched RTL 204 s.
+
 Not checked or open
 -------------------
+
+Release 1.1 has not yet been run from a clean checkout of a release commit: the
+whole ``make signoff`` of both configurations, ``make handoff`` and ``signoff run
+--release`` on the ECO configuration remain.
 
 The project's own equivalence job (``make eco-equiv``) gives no answer within its
 budget on the ECO netlist: the synthesis stages that guide it are those of the
