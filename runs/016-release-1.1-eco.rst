@@ -125,3 +125,5 @@ unchanged register. A netlist-to-netlist comparison that pairs registers one to 
 refused the scan lockup latches. The sign-off command's own equivalence and RTL
 checks judge the ECO netlist instead, and both pass. A status update one step late
 is not caught by the bench, because a LINK_STATUS read spans about 24 edges.
+
+The release run of commit c1f63b3 followed (run record Release 1.1).
