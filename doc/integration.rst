@@ -450,8 +450,9 @@ load of the block.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final routed layout into
-``build/napier_tsq/handoff``, reads each of them back with the open tools and ends
+``make handoff`` writes the views of the release 1.1 ECO layout into
+``build/eco/handoff`` (those of release 1.0 came from the final layout, into
+``build/napier_tsq/handoff``), reads each of them back with the open tools and ends
 with a README in that folder. The README lists every view with the commit that
 wrote it, whether the working tree was clean at the time, and the layout run that
 it comes from. The crossing-skew table and the power figures are the documents
@@ -624,6 +625,14 @@ at SS and FF. The functional models agreed with the block within 1.4 ps at SS an
 472 nets with 948 um of wire, all on M4 and M5, without a via or a violation.
 The open areas of M4 and M5 held 472 pieces of the layout's metal, one on each
 pin.
+
+The hand-off of release 1.1, from the ECO layout of run release-1.1 at commit
+c1f63b3 with a clean tree, passed every check as well (run record Release 1.1). The
+stand-alone constraints gave every port's slack within 0.96 ps of the project's
+constraints in both modes at SS and FF. The functional models agreed with the block
+within 1.2 ps at SS and 0.4 ps at FF, and the shift models within 0.8 ps at both.
+The LEF showed a clear channel from each of the 472 signal pins to its edge, and
+the wrapper routed to every pin with no violation.
 
 The timer passes no edge through a clock gate whose enable or test enable is held
 high, so the flat sessions of both checks leave each gate's test enable and any
