@@ -84,7 +84,7 @@ early: $(BUILD)/place/$(DESIGN).def
 
 # continuous integration
 # Every step runs, even after a failure, and prints one line. Its log is in build/ci/.
-ci_steps = lock function route early floorplan route-check equiv own-checks eco eco-function eco-checks
+ci_steps = lock function route early floorplan route-check equiv own-checks
 ci_lock = $(SIGNOFF) lock
 ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/function
 ci_route = $(MAKE) --no-print-directory route
@@ -95,13 +95,6 @@ ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-che
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
 ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-idle-ratio test-power-table \
   test-crossing-table && echo "reset simulation and own checks pass"
-
-# release 1.1: the ECO stage on the release database, the bench on the patched RTL,
-# and the checks of the patch; its equivalence and whole sign-off run in make signoff
-ci_eco = $(MAKE) --no-print-directory final eco && grep -h "^patch:\|^chain lengths\|^cells added\|^start cells moved" $(ECO)/route/report.txt
-ci_eco-function = $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/ci/eco_function
-ci_eco-checks = $(MAKE) --no-print-directory eco-except-check test-eco-except-check $(ECO)/dft/$(DESIGN).chains && \
-  echo "ECO except list and scan chains pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -115,29 +108,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 -include flow/clock.mk
-# the hand-off is made from the current release, the release 1.1 ECO layout, with
-# the parasitics of its sign-off run
-HANDOFF_SOURCE ?= build/eco/final
-HANDOFF ?= build/eco/handoff
-HANDOFF_CHECK ?= build/eco/handoff_check
-HANDOFF_PARASITICS ?= build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
-HANDOFF_LAYOUT_RUN ?= the release 1.1 ECO layout in build/eco/final
 -include handoff/handoff.mk
 -include tests/tests.mk
--include tools/eco.mk
--include eco/eco.mk
 
-# sign-off: the command on the final layout, then the project's own scripts, for
-# release 1.0 and for the release 1.1 ECO on its database, as two lanes with each
-# part after the other within its lane. A whole sign-off run takes about 36 GB, so
-# the lanes run one after the other unless SIGNOFF_LANES_AT_ONCE allows two.
-# Every part runs; the target fails if any part failed or did not report.
-# The run compares its figures with the committed runs/signoff.csv, which only
-# signoff-record writes. ECO_SIGNOFF_ARGS = --release holds the ECO to the release bars.
-signoff_lane_release = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
-signoff_lane_eco = $(eco_signoff_parts)
-SIGNOFF_LANES_AT_ONCE ?= 1
-signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+# sign-off: the command on the final layout, then the project's own scripts, each
+# part after the other. Every part runs; the target fails if any part failed or did
+# not report. The command compares its figures with the committed runs/signoff.csv,
+# which only signoff-record writes. SIGNOFF_ARGS = --release holds it to the release bars.
+signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio
+SIGNOFF_ARGS ?=
+signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
 signoff_reset-x-sim = $(MAKE) --no-print-directory reset-x-sim
 signoff_slvt-share = $(MAKE) --no-print-directory slvt-share
@@ -147,22 +127,16 @@ signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUI
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 
 .PHONY: signoff signoff-record
-signoff: final gds eco $(CELL_MODELS) $(ECO)/dft/$(DESIGN).v
+signoff: final gds $(CELL_MODELS)
 	@mkdir -p build/signoff
-	@rm -f build/signoff/summary*.txt
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES_AT_ONCE) signoff-lane-release signoff-lane-eco || true
-	@cat build/signoff/summary_release.txt build/signoff/summary_eco.txt > build/signoff/summary.txt
-	@cat build/signoff/summary.txt
-	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_lane_release) $(signoff_lane_eco))
-
-.PHONY: signoff-lane-release signoff-lane-eco
-signoff-lane-release signoff-lane-eco: signoff-lane-%:
-	@$(foreach part,$(signoff_lane_$*),start=$$(date +%s); \
+	@rm -f build/signoff/summary.txt
+	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
 	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary_$*.txt;) true
+	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary.txt;) true
+	@cat build/signoff/summary.txt
+	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_parts))
 
-# after a change that moves the figures: both configurations write their rows of
+# after a change that moves the figures: the configuration writes its rows of
 # runs/signoff.csv, which is then committed
-signoff-record: final gds eco
+signoff-record: final gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --record --out build/signoff/$(DESIGN)_eco1

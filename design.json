@@ -51,7 +51,8 @@
       "+test=reset_fast +seed=8",
       "+test=reset_half +seed=9",
       "+test=reset_qtr +seed=10",
-      "+test=reset_all +seed=11"
+      "+test=reset_all +seed=11",
+      "+test=id,link_ctrl,wrong_latency,late_partner,right_latency,reset_count,fixed_frame,mixed_group,training_to_data +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,6 +54,9 @@ module napier_tsq
   logic       half_gate_hold;
   logic       qtr_gate_hold;
   logic [1:0] fast_phase;
+  logic [7:0] step_number;
+  logic [7:0] expected_step;
+  logic [4:0] group_latency;
   logic       half_step_phase;
   logic [2:0] gates_state;
   logic       gates_write;
@@ -69,6 +72,7 @@ module napier_tsq
     .gates_wdata         (gates_wdata),
     .half_gate_hold      (half_gate_hold),
     .qtr_gate_hold       (qtr_gate_hold),
+    .group_latency       (group_latency),
     .clk_fast_clock      (clk_fast_clock),
     .clk_probe_clock     (clk_probe_clock),
     .clk_half_ctrl_clock (clk_half_ctrl_clock),
@@ -80,6 +84,8 @@ module napier_tsq
     .half_hold           (half_hold),
     .qtr_hold            (qtr_hold),
     .fast_phase          (fast_phase),
+    .step_number         (step_number),
+    .expected_step       (expected_step),
     .half_step_phase     (half_step_phase),
     .gates_state         (gates_state),
     .local_live          (local_live)
@@ -198,9 +204,9 @@ module napier_tsq
 
   // links
   logic [1:0]                   group_position;
-  logic [4:0]                   group_latency;
   logic [LINKS-1:0]             link_enable;
   logic [LINKS-1:0]             link_training;
+  logic [LINKS-1:0]             link_fixed_frame;
   logic [LINKS-1:0][1:0]        link_position;
   logic [LINKS-1:0][1:0]        link_status;
   logic [LINKS-1:0][15:0]       link_rx;
@@ -222,6 +228,8 @@ module napier_tsq
       .local_live    (local_live),
       .link_enable   (link_enable[k]),
       .link_training (link_training[k]),
+      .fixed_frame   (link_fixed_frame[k]),
+      .step_number   (step_number),
       .link_tx       (link_tx[k])
     );
 
@@ -234,6 +242,8 @@ module napier_tsq
       .group_latency (group_latency[1:0]),
       .link_enable   (link_enable[k]),
       .link_training (link_training[k]),
+      .fixed_frame   (link_fixed_frame[k]),
+      .expected_step (expected_step),
       .rx_frame      (rx_frame[k]),
       .link_status   (link_status[k])
     );
@@ -418,6 +428,7 @@ module napier_tsq
     .group_latency      (group_latency),
     .link_enable        (link_enable),
     .link_training      (link_training),
+    .link_fixed_frame   (link_fixed_frame),
     .link_position      (link_position),
     .link_status        (link_status)
   );

@@ -8,6 +8,7 @@ module tsq_clock_control (
   input  logic [2:0] gates_wdata,
   input  logic       half_gate_hold,
   input  logic       qtr_gate_hold,
+  input  logic [4:0] group_latency,
 
   output logic       clk_fast_clock,
   output logic       clk_probe_clock,
@@ -21,6 +22,8 @@ module tsq_clock_control (
   output logic       half_hold,
   output logic       qtr_hold,
   output logic [1:0] fast_phase,
+  output logic [7:0] step_number,
+  output logic [7:0] expected_step,
   output logic       half_step_phase,
   output logic [2:0] gates_state,
   output logic       local_live
@@ -195,6 +198,41 @@ module tsq_clock_control (
   end
 
   assign fast_phase = phase_q;
+
+  // step count
+  // It holds the step of the frame that the transmitters load at the end of the next phase
+  // 0 cycle. The first load after the reset, at edge 13, takes the frame of the step before
+  // step 0, so the count leaves the reset at 0xFF.
+  logic [7:0] step_count_q;
+
+  always_ff @(posedge clk_fast_clock) begin
+    if (fast_reset_q) begin
+      step_count_q <= 8'hFF;
+    end else begin
+      step_count_q <= step_count_q + 8'(phase_q == 2'd0);
+    end
+  end
+
+  assign step_number = step_count_q;
+
+  // expected step
+  // The status of the frame of step s is taken in the phase 0 (L mod 4 = 0) or phase 2 cycle
+  // that follows a cycle in which the count reads s + 2 + L/4 rounded up. Both registers
+  // load in every cycle, since the ECO that adds them cannot add clock gates to the tree.
+  logic [7:0] expected_step_q;
+  logic [3:0] latency_steps;
+
+  assign latency_steps = 4'(group_latency[4:2]) + 4'(group_latency[1:0] != 2'd0);
+
+  always_ff @(posedge clk_fast_clock) begin
+    if (fast_reset_q) begin
+      expected_step_q <= '0;
+    end else begin
+      expected_step_q <= step_count_q - 8'd2 - 8'(latency_steps);
+    end
+  end
+
+  assign expected_step = expected_step_q;
 
   // high in the clk_half cycle that ends at a clk_qtr rising edge, copied from a flag
   // that changes at odd edges

@@ -21,6 +21,7 @@ module tsq_config_regs
   output logic [4:0]                  group_latency,
   output logic [LINKS-1:0]            link_enable,
   output logic [LINKS-1:0]            link_training,
+  output logic [LINKS-1:0]            link_fixed_frame,
   output logic [LINKS-1:0][1:0]       link_position,
   input  logic [LINKS-1:0][1:0]       link_status
 );
@@ -34,6 +35,7 @@ module tsq_config_regs
       group_latency <= '0;
       link_enable <= '0;
       link_training <= '0;
+      link_fixed_frame <= '0;
       link_position <= '0;
     end else begin
       gates_write <= cfg_write & (cfg_addr == ADDRESS_GATES[4:0]);
@@ -50,6 +52,7 @@ module tsq_config_regs
         if (cfg_write & (cfg_addr == ADDRESS_LINK_CTRL[4:0] + 5'(k))) begin
           link_enable[k] <= cfg_wdata[0];
           link_training[k] <= cfg_wdata[1];
+          link_fixed_frame[k] <= cfg_wdata[2];
           link_position[k] <= cfg_wdata[5:4];
         end
       end
@@ -75,6 +78,7 @@ module tsq_config_regs
           if (cfg_addr == ADDRESS_LINK_CTRL[4:0] + 5'(k)) begin
             cfg_rdata[0] = link_enable[k];
             cfg_rdata[1] = link_training[k];
+            cfg_rdata[2] = link_fixed_frame[k];
             cfg_rdata[5:4] = link_position[k];
           end
           if (cfg_addr == ADDRESS_LINK_STATUS[4:0] + 5'(k)) begin

@@ -8,12 +8,15 @@ module tsq_link_rx (
   input  logic [1:0]  group_latency,
   input  logic        link_enable,
   input  logic        link_training,
+  input  logic        fixed_frame,
+  input  logic [7:0]  expected_step,
 
   output logic [63:0] rx_frame,
   output logic [1:0]  link_status
 );
 
-  localparam logic [63:0] TRAINING_FRAME = 64'h3C87_E12D_5A1E_B4C3;
+  localparam logic [63:0] FIXED_FRAME = 64'h3C87_E12D_5A1E_B4C3;
+  localparam logic [55:0] NUMBERED_FRAME = 56'h3C78_E12D_5A1E_B4;
 
   // input register and deserializer
   logic [15:0] rx_q;
@@ -62,9 +65,11 @@ module tsq_link_rx (
   logic aligned_q;
   logic seen_q;
   logic training_match;
+  logic [63:0] expected_frame;
 
   assign status_phase = fast_phase == (group_latency == 2'd0 ? 2'd0 : 2'd2);
-  assign training_match = link_enable & link_training & (frame_q == TRAINING_FRAME);
+  assign expected_frame = fixed_frame ? FIXED_FRAME : {NUMBERED_FRAME, expected_step};
+  assign training_match = link_enable & link_training & (frame_q == expected_frame);
 
   always_ff @(posedge clk) begin
     if (status_phase) begin

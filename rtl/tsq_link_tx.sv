@@ -8,11 +8,14 @@ module tsq_link_tx (
   input  logic        local_live,
   input  logic        link_enable,
   input  logic        link_training,
+  input  logic        fixed_frame,
+  input  logic [7:0]  step_number,
 
   output logic [15:0] link_tx
 );
 
-  localparam logic [63:0] TRAINING_FRAME = 64'h3C87_E12D_5A1E_B4C3;
+  localparam logic [63:0] FIXED_FRAME = 64'h3C87_E12D_5A1E_B4C3;
+  localparam logic [55:0] NUMBERED_FRAME = 56'h3C78_E12D_5A1E_B4;
 
   // frame register, loaded once per step in phase 0
   logic        frame_clock;
@@ -31,8 +34,10 @@ module tsq_link_tx (
   always_comb begin
     if (!link_enable) begin
       frame_next = '0;
+    end else if (link_training && fixed_frame) begin
+      frame_next = FIXED_FRAME;
     end else if (link_training) begin
-      frame_next = TRAINING_FRAME;
+      frame_next = {NUMBERED_FRAME, step_number};
     end else begin
       frame_next = local_bits;
     end

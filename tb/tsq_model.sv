@@ -34,7 +34,7 @@ package tsq_model_pkg;
   localparam bit [19:0] A_PROGRAM = 20'h04000;
   localparam bit [19:0] A_CAPTURE_DATA = 20'h10000;
 
-  localparam bit [31:0] ID_VALUE = 32'h5453_5101;
+  localparam bit [31:0] ID_VALUE = 32'h5453_5102;
 
   // unit register offsets
   localparam int U_CTRL = 0;
@@ -54,7 +54,16 @@ package tsq_model_pkg;
   localparam int C_TRIG_PTR = 3;
   localparam int C_LANE = 8;
 
-  localparam bit [63:0] TRAINING_FRAME = {16'h3C87, 16'hE12D, 16'h5A1E, 16'hB4C3};
+  // training frames, beat 0 in the low bits
+  localparam bit [63:0] FIXED_FRAME = {16'h3C87, 16'hE12D, 16'h5A1E, 16'hB4C3};
+  localparam bit [63:0] NUMBERED_FRAME = {16'h3C78, 16'hE12D, 16'h5A1E, 16'hB400};
+
+  // the training frame of step s, numbered with s mod 256 unless fixed
+  function automatic bit [63:0] training_frame(bit fixed, int s);
+    if (fixed)
+      return FIXED_FRAME;
+    return NUMBERED_FRAME | 64'(s & 255);
+  endfunction
 
   // program word fields
   function automatic bit [9:0] literal(bit [7:0] index, bit invert, bit enable);
@@ -152,6 +161,7 @@ package tsq_model_pkg;
     bit [4:0] group_latency;
     bit link_enable[NUM_LINKS];
     bit link_training[NUM_LINKS];
+    bit link_fixed[NUM_LINKS];
     bit [1:0] link_pos[NUM_LINKS];
 
     // condition units
@@ -175,6 +185,7 @@ package tsq_model_pkg;
     bit [6:0] active_select[NUM_SELECTS];
     bit frame_link_enable[NUM_LINKS];
     bit frame_link_training[NUM_LINKS];
+    bit frame_link_fixed[NUM_LINKS];
     bit [1:0] vector_group_pos;
     bit vector_link_enable[NUM_LINKS];
     bit [1:0] vector_link_pos[NUM_LINKS];
@@ -228,9 +239,11 @@ package tsq_model_pkg;
       for (int k = 0; k < NUM_LINKS; k++) begin
         link_enable[k] = 0;
         link_training[k] = 0;
+        link_fixed[k] = 0;
         link_pos[k] = 0;
         frame_link_enable[k] = 0;
         frame_link_training[k] = 0;
+        frame_link_fixed[k] = 0;
         vector_link_enable[k] = 0;
         vector_link_pos[k] = 0;
       end
@@ -356,12 +369,27 @@ package tsq_model_pkg;
     endfunction
 
     // links and exchange
-    function bit [63:0] tx_frame(int k, bit [63:0] local_value, bit live);
+    function bit [63:0] tx_frame(int k, int s, bit [63:0] local_value, bit live);
       if (!frame_link_enable[k])
         return '0;
       if (frame_link_training[k])
-        return TRAINING_FRAME;
+        return training_frame(frame_link_fixed[k], s);
       return live ? local_value : 64'h0;
+    endfunction
+
+    // The hold that loads at E(s) + 19 + L is compared with the training frame that the
+    // partner sends in step s, by the receiver's own count, with the link settings of the
+    // frame of step s.
+    function bit hold_aligned(bit [2:0] setting, int s, bit [63:0] hold);
+      bit enable;
+      bit training;
+      bit fixed;
+      {fixed, training, enable} = setting;
+      return enable && training && hold == training_frame(fixed, s);
+    endfunction
+
+    function bit [2:0] frame_setting(int k);
+      return {frame_link_fixed[k], frame_link_training[k], frame_link_enable[k]};
     endfunction
 
     function bit [255:0] vector(bit [63:0] local_value, bit live, bit [63:0] rx_frame [NUM_LINKS]);
@@ -578,7 +606,7 @@ package tsq_model_pkg;
       if (address >= A_LINK_CTRL && address < A_LINK_CTRL + NUM_LINKS) begin
         int k;
         k = address - A_LINK_CTRL;
-        return {26'h0, link_pos[k], 2'b00, link_training[k], link_enable[k]};
+        return {26'h0, link_pos[k], 1'b0, link_fixed[k], link_training[k], link_enable[k]};
       end
       if (address >= A_UNIT && address < A_UNIT + 8 * num_cond) begin
         int u;
@@ -655,6 +683,7 @@ package tsq_model_pkg;
         k = address - A_LINK_CTRL;
         link_enable[k] = data[0];
         link_training[k] = data[1];
+        link_fixed[k] = data[2];
         link_pos[k] = data[5:4];
         effect = new_effect(EFFECT_LINK, k, data);
       end else if (address >= A_UNIT && address < A_UNIT + 8 * num_cond) begin
@@ -756,6 +785,7 @@ package tsq_model_pkg;
     function void apply_frame_link(tsq_effect effect);
       frame_link_enable[effect.index] = effect.value[0];
       frame_link_training[effect.index] = effect.value[1];
+      frame_link_fixed[effect.index] = effect.value[2];
     endfunction
 
     function void apply_vector(tsq_effect effect);
