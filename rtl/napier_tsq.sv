@@ -347,6 +347,7 @@ module napier_tsq
     .clk                (clk_half_ctrl_clock),
     .reset              (half_reset),
     .port_reset         (half_port_reset),
+    .test_mode          (test_mode),
     .pkt_in_data        (pkt_in_data),
     .pkt_in_valid       (pkt_in_valid),
     .pkt_in_last        (pkt_in_last),
@@ -415,6 +416,7 @@ module napier_tsq
   ) u_config (
     .clk                (clk_half_ctrl_clock),
     .reset              (half_reset),
+    .test_mode          (test_mode),
     .cfg_write          (config_write),
     .cfg_addr           (cfg_addr[4:0]),
     .cfg_wdata          (cfg_wdata[5:0]),

@@ -208,8 +208,8 @@ module tsq_clock_control (
   always_ff @(posedge clk_fast_clock) begin
     if (fast_reset_q) begin
       step_count_q <= 8'hFF;
-    end else begin
-      step_count_q <= step_count_q + 8'(phase_q == 2'd0);
+    end else if (phase_q == 2'd0) begin
+      step_count_q <= step_count_q + 8'd1;
     end
   end
 
@@ -217,8 +217,8 @@ module tsq_clock_control (
 
   // expected step
   // The status of the frame of step s is taken in the phase 0 (L mod 4 = 0) or phase 2 cycle
-  // that follows a cycle in which the count reads s + 2 + L/4 rounded up. Both registers
-  // load in every cycle, since the ECO that adds them cannot add clock gates to the tree.
+  // that follows a cycle in which the count reads s + 2 + L/4 rounded up. This register
+  // loads in every cycle, so that a new group latency reaches it at the next edge.
   logic [7:0] expected_step_q;
   logic [3:0] latency_steps;
 

@@ -5,6 +5,7 @@ module tsq_config_regs
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        test_mode,
 
   input  logic                        cfg_write,
   input  logic [4:0]                  cfg_addr,
@@ -27,7 +28,17 @@ module tsq_config_regs
 );
 
   // writes
-  always_ff @(posedge clk) begin
+  // The registers are clocked for a write and the edge after it, which ends the gates strobe.
+  logic write_clock;
+
+  tsq_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(reset | cfg_write | gates_write),
+    .test_enable(test_mode),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (reset) begin
       gates_write <= 1'b0;
       gates_wdata <= '0;

@@ -18,27 +18,52 @@ module tsq_link_rx (
   localparam logic [63:0] FIXED_FRAME = 64'h3C87_E12D_5A1E_B4C3;
   localparam logic [55:0] NUMBERED_FRAME = 56'h3C78_E12D_5A1E_B4;
 
-  // input register and deserializer
-  logic [15:0] rx_q;
-  logic [63:0] deserializer_q;
+  // input register and beat registers
+  // Each beat register loads once per step, in its own phase, so that only the input
+  // register runs at every clk_fast edge.
+  logic [15:0]      rx_q;
+  logic [3:0][15:0] beat_q;
 
   always_ff @(posedge clk) begin
     rx_q <= link_rx;
-    deserializer_q <= {rx_q, deserializer_q[63:16]};
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_beat
+    logic beat_clock;
+
+    tsq_clock_gate u_beat_gate (
+      .clk(clk),
+      .enable(fast_phase == 2'(b)),
+      .test_enable(test_mode),
+      .gated_clk(beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      beat_q[b] <= rx_q;
+    end
   end
 
   // Beat 3 is in the input register in phase (group_latency + 2) mod 4, and the frame
   // hold takes it with the three beats before. The exchange samples the hold at clk_qtr
   // edges, so where that edge would be one, the hold loads one edge later from the
-  // deserializer alone.
+  // beat registers alone.
   logic        late;
+  logic [1:0]  hold_phase_number;
   logic        hold_phase;
   logic        hold_clock;
   logic [63:0] incoming;
 
   assign late = group_latency == 2'd1;
-  assign hold_phase = late ? fast_phase == 2'd0 : fast_phase == group_latency + 2'd2;
-  assign incoming = late ? deserializer_q : {rx_q, deserializer_q[63:16]};
+  assign hold_phase_number = group_latency + 2'd2;
+  assign hold_phase = late ? fast_phase == 2'd0 : fast_phase == hold_phase_number;
+
+  always_comb begin
+    if (late) begin
+      incoming = {beat_q[3], beat_q[2], beat_q[1], beat_q[0]};
+    end else begin
+      incoming = {rx_q, beat_q[hold_phase_number - 2'd1], beat_q[hold_phase_number - 2'd2], beat_q[hold_phase_number - 2'd3]};
+    end
+  end
 
   tsq_clock_gate u_hold_gate (
     .clk(clk),

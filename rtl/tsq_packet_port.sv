@@ -6,6 +6,7 @@ module tsq_packet_port
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
+  input  logic                          test_mode,
 
   input  logic [31:0]                   pkt_in_data,
   input  logic                          pkt_in_valid,
@@ -76,19 +77,32 @@ module tsq_packet_port
   assign qtr_run = gates_state[2];
 
   // input registers
+  // The valid register and pkt_in_ready run at every edge, so that an idle port waits for
+  // a packet on these two alone. The data register loads only a word that is taken.
   logic        in_valid_q;
   logic [31:0] in_data_q;
   logic        in_last_q;
+  logic        word_taken;
+  logic        word_clock;
+
+  assign word_taken = pkt_in_valid & pkt_in_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= pkt_in_valid & pkt_in_ready;
+      in_valid_q <= word_taken;
     end
   end
 
-  always_ff @(posedge clk) begin
+  tsq_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_taken),
+    .test_enable(test_mode),
+    .gated_clk(word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     in_data_q <= pkt_in_data;
     in_last_q <= pkt_in_last;
   end
@@ -226,6 +240,29 @@ module tsq_packet_port
     end
   end
 
+  // request clock
+  // The request logic and the output registers are clocked from the edge that decodes a
+  // taken word until the port is back in the header state with nothing offered. In that
+  // state none of them changes, and the write strobes are already low. The edge after a
+  // reset is kept too, since pkt_out_last then leaves its reset value.
+  logic reset_seen_q;
+  logic request_state;
+  logic request_active;
+  logic request_clock;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= reset | port_reset;
+  end
+
+  assign request_active = reset | port_reset | reset_seen_q | in_valid_q | request_state | pkt_out_valid;
+
+  tsq_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_active),
+    .test_enable(test_mode),
+    .gated_clk(request_clock)
+  );
+
   // request state
   state_t      state_q;
   state_t      state_next;
@@ -239,6 +276,8 @@ module tsq_packet_port
   logic [5:0]  unit_q;
   logic        final_q;
   logic [31:0] response_q;
+
+  assign request_state = state_q != STATE_HEADER;
 
   // words that wait for their write to take effect
   logic data_waits;
@@ -361,7 +400,7 @@ module tsq_packet_port
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (reset) begin
       state_q <= STATE_HEADER;
     end else begin
@@ -369,7 +408,7 @@ module tsq_packet_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (reset) begin
       target_q <= TARGET_NONE;
       opcode_q <= '0;
@@ -444,7 +483,7 @@ module tsq_packet_port
   assign issue_bridge = (target_q == TARGET_SEQUENCER) | (target_q == TARGET_PROGRAM);
   assign issue_capture = target_q == TARGET_CAPTURE_DATA;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (reset) begin
       cond_write <= '0;
       local_write <= 1'b0;
@@ -522,7 +561,7 @@ module tsq_packet_port
   assign offer_taken = offer_valid & out_load;
   assign out_valid_next = out_load ? offer_valid : pkt_out_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (port_reset) begin
       pkt_out_valid <= 1'b0;
       pkt_out_data <= '0;
