@@ -59,6 +59,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("full", help="sign-off report.json of the full-load window")
     parser.add_argument("idle", help="sign-off report.json of the idle window")
+    parser.add_argument("--target-pct", type=float, help="the release's own idle ratio target, below the limit")
+    parser.add_argument("--full-max-mw", type=float, help="full-load standard-cell power to stay under, in mW")
     args = parser.parse_args()
 
     try:
@@ -70,10 +72,23 @@ def main():
 
     ratio = 100.0 * idle / full
     print(f"idle_ratio_pct {ratio:.2f}")
+    failed = []
     if ratio > LIMIT_PCT:
-        print(f"FAIL idle ratio {ratio:.2f}% over {LIMIT_PCT:.0f}%")
+        failed.append(f"idle ratio {ratio:.2f}% over {LIMIT_PCT:.0f}%")
+    if args.target_pct is not None and ratio > args.target_pct:
+        failed.append(f"idle ratio {ratio:.2f}% over the target {args.target_pct:.1f}%")
+    if args.full_max_mw is not None and full >= args.full_max_mw:
+        failed.append(f"full-load standard-cell power {full:.3f} mW not below {args.full_max_mw:.2f} mW")
+    if failed:
+        for text in failed:
+            print(f"FAIL {text}")
         return 1
-    print(f"PASS idle ratio {ratio:.2f}% within {LIMIT_PCT:.0f}%")
+    targets = f"{LIMIT_PCT:.0f}%"
+    if args.target_pct is not None:
+        targets += f" and the target {args.target_pct:.1f}%"
+    if args.full_max_mw is not None:
+        targets += f", full load under {args.full_max_mw:.2f} mW"
+    print(f"PASS idle ratio {ratio:.2f}% within {targets}")
     return 0
 
 

@@ -122,8 +122,14 @@ power-windows:
 	tail -n 3 $(patsubst %/,%.log,$(dir $(IDLE_FULL_REPORT))) $(patsubst %/,%.log,$(dir $(IDLE_IDLE_REPORT))); \
 	[ $$full_status -eq 0 ] && [ $$idle_status -eq 0 ]
 
+# release 1.2 holds the ratio to its own target as well, and the full-load power
+# under release 1.1's 20.32 mW (run release-1.1)
+IDLE_TARGET_PCT ?= 13.0
+FULL_LOAD_MAX_MW ?= 20.32
+
 idle-ratio:
-	python3 flow/idle_ratio.py $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
+	python3 flow/idle_ratio.py $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT) --target-pct $(IDLE_TARGET_PCT) \
+	  --full-max-mw $(FULL_LOAD_MAX_MW)
 
 # a report without the macros' power must fail
 test-idle-ratio:
@@ -134,6 +140,12 @@ test-idle-ratio:
 	@grep -q "figure macro_power_mw missing" $(DFT)/idle_ratio_case.log || \
 	  { cat $(DFT)/idle_ratio_case.log; echo "idle ratio check failed for another reason"; exit 1; }
 	@echo "idle ratio check fails on tests/cases/power_report_missing_figure.json, as expected"
+	@if python3 flow/idle_ratio.py tests/cases/power_table/full/report.json tests/cases/idle_ratio_over_target.json \
+	  --target-pct $(IDLE_TARGET_PCT) --full-max-mw $(FULL_LOAD_MAX_MW) > $(DFT)/idle_target_case.log; then \
+	  cat $(DFT)/idle_target_case.log; echo "idle ratio check passed a ratio over its target"; exit 1; fi
+	@grep -q "FAIL idle ratio 14.00% over the target 13.0%" $(DFT)/idle_target_case.log || \
+	  { cat $(DFT)/idle_target_case.log; echo "idle ratio check failed for another reason"; exit 1; }
+	@echo "idle ratio check fails on tests/cases/idle_ratio_over_target.json (14% against 13%), as expected"
 
 # clock cells of the final layout by tree
 CLOCK_CELLS := $(BUILD)/final/clock_cells.tsv
