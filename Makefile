@@ -83,12 +83,18 @@ early: $(BUILD)/place/$(DESIGN).def
 -include flow/check.mk
 
 # continuous integration
-# Every step runs, even after a failure, and prints one line. Its log is in build/ci/.
-ci_steps = lock function route early floorplan route-check equiv own-checks
+# Three lanes run side by side at pinned core counts: the bench with its mutants and
+# coverage (5 cores), the early constraint check on the placed design (2), and the flow
+# through routing with the checks of its results (8, then 6 for equivalence). Every
+# step runs, even after a failure, and prints one line. Its log is in build/ci/.
+ci_lane_function = lock function
+ci_lane_early = early
+ci_lane_route = route floorplan route-check equiv own-checks
 ci_lock = $(SIGNOFF) lock
-ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/function
-ci_route = $(MAKE) --no-print-directory route
-ci_early = $(MAKE) --no-print-directory place && $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
+ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 5 --out build/ci/function
+ci_place = $(MAKE) --no-print-directory -j1 place
+ci_early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def -j 2 --out build/ci/early
+ci_route = $(MAKE) --no-print-directory -j1 route
 ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
@@ -99,14 +105,20 @@ ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-b
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
   echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/ci/$(1).log)" | tee -a build/ci/summary.txt;
+ci_lane = $(foreach step,$(ci_lane_$(1)),$(call ci_step,$(step)))
 
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/summary.txt
-	@$(foreach step,$(ci_steps),$(call ci_step,$(step))) \
+	@ci_start=$$(date +%s); \
+	( $(call ci_lane,function) ) & function=$$!; \
+	$(call ci_step,place) \
+	( $(call ci_lane,early) ) & early=$$!; \
+	( $(call ci_lane,route) ); \
+	wait $$function $$early; \
 	passed=$$(grep -c '^PASS' build/ci/summary.txt); failed=$$(grep -c '^FAIL' build/ci/summary.txt); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - ci_start )) s"; \
+	test $$failed -eq 0 && test $$passed -eq $(words place $(ci_lane_function) $(ci_lane_early) $(ci_lane_route))
 -include flow/clock.mk
 -include handoff/handoff.mk
 -include tests/tests.mk
