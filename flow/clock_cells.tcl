@@ -27,29 +27,75 @@ proc output_nets {inst} {
   return $nets
 }
 
+proc sequential {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]}]
+}
+
+proc sink_kind {master} {
+  if {[$master isBlock]} {
+    return sram
+  }
+  if {[regexp {^(DHL|DLL)} [$master getName]]} {
+    return latch
+  }
+  return register
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
 # Each tree runs from its root cell's output through buffers, inverters and gates and
 # ends at register and SRAM clock pins. The clock controller's cells (port mux,
 # bypass legs, divided roots, root gates, forwarding drivers) are listed as root cells.
+# Beside the listed tree, each cell keeps the tree that it really hangs from, the
+# nearest clock gate above it and its driver, for the sink table.
 set tree_of {}
-proc walk {nets tree stops} {
-  upvar tree_of tree_of
-  while {[llength $nets]} {
+set placed_in {}
+set sinks {}
+proc walk {nets tree gate driver stops} {
+  global tree_of placed_in sinks root_cells
+  set front {}
+  foreach net $nets {
+    lappend front [list $net $gate $driver]
+  }
+  while {[llength $front]} {
     set next {}
-    foreach net $nets {
+    foreach item $front {
+      lassign $item net gate driver
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
         set master [$load getMaster]
         set name [$load getName]
-        if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} continue
-        if {[dict exists $tree_of $name]} continue
+        if {[sequential $master]} {
+          set pin [[$iterm getMTerm] getName]
+          if {[string tolower $pin] ne "clk"} {
+            error "clock net [plain [$net getName]] reaches pin $pin of [plain $name]"
+          }
+          dict set sinks $name [list [sink_kind $master] $tree $gate $driver]
+          continue
+        }
+        if {[dict exists $tree_of $name]} {
+          if {$name in $root_cells && ![dict exists $placed_in $name]} {
+            dict set placed_in $name [list clock root - $driver]
+          }
+          continue
+        }
         dict set tree_of $name [expr {[string match {u_clocks\\/*} $name] ? "root" : $tree}]
+        dict set placed_in $name [list clock $tree $gate $driver]
         if {$name ni $stops} {
-          lappend next {*}[output_nets $load]
+          set below $gate
+          if {$tree ne "root" && [string match ICG* [$master getName]]} {
+            set below $name
+          }
+          foreach out [output_nets $load] {
+            lappend next [list $out $below $name]
+          }
         }
       }
     }
-    set nets $next
+    set front $next
   }
 }
 
@@ -63,10 +109,14 @@ dict for {tree root} $roots {
   lappend root_cells [$inst getName]
 }
 foreach port {clk_fast scan_clk} {
-  walk [list [[$block findBTerm $port] getNet]] root $root_cells
+  walk [list [[$block findBTerm $port] getNet]] root - $port $root_cells
 }
 dict for {tree root} $roots {
-  walk [output_nets [$block findInst [string map {/ \\/} $root]]] $tree {}
+  set inst [$block findInst [string map {/ \\/} $root]]
+  if {![dict exists $placed_in [$inst getName]]} {
+    error "root cell $root of tree $tree not reached from the clock ports or the trees before it"
+  }
+  walk [output_nets $inst] $tree - [$inst getName] {}
 }
 
 set table [open $::env(CLOCK_CELLS_FILE) w]
@@ -79,3 +129,38 @@ dict for {name tree} $tree_of {
   dict incr counts $tree
 }
 puts "clock cells: $counts"
+
+# registers, latches and SRAMs that no tree reaches keep tree none and their clock pin's driver
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![sequential [$inst getMaster]] || [dict exists $sinks $name]} continue
+  set driver -
+  foreach iterm [$inst getITerms] {
+    if {[string tolower [[$iterm getMTerm] getName]] ne "clk" || [$iterm getNet] eq "NULL"} continue
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [[$source getInst] getName]
+      }
+    }
+    foreach port [[$iterm getNet] getBTerms] {
+      set driver [$port getName]
+    }
+  }
+  dict set sinks $name [list [sink_kind [$inst getMaster]] none - $driver]
+}
+
+# clock cells and sinks, with their tree, nearest gate below the root and driver
+set table [open $::env(CLOCK_SINKS_FILE) w]
+puts $table "instance\tkind\ttree\tgate\tdriver"
+foreach listing [list $placed_in $sinks] {
+  dict for {name fields} $listing {
+    puts $table [plain [join [linsert $fields 0 $name] \t]]
+  }
+}
+close $table
+set counts {}
+dict for {name fields} $sinks {
+  lassign $fields kind tree gate
+  dict incr counts "$kind [expr {$gate eq "-" ? "ungated" : "gated"}] $tree"
+}
+puts "sinks: $counts"
