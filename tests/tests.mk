@@ -135,33 +135,67 @@ test-idle-ratio:
 	  { cat $(DFT)/idle_ratio_case.log; echo "idle ratio check failed for another reason"; exit 1; }
 	@echo "idle ratio check fails on tests/cases/power_report_missing_figure.json, as expected"
 
-# clock cells of the final layout by tree
-CLOCK_CELLS := $(BUILD)/final/clock_cells.tsv
+# clock cells of the final layout by tree, with the sinks, gates and leaf drivers beside them,
+# and the unit of every cell
+POWER_DEF ?= $(BUILD)/final/$(DESIGN).def
+POWER_CELLS_DIR ?= $(BUILD)/final
+CLOCK_CELLS := $(POWER_CELLS_DIR)/clock_cells.tsv
+CLOCK_SINKS := $(POWER_CELLS_DIR)/clock_sinks.tsv
+CELL_UNITS := $(POWER_CELLS_DIR)/cell_units.tsv
 
-$(CLOCK_CELLS): $(BUILD)/final/$(DESIGN).def flow/clock_cells.tcl
-	@CLOCK_CELLS_DEF=$< CLOCK_CELLS_FILE=$@.new openroad -no_init -no_splash -exit flow/clock_cells.tcl > $(basename $@).log 2>&1 || \
+$(CLOCK_CELLS): $(POWER_DEF) flow/clock_cells.tcl
+	@mkdir -p $(@D)
+	@CLOCK_CELLS_DEF=$< CLOCK_CELLS_FILE=$@.new CLOCK_SINKS_FILE=$(CLOCK_SINKS).new \
+	  openroad -no_init -no_splash -exit flow/clock_cells.tcl > $(basename $@).log 2>&1 || \
+	  { tail -20 $(basename $@).log; rm -f $@.new $(CLOCK_SINKS).new; exit 1; }
+	@mv $(CLOCK_SINKS).new $(CLOCK_SINKS) && mv $@.new $@
+	@tail -n 2 $(basename $@).log
+
+$(CELL_UNITS): $(POWER_DEF) flow/cell_units.tcl
+	@mkdir -p $(@D)
+	@CELL_UNITS_DEF=$< CELL_UNITS_FILE=$@.new openroad -no_init -no_splash -exit flow/cell_units.tcl > $(basename $@).log 2>&1 || \
 	  { tail -20 $(basename $@).log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $(basename $@).log
 
-# power of both windows and of each clock tree, named by the run and commit of the layout
+# power of both windows by clock tree, unit and cell class, named by the run and commit of the layout
 POWER_RUN ?=
 POWER_COMMIT ?=
 POWER_TABLE ?= doc/power_figures.rst
 
-power-table: $(CLOCK_CELLS)
+power-table: $(CLOCK_CELLS) $(CELL_UNITS)
 	python3 flow/power_table.py --run "$(POWER_RUN)" --commit "$(POWER_COMMIT)" --clock-cells $(CLOCK_CELLS) \
-	  --out $(POWER_TABLE) $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
+	  --clock-sinks $(CLOCK_SINKS) --cell-units $(CELL_UNITS) --out $(POWER_TABLE) $(IDLE_FULL_REPORT) $(IDLE_IDLE_REPORT)
 
-# an idle instance list without one clock cell must fail, and write no table
+# Each case must fail for its own reason and write no table: an idle instance list without one
+# clock cell, a cell table without one register, a sink table with a short line, and an idle
+# report whose standard-cell power is not what its instances add up to.
+POWER_CASES := tests/cases/power_table
+power_case_idle_clock = --clock-sinks $(POWER_CASES)/clock_sinks.tsv --cell-units $(POWER_CASES)/cell_units.tsv \
+  $(POWER_CASES)/full/report.json $(POWER_CASES)/idle/report.json
+power_case_cell_missing = --clock-sinks $(POWER_CASES)/clock_sinks.tsv --cell-units $(POWER_CASES)/cell_units_missing.tsv \
+  $(POWER_CASES)/full/report.json $(POWER_CASES)/idle_total/report.json
+power_case_sink_line = --clock-sinks $(POWER_CASES)/clock_sinks_short.tsv --cell-units $(POWER_CASES)/cell_units.tsv \
+  $(POWER_CASES)/full/report.json $(POWER_CASES)/idle_total/report.json
+power_case_idle_total = --clock-sinks $(POWER_CASES)/clock_sinks.tsv --cell-units $(POWER_CASES)/cell_units.tsv \
+  $(POWER_CASES)/full/report.json $(POWER_CASES)/idle_total/report.json
+power_expect_idle_clock = 1 clock cells not in the instance list, first clkbuf_4_qtr
+power_expect_cell_missing = 1 instances not in the cell table, first u_config/mode_q
+power_expect_sink_line = clock_sinks_short.tsv:4: line not understood
+power_expect_idle_total = idle window: the standard cells in the instance list add up to 0.6000 mW
+
+define power_case
+	@rm -f $(DFT)/power_table_$(1).rst
+	@if python3 flow/power_table.py --run case --commit case --clock-cells $(POWER_CASES)/clock_cells.tsv \
+	  --out $(DFT)/power_table_$(1).rst $(power_case_$(1)) > $(DFT)/power_table_$(1).log; then \
+	  cat $(DFT)/power_table_$(1).log; echo "power table passed the bad case $(1)"; exit 1; fi
+	@grep -qF "$(power_expect_$(1))" $(DFT)/power_table_$(1).log || \
+	  { cat $(DFT)/power_table_$(1).log; echo "power table failed the case $(1) for another reason"; exit 1; }
+	@test ! -e $(DFT)/power_table_$(1).rst || { echo "power table wrote a table for the bad case $(1)"; exit 1; }
+	@echo "power table fails on the case $(1) in $(POWER_CASES), as expected"
+
+endef
+
 test-power-table:
 	@mkdir -p $(DFT)
-	@rm -f $(DFT)/power_table_case.rst
-	@if python3 flow/power_table.py --run case --commit case --clock-cells tests/cases/power_table/clock_cells.tsv \
-	  --out $(DFT)/power_table_case.rst tests/cases/power_table/full/report.json tests/cases/power_table/idle/report.json \
-	  > $(DFT)/power_table_case.log; then \
-	  cat $(DFT)/power_table_case.log; echo "power table passed a bad instance list"; exit 1; fi
-	@grep -q "1 clock cells not in the instance list, first clkbuf_4_qtr" $(DFT)/power_table_case.log || \
-	  { cat $(DFT)/power_table_case.log; echo "power table failed for another reason"; exit 1; }
-	@test ! -e $(DFT)/power_table_case.rst || { echo "power table wrote a table from a bad instance list"; exit 1; }
-	@echo "power table fails on tests/cases/power_table, as expected"
+	$(foreach case,idle_clock cell_missing sink_line idle_total,$(call power_case,$(case)))
