@@ -140,12 +140,12 @@ test-idle-ratio:
 	@grep -q "figure macro_power_mw missing" $(DFT)/idle_ratio_case.log || \
 	  { cat $(DFT)/idle_ratio_case.log; echo "idle ratio check failed for another reason"; exit 1; }
 	@echo "idle ratio check fails on tests/cases/power_report_missing_figure.json, as expected"
-	@if python3 flow/idle_ratio.py tests/cases/power_table/full/report.json tests/cases/idle_ratio_over_target.json \
+	@if python3 flow/idle_ratio.py tests/cases/idle_ratio_target/full.json tests/cases/idle_ratio_target/idle.json \
 	  --target-pct $(IDLE_TARGET_PCT) --full-max-mw $(FULL_LOAD_MAX_MW) > $(DFT)/idle_target_case.log; then \
 	  cat $(DFT)/idle_target_case.log; echo "idle ratio check passed a ratio over its target"; exit 1; fi
 	@grep -q "FAIL idle ratio 14.00% over the target 13.0%" $(DFT)/idle_target_case.log || \
 	  { cat $(DFT)/idle_target_case.log; echo "idle ratio check failed for another reason"; exit 1; }
-	@echo "idle ratio check fails on tests/cases/idle_ratio_over_target.json (14% against 13%), as expected"
+	@echo "idle ratio check fails on tests/cases/idle_ratio_target (14% against 13%), as expected"
 
 # clock cells of the final layout by tree, with the sinks, gates and leaf drivers beside them,
 # and the unit of every cell
