@@ -738,9 +738,11 @@ Release 1.1 change
 
 Release 1.1 numbers the training frame (Napier-TSQ interface, sections Frames and
 Alignment status), so that a link trained with a wrong group latency or with a
-partner released steps apart reports ``aligned`` = 0. It is made as a functional
-ECO on the routed release 1.0 database. The release 1.0 RTL and scripts stay as
-they are, and the change is a patch in ``eco/`` that the build applies to a copy.
+partner released steps apart reports ``aligned`` = 0. Release 1.1 (commit c1f63b3)
+made it as a functional ECO on the routed release 1.0 database, with the RTL change
+as a patch that the build applied to a copy. From release 1.2 on, the change is part
+of the RTL and the flow builds it from synthesis on (section Release 1.2). This
+section and the count below describe the ECO of release 1.1.
 
 One step counter of 8 bits on clk_fast leaves gives the step number to the three
 transmitters. ``rst_fast_n`` sets it to 0xFF, so that it reads *s* when the frame
@@ -808,3 +810,283 @@ smaller patch rerouted 1.7 nets for each net it changed.
 The new registers are scan flops on the clk_fast and clk_half control trees, which
 both run in idle. Their outputs change once per step at most, so idle power grows by
 little more than the clock pins of 19 flops and 30 latches.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is a base release. Release 1.1's numbered training frame is part of the
+RTL and is built by the flow from synthesis on, with no ECO stage, and the bench of
+release 1.1 is the bench of release 1.2. The release lowers idle power and the
+number of hold buffers. Nothing changes at the ports or in the registers of the
+Napier-TSQ interface document.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the power runs of the release 1.1 layout (run release-1.1:
+functional mode, TT, the workload run with seed 1, windows of 5,004 ns), split by
+the power table script that writes the document Napier-TSQ power figures. They rest
+on the abstract SRAM views and are estimates. Standard-cell power was 3.018 mW in
+idle and 20.322 mW at full load, a ratio of 14.85%.
+
+.. list-table:: Power by clock tree, mW (clock cells, then the registers each clocks)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - tree
+     - cells, idle
+     - registers, idle
+     - total, idle
+     - cells, full
+     - registers, full
+     - total, full
+   * - clk_fast
+     - 0.770
+     - 0.678
+     - 1.448
+     - 0.770
+     - 1.072
+     - 1.842
+   * - clk_fast, probe ingress
+     - 0.002
+     - 0.168
+     - 0.170
+     - 0.340
+     - 1.058
+     - 1.398
+   * - clk_half control
+     - 0.439
+     - 0.232
+     - 0.671
+     - 0.439
+     - 0.232
+     - 0.671
+   * - clk_half data
+     - 0.011
+     - 0.010
+     - 0.022
+     - 1.757
+     - 4.343
+     - 6.100
+   * - clk_qtr
+     - 0.006
+     - 0.005
+     - 0.011
+     - 0.403
+     - 0.974
+     - 1.377
+   * - root cells
+     - 0.042
+     - 0
+     - 0.042
+     - 0.062
+     - 0
+     - 0.062
+
+.. list-table:: Power by cell class, mW
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - class
+     - cells
+     - idle
+     - full
+   * - registers
+     - 19,354
+     - 1.080
+     - 7.662
+   * - clock buffers and the clock multiplexer
+     - 2,343
+     - 1.213
+     - 3.684
+   * - clock gates
+     - 409
+     - 0.057
+     - 0.086
+   * - hold buffers
+     - 11,475
+     - 0.258
+     - 0.817
+   * - of these, on scan paths
+     - 7,678
+     - 0.003
+     - 0.080
+   * - port buffers
+     - 443
+     - 0.115
+     - 0.172
+   * - timing and slew repair buffers
+     - 8,509
+     - 0.139
+     - 4.009
+   * - other logic and lockup latches
+     - 59,004
+     - 0.156
+     - 3.892
+
+In idle, 0.95 mW goes to the clk_fast and clk_half control trees above their gates,
+which run at every edge and reach every gate and every register that loads at
+every edge. These registers number 550 and take 0.71 mW. Another 0.23 mW goes to
+the 1,876 hold buffers on the probe inputs and 0.17 mW to the data pins of the
+stopped probe registers, since the probe bus toggles in idle. Leakage is 0.21 mW in
+all, most of it in clock cells and registers, which stay LVT.
+
+.. list-table:: Registers at every edge in idle, release 1.1
+   :header-rows: 1
+   :widths: 36 10 12 42
+
+   * - registers
+     - count
+     - idle, mW
+     - why at every edge
+   * - link receivers, deserializer
+     - 192
+     - 0.289
+     - a shift register moves each beat along
+   * - link receivers, input registers
+     - 48
+     - 0.072
+     - a beat arrives at every edge
+   * - link transmitters, output registers
+     - 48
+     - 0.072
+     - a beat leaves at every edge
+   * - packet port, data register and output registers
+     - 97
+     - 0.106
+     - loaded at every edge whether or not a word moves
+   * - packet port, write strobes and request state
+     - 62
+     - 0.047
+     - strobes are cleared at every edge
+   * - configuration registers
+     - 21
+     - 0.016
+     - a multiplexer holds registers below four bits wide
+   * - clock controller
+     - 41
+     - 0.068
+     - phase, drain, step count, expected step, gate enables
+   * - receiver status, ingress valid flags, reset synchronizers, bridge, lockup latches
+     - 40
+     - 0.037
+     - small groups below the inferred gates' four bits
+
+Fixes
+~~~~~
+
+Each gain is counted from the table above before the change is made. A register
+that leaves the set that loads at every edge saves its idle figure, one that loads
+once per step keeps a quarter of it, and each added gate costs what a register on
+its tree costs (1.5 uW on clk_fast, 0.75 uW on clk_half).
+
+.. list-table:: Planned fixes and counted gains
+   :header-rows: 1
+   :widths: 40 16 14 14
+
+   * - fix
+     - cells
+     - idle, mW
+     - full, mW
+   * - packet port and configuration registers behind gates
+     - +3 gates, +1 register
+     - 0.16
+     - 0.16
+   * - link beat registers, one per phase; step count per step
+     - +12 gates
+     - 0.21
+     - 0.35
+   * - probe input branches balanced, so that the bus needs less hold padding
+     - about -1,500 hold buffers
+     - 0.18
+     - 0.30
+   * - scan chains ordered by clock arrival after the tree
+     - about -5,000 hold buffers
+     - 0.002
+     - 0.05
+   * - higher threshold off the critical paths
+     - none
+     - 0.03
+     - 0.03
+   * - total
+     -
+     - 0.58
+     - 0.89
+
+The counted total gives 2.44 mW in idle and 19.43 mW at full load, 12.6%, and about
+5,000 hold buffers. The trees
+above the gates lose about 180 register loads on the clk_fast tree and about 150 on
+the clk_half control tree, which is not counted.
+
+Packet port and configuration
+  In idle only the input valid register, ``pkt_in_ready`` and one reset flag of the
+  packet port run at every edge. The data register is clocked by a gate that opens
+  for a word taken (``pkt_in_valid`` and ``pkt_in_ready``). The request logic, the
+  write strobes and the output registers are clocked by a second gate, open while
+  the valid register is set, the port is not in its header state, a word is offered,
+  a reset is asserted, or in the edge after a reset, at which ``pkt_out_last`` leaves
+  its reset value. In the header state with nothing offered none of these registers
+  changes and the strobes are already low, so every edge that the gate removes is an
+  edge at which nothing changed. The first word after a long idle is taken at the
+  same edge as before, and decoded at the next edge, which the gate passes because
+  the valid register is set. The configuration registers have one gate, open for a
+  write, the edge after it, which ends the GATES strobe, and the reset.
+
+Links
+  Each receiver keeps its input register at every edge and one beat register for
+  each phase, loaded in that phase. The frame hold takes the same four beats as the
+  shift register gave, selected by the group latency, at the same edge. The step
+  count loads only in phase 0, in which it changes. The expected step still loads at
+  every edge, so that a new group latency reaches it at the next edge as before.
+
+Probe input branches
+  The probe inputs are timed for hold from the mean clock arrival of the input
+  registers, which hang on two gates, one per beat. The branch that arrives earlier
+  is delayed by trunk buffers behind its gate to meet the later one, so that the
+  padding covers only the spread within a branch.
+
+Scan order
+  The chains are ordered again once the clock tree is built: by leaf driver and clock
+  arrival in the shift mode, then by placement, so that most flops feed a neighbour
+  whose clock arrives no later. There are 16 chains within one flop of each other,
+  with a lockup latch only where a chain changes tree.
+
+Thresholds
+  Logic cells off the critical paths take RVT where the setup slack at SS stays above
+  40 ps after the swap in the functional mode. Registers and clock cells stay LVT.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification stays met in both modes. The release adds three
+of its own, which ``make signoff`` holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - target
+     - release 1.2
+     - release 1.1
+   * - idle ratio (estimate)
+     - at most 13.0%
+     - 14.85%
+   * - full-load standard-cell power (estimate)
+     - below 20.32 mW
+     - 20.32 mW
+   * - hold buffers in the final netlist
+     - at most 5,700
+     - 11,475
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench runs its twelve tests on the RTL and on the netlists, with its
+mutants and coverage. Each changed module was also simulated beside its release 1.1
+version with random inputs, and every output compared at every edge: 400,000 cycles
+of the packet port with resets and long idle gaps, and 200,000 cycles of a receiver
+with changing group latency. Both comparisons were seen to fail on a module with one
+enable term or one beat index changed. Equivalence of the routed netlist runs in CI,
+and the scan shift simulation, the four-state reset simulation, the clock report,
+the SLVT share, the idle ratio and the hold-buffer count run in ``make signoff``.
