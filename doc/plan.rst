@@ -997,10 +997,10 @@ its tree costs (1.5 uW on clk_fast, 0.75 uW on clk_half).
      - +12 gates
      - 0.21
      - 0.35
-   * - probe input branches balanced, so that the bus needs less hold padding
-     - about -1,500 hold buffers
-     - 0.18
-     - 0.30
+   * - probe inputs held low while the probe branch is stopped
+     - +256 gates
+     - 0.37
+     - 0.00
    * - scan chains ordered by clock arrival after the tree
      - about -5,000 hold buffers
      - 0.002
@@ -1011,11 +1011,12 @@ its tree costs (1.5 uW on clk_fast, 0.75 uW on clk_half).
      - 0.03
    * - total
      -
-     - 0.58
-     - 0.89
+     - 0.77
+     - 0.59
 
-The counted total gives 2.44 mW in idle and 19.43 mW at full load, 12.6%, and about
-5,000 hold buffers. The trees
+The counted total gives 2.25 mW in idle and 19.73 mW at full load, 11.4%. The 3,797
+hold buffers off the scan paths stay, so the scan order must leave at most about
+1,900 at scan inputs for the count of 5,700. The trees
 above the gates lose about 180 register loads on the clk_fast tree and about 150 on
 the clk_half control tree, which is not counted.
 
@@ -1040,11 +1041,16 @@ Links
   count loads only in phase 0, in which it changes. The expected step still loads at
   every edge, so that a new group latency reaches it at the next edge as before.
 
-Probe input branches
-  The probe inputs are timed for hold from the mean clock arrival of the input
-  registers, which hang on two gates, one per beat. The branch that arrives earlier
-  is delayed by trunk buffers behind its gate to meet the later one, so that the
-  padding covers only the spread within a branch.
+Probe inputs
+  The probe bus may toggle in idle, and each of its pins drives the data pins of two
+  stopped input registers and some seven hold buffers, which pad the spread of the
+  registers' clock arrival around the mean from which the pins are timed. Each pin
+  therefore passes one AND gate with ``probe_run`` before its registers. The gate of
+  the probe branch takes the same register, so every edge that reaches the input
+  registers sees the bus as before. This is the one place where logic stands between
+  an input pin and its register. Balancing the two input branches instead would
+  gain nothing: a trial layout of this release measured their mean arrivals at
+  364.8 and 365.5 ps at SS.
 
 Scan order
   The chains are ordered again once the clock tree is built: by leaf driver and clock

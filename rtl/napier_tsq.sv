@@ -315,6 +315,7 @@ module napier_tsq
     .ctrl_clock      (clk_half_ctrl_clock),
     .data_clock      (clk_half_data_clock),
     .reset           (half_reset),
+    .test_mode       (test_mode),
     .half_step_phase (half_step_phase),
     .sample          (sample),
     .sample_valid    (sample_valid),

@@ -2,6 +2,7 @@ module tsq_capture (
   input  logic         ctrl_clock,
   input  logic         data_clock,
   input  logic         reset,
+  input  logic         test_mode,
   input  logic         half_step_phase,
 
   input  logic         cfg_write,
@@ -30,7 +31,16 @@ module tsq_capture (
   logic [7:0][3:0] lane_select_q;
   logic [9:0]      post_q;
 
-  always_ff @(posedge ctrl_clock) begin
+  logic write_clock;
+
+  tsq_clock_gate u_write_gate (
+    .clk(ctrl_clock),
+    .enable(reset | cfg_write),
+    .test_enable(test_mode),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (reset) begin
       lane_select_q <= '0;
       post_q <= '0;

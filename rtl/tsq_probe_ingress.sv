@@ -36,15 +36,23 @@ module tsq_probe_ingress (
     .gated_clk(high_input_clock)
   );
 
+  // The bus may toggle while the probe branch is stopped, and with it the hold padding
+  // behind the pins, so each pin is held low by probe_run on its way in. The gate of the
+  // branch takes the same register, so no edge that reaches the input registers sees
+  // the bus held.
+  logic [255:0] probe_taken;
+
+  assign probe_taken = probe_data & {256{probe_run}};
+
   always_ff @(posedge low_input_clock) begin
-    input_low_q <= probe_data;
+    input_low_q <= probe_taken;
   end
 
   // low-half hold, loaded with the high beat
   logic [255:0] low_hold_q;
 
   always_ff @(posedge high_input_clock) begin
-    input_high_q <= probe_data;
+    input_high_q <= probe_taken;
     low_hold_q <= input_low_q;
   end
 
