@@ -542,3 +542,56 @@ blocks.
        lengths, and the ECO count with the goals of the ECO configuration.
      - clock report and scan shift simulation on the ECO layout; sign-off of the
        ECO configuration
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 gates the registers that ran at every edge in idle (section Release 1.2 of
+the design document). One further reviewer had only the requirements, the design
+document, the interface document and the RTL change, and worked the first packet
+after a long idle, writes in the cycle a gate opens, each reset alone with the gates
+closed, scan through the new gates, the crossings out of the gated branches, the idle
+window and every group latency of the receivers. The whole block of release 1.1 and
+of the change were simulated side by side from one seeded stimulus (20 seeds, 5.6
+million clk_fast edges, requests with gaps of 2,000 to 6,000 cycles, resets of each
+pin in mid-request, every GATES value and every group latency), and every output and
+forwarded clock was identical at every edge. The locked bench passed with the same
+figures, and the scan shift simulation passed on the netlist of the trial layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Synthesis of the changed RTL inferred no gates for the capture configuration
+       (``lane_select_q``, ``post_q``), which release 1.1's synthesis had put behind
+       ten. Its 42 registers then loaded at every edge of the idle control branch,
+       about 0.03 mW in idle.
+     - minor
+     - One instantiated gate clocks them for a write or the reset, like the
+       configuration registers.
+     - idle ratio of the release run; the power table lists the registers that run
+       at every edge in idle
+   * - G2
+     - The new gates add a level to the configuration and packet port branches,
+       which launch into clk_fast and clk_qtr. With placement estimates the clk_half
+       control to clk_fast crossing of the trial layout reached 65.2 ps against 31.2 ps
+       before, and clk_half skew 134 ps against 79 ps.
+     - none
+     - Not a fault: with the wires extracted, the same layout gives 6.4 ps on that
+       crossing at SS and 17.6 ps at FF, at most 28.3 ps on any crossing of the
+       functional mode at SS, TT and FF, and 43.6 ps of clk_half skew at SS. The
+       estimates are pessimistic for both layouts alike.
+     - clock report at every corner and mode in ``make signoff``
+   * - G3
+     - The packet port's inferred gates are replaced by one gate over its request
+       logic, so those registers load at every edge of a request, where some had
+       loaded only with their enables.
+     - minor
+     - Accepted: requests are rare at full load, and the gate is closed in idle.
+     - full-load power of the release run
