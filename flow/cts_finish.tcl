@@ -7,6 +7,9 @@ source $::env(CTS_SDC_FILE)
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# scan chains in the order of the built trees, before any hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # hold delay cells
 # Port inputs timed from the mean clock arrival need some 70 ps of hold padding at the
 # fast corner, and the probe bus toggles in idle too. Chains of buffers there took most
