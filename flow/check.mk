@@ -43,3 +43,33 @@ test-check-route:
 	  --timing tests/cases/route_negative_slack.txt --pending tests/cases/route_pending > $(BUILD)/check_route_pending.log || \
 	  { cat $(BUILD)/check_route_pending.log; echo "route check failed on faults that are pending"; exit 1; }
 	@echo "route check fails on the cases in tests/cases, and passes them once pending"
+
+.PHONY: hold-count test-hold-count
+
+# hold buffers of the final layout, in all and at scan inputs, against the release limit
+HOLD_DESIGN ?= $(BUILD)/final/$(DESIGN).def
+HOLD_MAX ?= 5700
+
+hold-count:
+	python3 flow/hold_count.py --max $(HOLD_MAX) $(HOLD_DESIGN)
+
+# four hold buffers, three of them at scan inputs, must fail a limit of three and pass one
+# of four; a design without hold buffers' names and one cut short must fail
+test-hold-count:
+	@mkdir -p $(BUILD)
+	@if python3 flow/hold_count.py --max 3 tests/cases/hold_count_over.def > $(BUILD)/hold_count_case.log; then \
+	  cat $(BUILD)/hold_count_case.log; echo "hold count passed four hold buffers against a limit of three"; exit 1; fi
+	@grep -q "^hold buffers 4, 3 of them at scan inputs" $(BUILD)/hold_count_case.log && \
+	  grep -q "^FAIL hold buffers 4 over 3" $(BUILD)/hold_count_case.log || \
+	  { cat $(BUILD)/hold_count_case.log; echo "hold count miscounted tests/cases/hold_count_over.def"; exit 1; }
+	@python3 flow/hold_count.py --max 4 tests/cases/hold_count_over.def > $(BUILD)/hold_count_case.log || \
+	  { cat $(BUILD)/hold_count_case.log; echo "hold count failed four hold buffers against a limit of four"; exit 1; }
+	@if python3 flow/hold_count.py --max 3 tests/cases/hold_count_unnamed.def > $(BUILD)/hold_count_case.log; then \
+	  cat $(BUILD)/hold_count_case.log; echo "hold count passed a design without hold buffers' names"; exit 1; fi
+	@grep -q "^FAIL no hold buffers" $(BUILD)/hold_count_case.log || \
+	  { cat $(BUILD)/hold_count_case.log; echo "hold count failed tests/cases/hold_count_unnamed.def for another reason"; exit 1; }
+	@if python3 flow/hold_count.py --max 3 tests/cases/hold_count_cut.def > $(BUILD)/hold_count_case.log; then \
+	  cat $(BUILD)/hold_count_case.log; echo "hold count passed a design cut short"; exit 1; fi
+	@grep -q "^FAIL cannot read .*NETS: 6 read, 7 declared" $(BUILD)/hold_count_case.log || \
+	  { cat $(BUILD)/hold_count_case.log; echo "hold count failed tests/cases/hold_count_cut.def for another reason"; exit 1; }
+	@echo "hold count fails on tests/cases/hold_count_over.def, _unnamed.def and _cut.def, as expected"
