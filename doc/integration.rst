@@ -688,14 +688,20 @@ Scan
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. After the floorplan the flow
 replaces every flop by its scan twin, except the reset synchronizers, and after
 global placement it stitches the chains by location, with the flops of each clock
-tree together in 10 um bands across the die. The 16 chains differ by one flop at
-most. In the routed netlist of run release-1.0 19,329 scan flops form one chain
-of 1,209 and fifteen of 1,208. Only the six flops of the two reset synchronizers
-are left out, since the flop swap keeps every flop under ``u_resets/u_*_sync`` as a
-plain flop. They are ``u_resets/u_half_sync/stage_q[0]`` to ``stage_q[2]`` and
-``u_resets/u_qtr_sync/stage_q[0]`` to ``stage_q[2]``. Shift neither loads nor reads
-them, so a fault in these flops or on the reset pins' paths into them is not
-observable through the chains.
+tree together in 10 um bands across the die. Once the clock trees are built, and
+before any hold repair, it links the chains again along the trees. Each tree is
+walked depth first, with the branch of latest mean clock arrival first under every
+clock cell, and the flops of one leaf follow each other by the shortest step. A flop
+then feeds a flop of its own leaf or one whose clock arrives no later, and such a
+hop needs no hold delay in either mode. The trees keep the same order and the chains
+the same lengths, so the lockup latches stay on the same chains. The 16 chains
+differ by one flop at most. In the routed netlist of run release-1.0 19,329 scan
+flops form one chain of 1,209 and fifteen of 1,208. Only the six flops of the two
+reset synchronizers are left out, since the flop swap keeps every flop under
+``u_resets/u_*_sync`` as a plain flop. They are ``u_resets/u_half_sync/stage_q[0]``
+to ``stage_q[2]`` and ``u_resets/u_qtr_sync/stage_q[0]`` to ``stage_q[2]``. Shift
+neither loads nor reads them, so a fault in these flops or on the reset pins' paths
+into them is not observable through the chains.
 
 The stitching step also keeps every flop whose name holds ``/stage_q[0]`` from being
 the last flop of a chain. The rule was written for the first stage of a data

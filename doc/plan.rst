@@ -714,11 +714,13 @@ skew of each tree is measured in both modes.
 The scan chains number 16, of equal length within one flop, from ``scan_in[i]`` to
 ``scan_out[i]``. They are stitched by location after a first global placement, with
 a lockup latch wherever a chain passes from one clock branch to another, and
-``scan_en`` gets its own buffer tree. The chain length is the number of scan flops
-divided by 16 and is measured after stitching. Only the reset
-synchronizers stay out of the chains. The flop swap and stitching
-are scripts on the database in the flow, and the RTL carries the scan ports with
-``scan_out`` tied low.
+``scan_en`` gets its own buffer tree. After the clock tree is built, and before hold
+repair, the chains are linked again in the order of the trees' leaves, so that each
+flop feeds one on its own leaf or one whose clock arrives no later. The chain length
+is the number of scan flops divided by 16 and is measured after stitching. Only the
+reset synchronizers stay out of the chains. The flop swap and stitching are scripts
+on the database in the flow, and the RTL carries the scan ports with ``scan_out``
+tied low.
 
 Equivalence holds ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs
 out of the comparison. The shift mode is timed at 100 MHz with 40% of the period
