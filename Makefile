@@ -93,7 +93,7 @@ ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
-ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-idle-ratio test-power-table \
+ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-cell-leakage test-idle-ratio test-power-table \
   test-crossing-table && echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \

@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-chains test-bench-trig-clk reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share power-windows \
+.PHONY: scan-sim scan-chains test-bench-trig-clk reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share cell-leakage test-cell-leakage power-windows \
   idle-ratio test-idle-ratio power-table test-power-table
 
 DFT := build/dft
@@ -104,6 +104,20 @@ test-slvt-share:
 	@grep -q "FAIL slvt share 40.00% over 35%" $(DFT)/slvt_share_case.log || \
 	  { cat $(DFT)/slvt_share_case.log; echo "SLVT share check failed for another reason"; exit 1; }
 	@echo "SLVT share check fails on tests/cases/slvt_share_over.def, as expected"
+
+# cells by threshold and their leakage at the typical corner, from the kit's Liberty
+cell-leakage:
+	python3 flow/cell_leakage.py $(SLVT_DESIGN) --libraries $(PLATFORM_DIR)/lib/NLDM
+
+# a cell that the typical Liberty does not hold must fail
+test-cell-leakage:
+	@mkdir -p $(DFT)
+	@if python3 flow/cell_leakage.py tests/cases/cell_leakage_unknown.def --libraries $(PLATFORM_DIR)/lib/NLDM \
+	  > $(DFT)/cell_leakage_case.log; then \
+	  cat $(DFT)/cell_leakage_case.log; echo "cell leakage passed a design with an unknown cell"; exit 1; fi
+	@grep -q "no typical leakage for 1 cells: NAND2xp7_ASAP7_75t_SL (1)" $(DFT)/cell_leakage_case.log || \
+	  { cat $(DFT)/cell_leakage_case.log; echo "cell leakage failed for another reason"; exit 1; }
+	@echo "cell leakage fails on tests/cases/cell_leakage_unknown.def, as expected"
 
 # idle over full-load standard-cell power, from the power reports of the two windows
 POWER_CORES ?= 4
