@@ -6,9 +6,10 @@
 # down, which takes the wires off their nets.
 
 # Sign-off asks +40 ps of setup slack at SS after the swap, and the other 10 ps cover
-# the difference between this extraction and sign-off's.
+# the difference between this extraction and sign-off's. The hold margin is that of
+# the repair after the tree (HOLD_SLACK_MARGIN), which this stage does not see.
 set setup_margin 50
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin 10
 set_propagated_clock [all_clocks]
 
 # extracted wires, read back for each corner
