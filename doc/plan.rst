@@ -732,6 +732,17 @@ LVT is the primary threshold for flops and clock buffers. RVT and SLVT are avail
 to the mapper and to repair, and SLVT is held to at most 35% of cells, as measured
 by the project's own script.
 
+After detailed routing, logic cells with setup slack to spare take a higher
+threshold. The L, R and SL versions of a cell have the same outline, pins and
+blockages, so a cell changes threshold in place and no wire moves. From the cell
+with the most setup slack to the least, each takes RVT (an SLVT cell LVT where RVT
+fails) if setup slack at its outputs stays at 50 ps or more at both corners and hold
+slack at the drivers of its inputs stays over 10 ps or falls no lower. Registers,
+clock gates, the clock trees of both modes and the buffers of ``test_mode`` and
+``scan_en`` keep their cells. The margin keeps setup slack at SS at 40 ps or more in
+sign-off, with 10 ps for the difference between the layout tool's extraction and
+sign-off's.
+
 
 Release 1.1 change
 ------------------

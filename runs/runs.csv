@@ -34,3 +34,4 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 016-release-1.1-eco,2026-12-25,4152450 working build (eco-full1),signoff,80.1,0,7.9,0,0,15463.6,65.4,SIGNOFF FAIL: parasitics power ir on unescaped names of the new registers; equiv and rtl pass; frozen passes
 016-release-1.1-eco,2026-12-25,086fc8d working build (eco-full2),signoff,80.1,0,7.9,0,0,15463.6,65.4,SIGNOFF PASS 29 checks on napier_tsq_eco1 with --record; cells added 1020 removed 702 moved 0; nets rerouted 3524; clock report passes (clk_fast 336.7 to 371.5 ps); scan and reset simulations pass on the ECO netlist
 017-release-1.1,2026-12-25,c1f63b3 clean checkout (release-1.1),release,80.1,0,7.9,0,0,15463.6,65.4,make signoff with the ECO under --release: SIGNOFF PASS 29 (release 1.0) and 30 (ECO) with record passing; all 13 parts pass in 182 min; make handoff read-back passes at a clean tree
+018-threshold-swap,2026-12-25,dd8039f (vt1) on the layout of 849d04c (r12),final and sign-off slack and electrical,61.0,0,5.6,0,0,,,threshold swap of 3697 logic cells on the routed design with no wire moved; SLVT 5.16% to 3.04%; typical leakage 227.5 to 195.6 uW; setup SS 99.2 to 61.0 ps and hold unchanged in both modes
