@@ -703,14 +703,12 @@ to ``stage_q[2]`` and ``u_resets/u_qtr_sync/stage_q[0]`` to ``stage_q[2]``. Shif
 neither loads nor reads them, so a fault in these flops or on the reset pins' paths
 into them is not observable through the chains.
 
-The stitching step also keeps every flop whose name holds ``/stage_q[0]`` from being
-the last flop of a chain. The rule was written for the first stage of a data
-synchronizer, which the RTL no longer has, and by name it now matches
+The stitching step keeps the first stage of a synchronizer wrapper (a flop named
+``*_sync/stage_q[0]``) from being the last flop of a chain. Only the reset
+synchronizers use the wrapper, and they stay out of the chains, so the rule moves no
+flop today. Up to release 1.1 it matched every ``/stage_q[0]`` and so also
 ``u_bridge/stage_q[0]``, bit 0 of the program-line staging register in the clk_qtr
-bridge. That flop is a scan flop like the others (in release 1.0 the 20th flop of
-chain 6), so it is shifted and observed, and the rule can only move it away from a
-chain's end. The rule is to be narrowed to synchronizer stages in the next base
-release.
+bridge. From release 1.2 that flop takes its place in its chain like any other.
 
 Where a chain passes from one clock tree to another, a lockup latch
 (DLLx1_ASAP7_75t_L, named ``scan_lockup_*``) on the launching flop's clock passes

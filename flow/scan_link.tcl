@@ -33,9 +33,9 @@ proc clock_tree {inst} {
   return [join [lsort $names] +]
 }
 
-# a data synchronizer's first stage must not end a chain
+# the first stage of a synchronizer wrapper must not end a chain
 proc first_stage {inst} {
-  return [string match {*/stage_q\[0\]*} [plain_name $inst]]
+  return [string match {*_sync/stage_q\[0\]*} [plain_name $inst]]
 }
 
 proc new_net {name} {
