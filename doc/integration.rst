@@ -103,7 +103,10 @@ Ports and budgets
 -----------------
 
 Every functional input is registered at the pin except ``pkt_out_ready``, and every
-output comes from a register. The budgets are the specification's. The constraints
+output comes from a register. From release 1.2 each probe pin passes one AND gate
+with ``probe_run`` before its registers, so that the bus does not switch the stopped
+ingress in idle, and ``pkt_in_valid`` with ``pkt_in_ready`` opens the clock gate of
+the packet port's data register. The budgets are the specification's. The constraints
 drive every input from a BUFx4_ASAP7_75t_R and load every output with 4 fF.
 
 .. list-table::

@@ -18,7 +18,10 @@ Ports
 -----
 
 Every functional input is registered at the pin, except ``pkt_out_ready``, which
-enables the output registers of the packet port in the same cycle. ``rst_half_n``
+enables the output registers of the packet port in the same cycle. Each probe pin
+passes one AND gate with ``probe_run`` on its way to its registers, and
+``pkt_in_valid`` also opens the clock gate of the packet port's data register in the
+cycle in which a word is taken. ``rst_half_n``
 and ``rst_qtr_n`` enter synchronizers, and ``test_mode``, ``scan_en`` and
 ``scan_in`` drive the clock multiplexers and the scan flops directly. Every output
 comes from a register, and no path runs from an input port to an output port.

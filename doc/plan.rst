@@ -404,9 +404,18 @@ a write to any unit, a commit under way in any unit, or the clk_half reset. Behi
 each unit has a unit gate, open for a write to the unit, its own commit or the reset,
 and behind that one gate for each group of registers that loads together. The local
 select registers have one gate, open for a write or the reset. The bridge's staged
-program words have a gate for all words and one for each word. These gates are
-instantiated, since synthesis infers no gate behind an instantiated one. The other
-control registers are gated by synthesis from their enables.
+program words have a gate for all words and one for each word. The configuration
+registers and the capture configuration each have one gate, open for a write or the
+reset. The packet port runs only its input valid register, ``pkt_in_ready`` and one
+reset flag at every edge; its data register has a gate that opens for a word taken,
+and its request logic and output registers one that opens while a request is under
+way (section Release 1.2). These gates are instantiated, since synthesis infers no
+gate behind an instantiated one. The other control registers are gated by synthesis
+from their enables.
+
+On clk_fast, each link receiver keeps one beat register per phase, loaded in that
+phase, so that only its input register loads at every edge, and the probe pins are
+held low by ``probe_run`` on their way to the stopped input registers.
 A request that needs a stopped branch is refused with STOPPED and never waits on a
 stopped clock. One step-aligned local-live flag on clk_fast zeroes the local bits
 of a step in the transmit frames and in the block's own slot when the data branch did
@@ -738,8 +747,10 @@ After detailed routing, logic cells with setup slack to spare take a higher
 threshold. The L, R and SL versions of a cell have the same outline, pins and
 blockages, so a cell changes threshold in place and no wire moves. From the cell
 with the most setup slack to the least, each takes RVT (an SLVT cell LVT where RVT
-fails) if setup slack at its outputs stays at 50 ps or more at both corners and hold
-slack at the drivers of its inputs stays over 10 ps or falls no lower. Registers,
+fails) if setup slack at its outputs stays at 50 ps or more at both corners, setup
+slack at the drivers of its inputs stays at 50 ps or falls no lower, hold slack at
+those drivers stays over 10 ps or falls no lower, and no slew or capacitance limit is
+newly missed. Registers,
 clock gates, the clock trees of both modes and the buffers of ``test_mode`` and
 ``scan_en`` keep their cells. The margin keeps setup slack at SS at 40 ps or more in
 sign-off, with 10 ps for the difference between the layout tool's extraction and
