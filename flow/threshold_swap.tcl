@@ -89,15 +89,24 @@ proc input_drivers {cell} {
 }
 
 # each cell takes the highest threshold that keeps setup over the margin at its
-# outputs and leaves hold at its drivers no lower, or over the hold margin
+# outputs and its drivers, leaves hold at its drivers no lower, or over the hold
+# margin, and adds no slew or capacitance violation
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 proc try_swap {cell base flavour setup_margin hold_margin} {
   set outputs [output_pins $cell]
   set drivers [input_drivers $cell]
   set master [get_property $cell ref_name]
   set hold_before [worst $drivers slack_min]
+  set driver_setup_before [worst $drivers slack_max]
+  set violations_before [limit_violations]
   replace_cell $cell ${base}_ASAP7_75t_$flavour
   if {[worst $outputs slack_max] >= $setup_margin
-      && [worst $drivers slack_min] >= min($hold_before, $hold_margin)} {
+      && [worst $drivers slack_max] >= min($driver_setup_before, $setup_margin)
+      && [worst $drivers slack_min] >= min($hold_before, $hold_margin)
+      && [limit_violations] <= $violations_before} {
     return 1
   }
   replace_cell $cell $master
