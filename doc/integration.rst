@@ -13,10 +13,12 @@ the Napier-TSQ design document.
 Layout figures below come from run release-1.0, ``make signoff`` and ``make
 handoff`` from a clean checkout of commit a67b341, which signed off the final
 layout, wrote its hand-off views and read them back. Its record is the section
-Release 1.0 of the document Napier-TSQ. Release 1.1 changes only the links'
-training frame, LINK_CTRL and the ID, as an ECO on that layout that moves no cell
-of it, so the pins, the outline, the power grid and the clock structure below hold
-for both releases.
+Release 1.0 of the document Napier-TSQ. Release 1.1 changed only the links'
+training frame, LINK_CTRL and the ID, as an ECO on that layout that moved no cell
+of it. Release 1.2 builds release 1.1's function from synthesis on, with added clock
+gates in the packet port, the configuration registers and the link receivers, scan
+chains ordered along the clock trees and a threshold swap after routing. The pins,
+the outline and the power grid below hold for all three releases.
 
 
 Clocks
@@ -79,6 +81,15 @@ their abstract views and are estimates (section SRAM views). The budgets of the
 west, east and south ports count from the mean clock arrival at the port
 registers, so the chip must take the block's insertion delay from the timing models
 rather than assume an ideal clock at the pin.
+
+Release 1.2 adds clock gates below the roots, each through the clock-gate wrapper
+with ``test_mode`` on its test enable, so that in shift every gate passes
+``scan_clk``: two in the packet port (``u_packet/u_word_gate`` for the data register,
+``u_packet/u_request_gate`` for the request logic and output registers), one for the
+configuration registers (``u_config/u_write_gate``), one for the capture
+configuration (``u_capture/u_write_gate``) and one per beat register in each link
+receiver (``g_link[k].u_link_rx/g_beat[b].u_beat_gate``). The registers behind them
+are scan flops in the chains like any other.
 
 ``pkt_clk`` and ``trig_clk`` leave through a clock gate and a buffer each
 (``u_clocks/u_pkt_clk_gate``, ``u_pkt_clk_buf``, ``u_trig_clk_gate`` and
@@ -453,9 +464,9 @@ load of the block.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the release 1.1 ECO layout into
-``build/eco/handoff`` (those of release 1.0 came from the final layout, into
-``build/napier_tsq/handoff``), reads each of them back with the open tools and ends
+``make handoff`` writes the views of the final layout into
+``build/napier_tsq/handoff`` (those of release 1.1 came from its ECO layout, into
+``build/eco/handoff``), reads each of them back with the open tools and ends
 with a README in that folder. The README lists every view with the commit that
 wrote it, whether the working tree was clean at the time, and the layout run that
 it comes from. The crossing-skew table and the power figures are the documents
@@ -547,10 +558,10 @@ as old::
    make handoff -o build/napier_tsq/final/napier_tsq.odb \
      -o build/napier_tsq/final/napier_tsq.def -o build/napier_tsq/final/napier_tsq.gds
 
-A layout made elsewhere, such as an ECO's, needs no stage rule::
+A layout made elsewhere needs no stage rule::
 
-   make handoff HANDOFF_SOURCE=build/eco/final HANDOFF=build/eco/handoff \
-     HANDOFF_CHECK=build/eco/handoff_check HANDOFF_LAYOUT_RUN="..."
+   make handoff HANDOFF_SOURCE=build/other/final HANDOFF=build/other/handoff \
+     HANDOFF_CHECK=build/other/handoff_check HANDOFF_LAYOUT_RUN="..."
 
 Read-back
 ~~~~~~~~~
