@@ -6,6 +6,7 @@
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 detailed_placement
