@@ -8,49 +8,22 @@ napier_tsq,bench_probe_to_east_cycles,16
 napier_tsq,bench_remote_to_state_cycles_latency0,10
 napier_tsq,bench_remote_to_state_cycles_latency1,13
 napier_tsq,bench_remote_to_state_cycles_latency11,11
+napier_tsq,bench_remote_to_state_cycles_latency15,11
 napier_tsq,bench_remote_to_state_cycles_latency16,10
 napier_tsq,bench_remote_to_state_cycles_latency31,11
 napier_tsq,bench_remote_to_state_cycles_latency6,12
 napier_tsq,bench_samples_per_half_cycle,1
 napier_tsq,bench_steps_per_qtr_cycle,1
-napier_tsq,cell_area_um2,15425.1
+napier_tsq,cell_area_um2,15264.8
 napier_tsq,core_area_um2,50657.2
 napier_tsq,die_area_um2,54621.1
 napier_tsq,excepted_endpoints,4
 napier_tsq,exceptions,5
-napier_tsq,hold_slack_ns,0.007889
+napier_tsq,hold_slack_ns,0.009954
 napier_tsq,max_delays_ns,0.8333
 napier_tsq,period_ns,0.8333
-napier_tsq,power_mw,106.241
-napier_tsq,setup_slack_ns,0.100099
-napier_tsq,synth_cells,79806
-napier_tsq,timed_endpoints,102171
-napier_tsq,wire_length_um,1.08672e+06
-napier_tsq_eco1,bench_capture_trigger_offset_samples,0
-napier_tsq_eco1,bench_full_end_ns,17943.2
-napier_tsq_eco1,bench_full_start_ns,12939.2
-napier_tsq_eco1,bench_idle_end_ns,23607.7
-napier_tsq_eco1,bench_idle_start_ns,18603.7
-napier_tsq_eco1,bench_probe_to_east_cycles,16
-napier_tsq_eco1,bench_remote_to_state_cycles_latency0,10
-napier_tsq_eco1,bench_remote_to_state_cycles_latency1,13
-napier_tsq_eco1,bench_remote_to_state_cycles_latency11,11
-napier_tsq_eco1,bench_remote_to_state_cycles_latency15,11
-napier_tsq_eco1,bench_remote_to_state_cycles_latency16,10
-napier_tsq_eco1,bench_remote_to_state_cycles_latency31,11
-napier_tsq_eco1,bench_remote_to_state_cycles_latency6,12
-napier_tsq_eco1,bench_samples_per_half_cycle,1
-napier_tsq_eco1,bench_steps_per_qtr_cycle,1
-napier_tsq_eco1,cell_area_um2,15463.6
-napier_tsq_eco1,core_area_um2,50657.2
-napier_tsq_eco1,die_area_um2,54621.1
-napier_tsq_eco1,excepted_endpoints,4
-napier_tsq_eco1,exceptions,5
-napier_tsq_eco1,hold_slack_ns,0.0079
-napier_tsq_eco1,max_delays_ns,0.8333
-napier_tsq_eco1,period_ns,0.8333
-napier_tsq_eco1,power_mw,106.353
-napier_tsq_eco1,setup_slack_ns,0.080116
-napier_tsq_eco1,synth_cells,79994
-napier_tsq_eco1,timed_endpoints,102326
-napier_tsq_eco1,wire_length_um,1.10592e+06
+napier_tsq,power_mw,105.553
+napier_tsq,setup_slack_ns,0.056937
+napier_tsq,synth_cells,79624
+napier_tsq,timed_endpoints,102253
+napier_tsq,wire_length_um,1.07985e+06
