@@ -276,7 +276,8 @@ def check_chains(design):
     print(f"scan: chain lengths {lengths}")
     check(max(lengths) - min(lengths) <= 1, f"scan: chain lengths differ by {max(lengths) - min(lengths)}")
     check(seen == flops, f"scan: {len(flops - seen)} scan flops are on no chain")
-    # the enable may pass buffers and pairs of inverters
+    # the enable may pass buffers and pairs of inverters, clock inverters among them,
+    # which the repair of the test nets may choose
     enable_nets = {net_of.get((flop, "SE")) for flop in flops}
     driven = set()
     frontier = [(net_of.get(("PIN", "scan_en")), 0)]
@@ -287,8 +288,8 @@ def check_chains(design):
         driven.add((net, inverted))
         for inst, pin in loads[net]:
             master = components.get(inst, ("",))[0]
-            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
-                frontier.append((net_of.get((inst, "Y")), inverted ^ master.startswith("INV")))
+            if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
+                frontier.append((net_of.get((inst, "Y")), inverted ^ master.startswith(("INV", "CKINV"))))
     check(enable_nets <= {net for net, inverted in driven if not inverted},
           "scan: some scan enables are not driven from scan_en")
 
