@@ -74,19 +74,19 @@ rounding of pin slacks.
      - not run
      - 2.318
      - 2.037
-     - release run
+     - 2.024 (release-1.2)
    * - full-load standard-cell power, mW
      - 20.322
      - not run
      - 19.239
      - 19.446
-     - release run
+     - 19.522 (release-1.2)
    * - idle ratio
      - 14.85%
      - not run
      - 12.05%
      - 10.48%
-     - release run
+     - 10.37% (release-1.2)
    * - hold buffers, all
      - 11,475
      - 11,410
@@ -120,5 +120,6 @@ router violation. Its routed netlist is equivalent to the RTL, its scan shift
 simulation passes through 16 chains of up to 1,210 flops, and its four-state reset
 simulation passes.
 
-Not run or not checked: the power of the fold layout; the hold buffers fed from the
+The int column's power comes from run release-1.2, whose layout adds one port buffer
+to it (record Release 1.2). Not run or not checked: the power of the fold layout; the hold buffers fed from the
 probe pins of release 1.1 were counted by unit (1,876 in u_ingress), not by source.

@@ -35,3 +35,7 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 016-release-1.1-eco,2026-12-25,086fc8d working build (eco-full2),signoff,80.1,0,7.9,0,0,15463.6,65.4,SIGNOFF PASS 29 checks on napier_tsq_eco1 with --record; cells added 1020 removed 702 moved 0; nets rerouted 3524; clock report passes (clk_fast 336.7 to 371.5 ps); scan and reset simulations pass on the ECO netlist
 017-release-1.1,2026-12-25,c1f63b3 clean checkout (release-1.1),release,80.1,0,7.9,0,0,15463.6,65.4,make signoff with the ECO under --release: SIGNOFF PASS 29 (release 1.0) and 30 (ECO) with record passing; all 13 parts pass in 182 min; make handoff read-back passes at a clean tree
 018-threshold-swap,2026-12-25,dd8039f (vt1) on the layout of 849d04c (r12),final and sign-off slack and electrical,61.0,0,5.6,0,0,,,threshold swap of 3697 logic cells on the routed design with no wire moved; SLVT 5.16% to 3.04%; typical leakage 227.5 to 195.6 uW; setup SS 99.2 to 61.0 ps and hold unchanged in both modes
+019-idle-power-and-hold,2026-12-25,250dda3 (gate),power windows,,,,0,0,,,RTL gates of packet port configuration links and step count: idle 2.318 mW full 19.239 mW ratio 12.05% (estimate); hold buffers 6212 of which 2579 at SI
+019-idle-power-and-hold,2026-12-25,825b055 (iso),power windows,,,,0,0,,,probe pins held low while stopped and capture configuration gated: idle 2.037 mW full 19.446 mW ratio 10.48% (estimate); hold buffers 11586 of which 7871 at SI
+019-idle-power-and-hold,2026-12-25,4ce253c (int),signoff,56.9,0,9.95,0,0,15264.8,65.1,scan chains along the trees and threshold swap: hold buffers 4810 of which 139 at SI; SLVT 2.88%; SIGNOFF FAIL 27 passed with the probe_valid port buffer missing; record written
+020-release-1.2,2026-12-25,4083a8e clean checkout (release-1.2),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 84 min (SIGNOFF PASS 29 with record); idle ratio 10.37% (2.024 of 19.522 mW estimate); hold buffers 4810; make handoff: every read-back but the shift SDC at SS (2.3 ps against 1 ps)
