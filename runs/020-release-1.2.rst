@@ -59,9 +59,12 @@ written at commit 4083a8e with a clean tree. All read-backs passed but one:
 the rest. The hand-off README, written only once every read-back passes, was not
 written. Every shift budget refers to one register of the tree, chosen by the
 project's constraints in the session that writes the view, which holds both
-corners; the check at SS reads one corner. The differences, 2.1 to 2.3 ps, are of
-the size by which that choice can move, but this was not confirmed. The item is
-open in ``signoff/pending``.
+corners and takes ``g_link[1].u_link_tx/link_tx_q[11]``. The project's constraints
+read at SS alone take ``u_clocks/expected_step_q[7]``, checked afterwards in a
+session of the check's own set-up, and the two registers' arrivals at SS differ by
+the 2.1 to 2.3 ps seen. Writing each corner's constraints in a session of its own
+would remove the difference; it was not done in this run. The item is open in
+``signoff/pending``.
 
 Documents written from this run: Napier-TSQ power figures (``make power-table``,
 POWER_RUN release-1.2) and Napier-TSQ crossing skew (``make crossing-table``), each
