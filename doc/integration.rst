@@ -509,10 +509,11 @@ record Hand-off views that stand alone describes.
    * - ``napier_tsq.spef``
      - the sign-off run's extracted parasitics, one set for both corners, since
        the kit's extraction rules have one corner
-   * - ``napier_tsq_func.sdc``, ``napier_tsq_shift.sdc``
-     - constraints of the functional and shift modes, which stand alone: every
-       value is a plain number and every budget names its reference register's
-       clock pin
+   * - ``napier_tsq_func_SS.sdc``, ``napier_tsq_func_FF.sdc``,
+       ``napier_tsq_shift_SS.sdc``, ``napier_tsq_shift_FF.sdc``
+     - constraints of the functional and shift modes at each corner, which stand
+       alone: every value is a plain number and every budget names its reference
+       register's clock pin
    * - crossing-skew table
      - each crossing between clock trees, its register pairs and the worst skew
        at SS, TT and FF in both modes, with the insertion delay and skew of each
@@ -525,11 +526,13 @@ The project's constraints set the reference of each port budget by a procedure o
 the sign-off installation, which picks the register nearest the mean clock
 arrival from the timed tree. The stand-alone constraints are written by the timer
 after it has read the project's constraints on the routed netlist and parasitics,
-with SS and FF loaded together, so each budget names the clock pin of the register
-nearest the mean at both corners (``-reference_pin`` of ``set_input_delay`` and
-``set_output_delay``). Sign-off times each corner alone and may pick a
-neighbouring register, which moves a port's slack by a fraction of a picosecond
-(section Read-back).
+one file for each mode and corner, each in a session with that corner alone, as
+sign-off times each corner. Each budget names the clock pin of the register that
+the project's constraints pick at that corner (``-reference_pin`` of
+``set_input_delay`` and ``set_output_delay``). Up to release 1.2 one file per mode
+was written with SS and FF loaded together. In run release-1.2 that session took
+another reference register for the shift budgets than SS alone does, and the shift
+constraints at SS were 2.3 ps off the project's.
 
 A pin channel is the pin's shape widened on each side, and extended inward, by the
 layer's minimum spacing (0.024 um on M4 and M5), and carried out to the die edge.
@@ -791,11 +794,8 @@ Not checked
      - One extraction serves both corners, because the kit's extraction rules
        have one corner.
    * - constraints views
-     - The reference registers are picked with SS and FF loaded together and
-       differ from those that the project's constraints pick at one corner
-       alone, by up to 0.47 ps of port slack on the release-1.0 layout. The
-       views were compared at SS and FF only, and in the timer of the open
-       tools only.
+     - The chip's timer must read each corner's file at that corner. The views
+       were compared at SS and FF only, and in the timer of the open tools only.
    * - shift mode at the chip
      - The shift models are compared with the block at the scan ports only. The
        functional ports also have shift arcs in them, which were not compared.

@@ -10,7 +10,7 @@ handoff_cases := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 handoff_libs_func := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
 handoff_libs_shift := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_shift_$(corner).lib)
 handoff_views := $(DESIGN).odb $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN).v $(DESIGN)_physical.v \
-  $(DESIGN).spef $(handoff_libs_func) $(handoff_libs_shift) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+  $(DESIGN).spef $(handoff_libs_func) $(handoff_libs_shift) $(foreach case,$(handoff_cases),$(DESIGN)_$(case).sdc)
 handoff_checks := lef.pass wrapper.pass channels.pass gds.pass $(foreach case,$(handoff_cases),table_$(case).txt sdc_$(case).pass) \
   $(foreach mode,$(HANDOFF_MODES),netlist_$(mode).pass)
 
@@ -34,11 +34,13 @@ $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).odb: $(HA
 
 # The constraints stand alone: every budget's reference register, which the
 # project's constraints pick by procedure from the timed tree, is written out as
-# its pin. One session holds all corners, so that each reference serves every
-# corner, as the chip's timer reads them.
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_sdc.tcl
+# its pin. Each corner's file is written in a session of that corner alone, as
+# sign-off times each corner, since with both corners loaded the shift budgets took
+# another reference register, 2.3 ps from the one chosen at SS alone.
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_$$(call handoff_mode,$$*).sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+  handoff/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call clock_libs,$(corner))") \
+	HANDOFF_CORNERS="$(call handoff_corner,$*)" HANDOFF_LIBS_$(call handoff_corner,$*)="$(call clock_libs,$(call handoff_corner,$*))" \
 	  HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v HANDOFF_TOP=$(DESIGN) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN).spef \
 	  HANDOFF_PROJECT_SDC=$< HANDOFF_FILE=$@ sta -no_splash -exit handoff/handoff_sdc.tcl > $(basename $@)_sdc.log 2>&1 || \
 	  { tail -5 $(basename $@)_sdc.log; rm -f $@; exit 1; }
@@ -185,7 +187,7 @@ $(HANDOFF_CHECK)/sdc_project_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; rm -f $@; exit 1; }
 
 $(HANDOFF_CHECK)/sdc_handoff_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef handoff/handoff_sdc_check.tcl \
-  $(HANDOFF)/$(DESIGN)_$$(call handoff_mode,$$*).sdc
+  $(HANDOFF)/$(DESIGN)_$$*.sdc
 	@mkdir -p $(@D)
 	$(call handoff_sdc_check,handoff,$(call clock_libs,$(call handoff_corner,$*)),$<,$(DESIGN),$(HANDOFF)/$(DESIGN).spef,$(lastword $^),$@) \
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; rm -f $@; exit 1; }

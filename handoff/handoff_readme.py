@@ -17,8 +17,10 @@ DESCRIPTIONS = {
     "_FF.lib": "timing model at FF, functional mode",
     "_shift_SS.lib": "timing model at SS, shift mode",
     "_shift_FF.lib": "timing model at FF, shift mode",
-    "_func.sdc": "constraints of the functional mode, standing alone",
-    "_shift.sdc": "constraints of the scan shift mode, standing alone",
+    "_func_SS.sdc": "constraints of the functional mode at SS, standing alone",
+    "_func_FF.sdc": "constraints of the functional mode at FF, standing alone",
+    "_shift_SS.sdc": "constraints of the scan shift mode at SS, standing alone",
+    "_shift_FF.sdc": "constraints of the scan shift mode at FF, standing alone",
 }
 
 
