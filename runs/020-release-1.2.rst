@@ -62,9 +62,12 @@ project's constraints in the session that writes the view, which holds both
 corners and takes ``g_link[1].u_link_tx/link_tx_q[11]``. The project's constraints
 read at SS alone take ``u_clocks/expected_step_q[7]``, checked afterwards in a
 session of the check's own set-up, and the two registers' arrivals at SS differ by
-the 2.1 to 2.3 ps seen. Writing each corner's constraints in a session of its own
-would remove the difference; it was not done in this run. The item is open in
-``signoff/pending``.
+the 2.1 to 2.3 ps seen. Commit 7e0a73a writes each mode's constraints per corner,
+each in a session of that corner alone. In the clone of this run, with that change
+copied in, the four constraint views were written again and read back in 256 s:
+``sdc func SS``, ``func FF``, ``shift SS`` and ``shift FF`` passed, every port slack
+within 0.01 ps of the project's. These views are marked as written from a modified
+tree. ``make handoff`` of commit 7e0a73a from a clean checkout has not run.
 
 Documents written from this run: Napier-TSQ power figures (``make power-table``,
 POWER_RUN release-1.2) and Napier-TSQ crossing skew (``make crossing-table``), each
