@@ -88,13 +88,14 @@ early: $(BUILD)/place/$(DESIGN).def
 # through routing with the checks of its results (8, then 6 for equivalence). Every
 # step runs, even after a failure, and prints one line. Its log is in build/ci/.
 ci_lane_function = lock function
-ci_lane_early = early
+ci_lane_early = early handoff-cases
 ci_lane_route = route floorplan route-check equiv own-checks
 ci_lock = $(SIGNOFF) lock
 ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
 ci_place = $(MAKE) --no-print-directory -j1 place
 ci_early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def -j 3 --out build/ci/early
 ci_route = $(MAKE) --no-print-directory -j1 route
+ci_handoff-cases = $(MAKE) --no-print-directory test-handoff-check && echo "hand-off read-back fails on each bad case"
 ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route

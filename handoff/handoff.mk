@@ -6,6 +6,9 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
+# the read-back of GDS and channels needs a Python with the klayout module
+PYTHON_EXE ?= python3
+
 handoff_cases := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 handoff_libs_func := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
 handoff_libs_shift := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_shift_$(corner).lib)
