@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: scan-sim scan-chains test-bench-trig-clk reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share cell-leakage test-cell-leakage power-windows \
-  idle-ratio test-idle-ratio power-table test-power-table
+  idle-ratio test-idle-ratio power-table test-power-table test-threshold-swap
 
 DFT := build/dft
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -225,3 +225,28 @@ endef
 test-power-table:
 	@mkdir -p $(DFT)
 	$(foreach case,idle_clock cell_missing sink_line idle_total,$(call power_case,$(case)))
+
+# The threshold swap on a small routed design must pass as it stands, and stop with its
+# own message when a fault replaces its decision for each cell.
+SWAP_CASE := $(BUILD)/swap_case
+swap_case = SWAP_CASE_DIR=$(SWAP_CASE)/$(1) SWAP_FAULT=$(1) SWAP_MAX_SLEW=60 SWAP_SCRIPT=flow/threshold_swap.tcl \
+  $(PNR_EXE) -threads 2 -no_splash -exit tests/swap/swap_case.tcl > $(SWAP_CASE)/$(1).log 2>&1
+swap_expect_accept_all = threshold swap: worst setup slack .* ps under the margin of 50 ps
+swap_expect_lower_threshold = threshold swap: worst hold slack fell
+swap_expect_weak_driver = threshold swap: slew and capacitance violations rose from 0
+
+define swap_fault
+	@if $(call swap_case,$(1)); then tail -5 $(SWAP_CASE)/$(1).log; echo "threshold swap passed the fault $(1)"; exit 1; fi
+	@grep -q "$(swap_expect_$(1))" $(SWAP_CASE)/$(1).log || \
+	  { tail -20 $(SWAP_CASE)/$(1).log; echo "threshold swap stopped on the fault $(1) for another reason"; exit 1; }
+	@echo "threshold swap stops on the fault $(1), as expected"
+
+endef
+
+test-threshold-swap:
+	@rm -rf $(SWAP_CASE)
+	@mkdir -p $(foreach fault,none accept_all lower_threshold weak_driver,$(SWAP_CASE)/$(fault))
+	@$(call swap_case,none) || { tail -20 $(SWAP_CASE)/none.log; echo "threshold swap failed on the case without a fault"; exit 1; }
+	@grep -q "^threshold swap: L to R" $(SWAP_CASE)/none.log || { tail -20 $(SWAP_CASE)/none.log; echo "threshold swap made no swap"; exit 1; }
+	@echo "threshold swap passes the case without a fault: $$(grep '^threshold swap: worst setup' $(SWAP_CASE)/none.log)"
+	$(foreach fault,accept_all lower_threshold weak_driver,$(call swap_fault,$(fault)))
