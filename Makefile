@@ -88,8 +88,8 @@ early: $(BUILD)/place/$(DESIGN).def
 # through routing with the checks of its results (8, then 6 for equivalence). Every
 # step runs, even after a failure, and prints one line. Its log is in build/ci/.
 ci_lane_function = lock function
-ci_lane_early = early handoff-cases
-ci_lane_route = route floorplan route-check equiv own-checks
+ci_lane_early = early
+ci_lane_route = route floorplan route-check equiv own-checks handoff-cases
 ci_lock = $(SIGNOFF) lock
 ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
 ci_place = $(MAKE) --no-print-directory -j1 place
