@@ -209,9 +209,10 @@ handoff_netlist = HANDOFF_MODE=$(1) HANDOFF_LIBS="$(call clock_libs,SS)" HANDOFF
   HANDOFF_SPEF=$(4) HANDOFF_SDC=$(5) HANDOFF_UNANNOTATED="$(HANDOFF_UNANNOTATED)" \
   sta -no_splash -exit handoff/handoff_netlist.tcl
 
-$(HANDOFF_CHECK)/netlist_%.pass: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc handoff/handoff_netlist.tcl handoff/handoff_gates.tcl
+# the netlist is read with the SS libraries, so each mode's constraints at SS go with it
+$(HANDOFF_CHECK)/netlist_%.pass: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%_SS.sdc handoff/handoff_netlist.tcl handoff/handoff_gates.tcl
 	@mkdir -p $(@D)
-	@$(call handoff_netlist,$*,$<,$(DESIGN),$(HANDOFF)/$(DESIGN).spef,$(HANDOFF)/$(DESIGN)_$*.sdc) \
+	@$(call handoff_netlist,$*,$<,$(DESIGN),$(HANDOFF)/$(DESIGN).spef,$(HANDOFF)/$(DESIGN)_$*_SS.sdc) \
 	  > $(HANDOFF_CHECK)/netlist_$*.log 2>&1; $(call handoff_verdict,$(HANDOFF_CHECK)/netlist_$*.log)
 
 # Each check must fail on its bad case, for the reason that its message gives.
