@@ -624,12 +624,12 @@ when it passes, and a check that cannot run fails.
    * - netlist and SPEF
      - The timer reads the netlist with the SS libraries and links every instance
        to a library cell. The SPEF annotates every driven net (the tie cells'
-       nets may go without, since their pins join by abutment). The constraints
-       of each mode then run without error, and ``check_setup`` finds no loop, no
-       bad generated clock and no endpoint without a clock check, apart from the
-       forwarded clock ports, pins held by a tie cell, pins that a
-       ``set_max_delay`` bounds, and the gate enables that the session leaves
-       open.
+       nets may go without, since their pins join by abutment). The stand-alone
+       constraints of each mode at SS then run without error, and
+       ``check_setup`` finds no loop, no bad generated clock and no endpoint
+       without a clock check, apart from the forwarded clock ports, pins held by
+       a tie cell, pins that a ``set_max_delay`` bounds, and the gate enables
+       that the session leaves open.
    * - GDS
      - KLayout's Python finds ``napier_tsq`` as the only top cell, with an outline
        equal to the DEF's die area.
@@ -651,13 +651,20 @@ within 1.2 ps at SS and 0.4 ps at FF, and the shift models within 0.8 ps at both
 The LEF showed a clear channel from each of the 472 signal pins to its edge, and
 the wrapper routed to every pin with no violation.
 
+The hand-off of release 1.2, from the layout of run release-1.2b with every view
+written at commit e04e14d and a clean tree, passed every check (run record Release
+1.2 from the hand-off fix). The stand-alone constraints, one file per mode and
+corner, gave every port's slack within 0.01 ps of the project's constraints in both
+modes at SS and FF. The functional models agreed with the block within 1.1 ps at SS
+and 0.6 ps at FF, and the shift models within 0.6 ps and 0.5 ps.
+
 The timer passes no edge through a clock gate whose enable or test enable is held
 high, so the flat sessions of both checks leave each gate's test enable and any
 tied enable open, as the clock report does. Without that, the divided clocks lose
 the latency of their root, and in shift mode every gated register is unclocked.
 
-``make test-handoff-check`` runs each check on its bad case in ``tests/cases``
-(``handoff_*``) and passes only when the check fails with the expected message: a
+``make test-handoff-check``, which CI runs, takes each check to its bad case in
+``tests/cases`` (``handoff_*``) and passes only when the check fails with the expected message: a
 LEF without the pin ``trig_out``, a LEF whose M5 obstruction covers the pin
 ``trig_in`` (for the LEF check and for the wrapper route), a Liberty model without
 the port ``trig_out``, model figures 12 ps over the block's in hold, a netlist with
