@@ -651,7 +651,7 @@ within 1.2 ps at SS and 0.4 ps at FF, and the shift models within 0.8 ps at both
 The LEF showed a clear channel from each of the 472 signal pins to its edge, and
 the wrapper routed to every pin with no violation.
 
-The hand-off of release 1.2, from the layout of run release-1.2b with every view
+The hand-off of release 1.2, from the layout of run release-1.2c with every view
 written at commit e04e14d and a clean tree, passed every check (run record Release
 1.2 from the hand-off fix). The stand-alone constraints, one file per mode and
 corner, gave every port's slack within 0.01 ps of the project's constraints in both

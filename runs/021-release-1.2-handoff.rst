@@ -1,16 +1,17 @@
 Release 1.2 from the hand-off fix
 =================================
 
-Run release-1.2b is the sign-off of commit 37a2111, from a clean clone of that
-commit beside the locked limits with ``build/`` empty, and the hand-off of commit
-e04e14d in the same clone. It follows run release-1.2 (record Release 1.2), whose
+Run release-1.2c is the release run of commit e04e14d, from a clean clone beside the
+locked limits with ``build/`` empty. Run release-1.2b before it signed off commit
+37a2111 in the same way, and its hand-off found the fault that e04e14d fixes. Both
+follow run release-1.2 (record Release 1.2), whose
 stand-alone shift constraints at SS failed their read-back. Commit 7e0a73a writes
 the hand-off constraints per mode and corner, each in a session of that corner
 alone. No input of the flow changed between commits 4083a8e and 37a2111, so the
 layout was expected to come out the same.
 
-Commands
---------
+Run release-1.2b
+----------------
 
 ``make signoff SIGNOFF_ARGS=--release`` ran from 15:27 to 17:01 (94 minutes, 8
 threads for synthesis and layout). Synthesis and layout took 16 minutes. Every part
@@ -86,17 +87,44 @@ The power figures and crossing-skew documents were written again from this run
 outside the clone) and differ from those of run release-1.2 only in the run and
 commit that they name.
 
+Run release-1.2c
+----------------
+
+From a clean clone of commit e04e14d with ``build/`` empty, ``make signoff
+SIGNOFF_ARGS=--release`` ran from 18:29 to 20:03 (94 minutes, beside the hand-off of
+run release-1.2b for its first 42), and ``make -j 3 handoff`` from 20:03 to 20:24.
+Every part passed:
+
+::
+
+  PASS command (3183 s): SIGNOFF PASS napier_tsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS scan-sim (24 s): BENCH PASS
+  PASS reset-x-sim (1 s): BENCH PASS
+  PASS slvt-share (2 s): PASS slvt share 2.88% within 35%
+  PASS clock-report (571 s):   qtr       half_data     319     -5.1      2.3      5.1
+  PASS idle-ratio (1390 s): PASS idle ratio 10.37% within 15% and the target 13.0%, full load under 20.32 mW
+  PASS hold-count (14 s): PASS hold buffers 4810 within 5700
+
+The final DEF is identical to that of runs release-1.2 and release-1.2b, every
+sign-off figure equals theirs apart from the run time of the RTL simulation, and
+the record check passed 30 of 30. Every hand-off view was written at commit e04e14d
+with a clean tree, and every read-back passed with the same lines as in run
+release-1.2b above. The LEF and the stand-alone constraints are identical, file for
+file, to those of run release-1.2b. Memory in use on the machine, sampled every 20 s
+from 15:27 to 20:29, peaked at 33.6 GB, during this run's sign-off command with the
+other hand-off beside it.
+
 Figures
 -------
 
-The figures of run release-1.2b equal those of run release-1.2:
+The figures of runs release-1.2b and release-1.2c equal those of run release-1.2:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - figure
-     - release-1.2b
+     - release-1.2c
    * - setup, func, SS / TT / FF
      - +55.3 / +191.0 / +242.6 ps
    * - setup, shift, SS
@@ -150,8 +178,8 @@ What failed or went unchecked
 
 ``make handoff`` of commit 37a2111 stopped on the stale rule of the netlist check
 (above), after every other read-back had passed. The fix was checked by the whole
-hand-off of commit e04e14d in the same clone, on the layout and parasitics of the
-sign-off of commit 37a2111, not by a sign-off of e04e14d itself.
+hand-off of commit e04e14d in the same clone, and then by run release-1.2c from a
+clean clone of e04e14d.
 
 After the sign-off, commit a7b8d28 gave CI the hand-off checks' bad cases, with the
 Python of the read-back taken as ``python3`` when ``PYTHON_EXE`` is not set, and

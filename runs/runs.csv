@@ -40,3 +40,4 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 019-idle-power-and-hold,2026-12-25,4ce253c (int),signoff,56.9,0,9.95,0,0,15264.8,65.1,scan chains along the trees and threshold swap: hold buffers 4810 of which 139 at SI; SLVT 2.88%; SIGNOFF FAIL 27 passed with the probe_valid port buffer missing; record written
 020-release-1.2,2026-12-25,4083a8e clean checkout (release-1.2),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 84 min (SIGNOFF PASS 29 with record); idle ratio 10.37% (2.024 of 19.522 mW estimate); hold buffers 4810; make handoff: every read-back but the shift SDC at SS (2.3 ps against 1 ps)
 021-release-1.2-handoff,2026-12-25,37a2111 clean checkout then e04e14d for the hand-off (release-1.2b),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 94 min with figures equal to release-1.2; make handoff of 37a2111 stopped on a stale netlist-check rule; make handoff of e04e14d in the same clone: every view clean and every read-back passing
+021-release-1.2-handoff,2026-12-25,e04e14d clean checkout (release-1.2c),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 94 min and make -j 3 handoff writes every view clean with every read-back passing; layout and figures equal to release-1.2
