@@ -191,6 +191,9 @@ fresh clone of commit 7a480b5, with an empty home and without ``PYTHON_EXE``,
 passed all 10 steps in 1,748 s while the hand-off ran beside it. The early check
 was the longest lane (157 s of placement, then 1,534 s, against 92 s and 1,090 s in
 the rehearsal of commit a703d0c), and commit 06b4f97 moved the hand-off bad cases
-out of it. Commit 06b4f97 has not been rehearsed on its own.
+out of it. A rehearsal of commit 05e2da0 in the same way, with nothing else on
+the machine, passed all 10 steps in 1,233 s: bench, mutants and coverage 1,058 s,
+placement 117 s and then the early check 1,116 s, and the routing lane with its
+checks and the hand-off bad cases about 7 minutes.
 
 The bench's known hole (a LINK_STATUS update one step late) stays.
