@@ -429,7 +429,7 @@ hold at edge E(s) + 19 + L, or E(s) + 20 + L where L mod 4 = 1.
 Alignment status
 ~~~~~~~~~~~~~~~~
 
-LINK_STATUS[k] reports the alignment of link *k*. Both bits are updated once per
+LINK_STATUS[k] reports the alignment of link *k*. Its bits are updated once per
 step, at the edge U(s) that follows the hold's load of the partner's frame of step *s*:
 
 .. list-table::
@@ -471,11 +471,42 @@ trains as aligned, so training does not replace the reset of the whole group tha
 lone ``rst_fast_n`` requires (section Resets). With fixed frames a whole-step error
 cannot be seen, as in release 1.0.
 
-After GROUP_LATENCY is written while a link is enabled, that link's ``aligned`` and
-``seen`` are not specified until the link is disabled, because the expected step
-number follows the new L before the hold has taken a frame at the new phase. A
-search for L therefore writes GROUP_LATENCY with every link disabled and then
-enables the links in training mode.
+Release 1.4 adds bit ``dropped``. It is set at an update U(s) at which ``aligned``
+was 1 and the hold does not equal the training frame of step *s* while the link is
+enabled and in training mode, with the LINK_CTRL settings in effect before U(s).
+It is kept while the link stays enabled, also in data mode, and is cleared while
+the link is disabled and by ``rst_fast_n``. Like ``seen``, it changes only at the
+updates, so a disable clears it at the first update after the write takes effect.
+A switch from training to data mode clears ``aligned`` and never sets ``dropped``,
+and neither does a disable. ``dropped`` therefore tells software that a link lost
+a training frame after it had aligned, even when ``aligned`` has become 1 again.
+
+Other writes to an aligned link act on ``dropped`` as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - write while ``aligned`` = 1
+     - effect on ``dropped``
+   * - ``fixed_frame`` changed
+     - set at the first update that expects the new kind of frame while the hold
+       still carries the old kind, which happens unless the partner's setting
+       changes before its own edge E(s) + 13 for the same step
+   * - ``partner`` changed
+     - none, since the partner position places the frame in the vector only
+   * - training cleared (data mode)
+     - none, ``aligned`` becomes 0
+   * - enable cleared
+     - cleared at the first update after the write takes effect
+   * - GROUP_LATENCY written
+     - not specified until the link is disabled, as for ``aligned`` and ``seen``
+
+After GROUP_LATENCY is written while a link is enabled, that link's ``aligned``,
+``seen`` and ``dropped`` are not specified until the link is disabled, because the
+expected step number follows the new L before the hold has taken a frame at the new
+phase. A search for L therefore writes GROUP_LATENCY with every link disabled and
+then enables the links in training mode.
 
 Mixed groups
 ~~~~~~~~~~~~
@@ -796,9 +827,10 @@ what a request needs, in addition to the port itself being out of reset.
    * - 0x00000
      - ID
      - R
-     - 0x5453_5102
+     - 0x5453_5102 (0x5453_5103 in release 1.4)
      -
-     - block identity, [7:0] revision (0x01 in release 1.0, 0x02 in release 1.1)
+     - block identity, [7:0] revision (0x01 in release 1.0, 0x02 in releases 1.1
+       to 1.3, 0x03 in release 1.4)
    * - 0x00001
      - GATES
      - RW
@@ -842,7 +874,7 @@ what a request needs, in addition to the port itself being out of reset.
      - R
      - 0
      - rst_fast_n
-     - [0] aligned, [1] seen
+     - [0] aligned, [1] seen, [2] dropped (release 1.4)
    * - 0x00100 + 8u
      - UNIT_CTRL[u]
      - RW
