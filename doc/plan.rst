@@ -1120,3 +1120,152 @@ with changing group latency. Both comparisons were seen to fail on a module with
 enable term or one beat index changed. Equivalence of the routed netlist runs in CI,
 and the scan shift simulation, the four-state reset simulation, the clock report,
 the SLVT share, the idle ratio and the hold-buffer count run in ``make signoff``.
+
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 on, the base layout carries spare cells, so that a late functional
+fix can be made in the metal layers alone and the base layers of the block (wells,
+diffusion, gates and the contacts to them) stay as they are. Release 1.3 adds the
+spares and changes nothing in function. Release 1.4 is the first metal-only change.
+
+Spare set
+~~~~~~~~~
+
+The spares stand in clusters of 18 cells, each cluster with one more tie-low cell that
+holds every spare input of the cluster at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - kind
+     - cell (LVT)
+     - per cluster
+     - use
+   * - sdfh
+     - SDFHx1
+     - 2
+     - new register, scan flop like every other register
+   * - nand2, nor2
+     - NAND2xp5, NOR2xp33
+     - 2 each
+     - general logic
+   * - aoi21, oai21
+     - AOI21xp5, OAI21xp5
+     - 1 each
+     - an AND or OR term merged into existing logic
+   * - xor2, xnor2
+     - XOR2xp5, XNOR2xp5
+     - 1 each
+     - comparisons and inversions under control
+   * - ao22
+     - AO22x1
+     - 1
+     - two-input multiplexer with a spare inverter on the select, since the
+       library has no multiplexer cell
+   * - inv, buf
+     - INVx1, BUFx2
+     - 2, 1
+     - polarity and drive over the longer spare wires
+   * - hb
+     - HB1xp67
+     - 2
+     - hold delay on a changed path
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - constants, for a changed register value or a gate input
+
+The spares are LVT, the primary threshold, since a metal-only change lands on paths
+whose slack was already spent. The threshold swap after routing leaves them as they
+are.
+
+Clusters stand first at the register centre of each unit in which late changes are
+likeliest: each link's receiver and transmitter, the configuration registers, the
+packet port, the step counters and each of the four sequencers, 13 in all. Further
+clusters are then placed at the register farthest from every cluster centre, until
+each register is within 26 um of one (Manhattan distance). On the release 1.2
+placement that gives 59 further clusters, 72 in all, with 1,296 spares and 72 tie
+cells. That is 1.72% of the 79,624 synthesized cells and 137.5 um² of cells, 0.90% of
+the cell area, within the limit of 2% for each. The spare cells of a cluster spread
+over a few rows around its centre, so the largest distance from any register to the
+nearest free spare of each kind is bounded at 40 um. At SS a 40 um wire adds about
+7 fF and 1.3 kohm, some 30 to 40 ps behind an xp5 gate, so a change on a path with
+little slack takes spares from the unit clusters next to its registers, or drives a
+longer wire through a spare buffer.
+
+Spares are named ``spare_C_UNIT_KIND_N`` (cluster C, placed for UNIT, N-th of its
+kind), and the tie cell of the cluster ``spare_C_UNIT_hold`` on net
+``spare_C_UNIT_low``.
+
+Insertion
+~~~~~~~~~
+
+The spares are placed by ``flow/spare_cells.tcl`` in the clock-tree stage, after the
+tree is built and the scan chains are linked in its leaf order, and before hold and
+timing repair. The script finds the free sites of each row by query and places each
+spare on the nearest free site to its cluster centre, as placement status FIRM, so
+that no later legalisation moves it. Spares and tie nets are marked do-not-touch, so
+repair neither sizes nor buffers them.
+
+A spare flop has its clock, data, scan input and scan enable tied low. It is on no
+clock tree and on no scan chain, so the spares add no clock power, in idle or at
+full load, no sink to any tree and no length to any chain. Their only cost is
+leakage, about 1.3% of the standard cells'. A flop that a change takes is joined to a
+leaf net of its clock near it, which adds one sink to that leaf, and is linked into a
+scan chain of its own clock tree between two flops near it. The scan chain check
+treats a spare flop whose output drives nothing as unused, and requires every other
+scan flop, a used spare among them, to be on a chain.
+
+Sign-off treats the spares as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - treatment
+   * - structure
+     - tied inputs and unread outputs pass without an entry, which was seen on the
+       release 1.2 layout with the spares added
+   * - equiv, rtl
+     - an unused spare flop has no clock and reaches no output, and is not
+       compared
+   * - crossings
+     - an unused spare flop has no clock and forms no crossing
+   * - frozen (release 1.4)
+     - ``base_layers`` holds every cell, spares and fill included, in its place;
+       the spares that a change takes keep their names
+   * - spare report
+     - the project's own script reports the spares by kind and, for each kind, the
+       largest distance from any register to the nearest free spare, and fails
+       over 40 um
+
+Metal-only procedure
+~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the routed database of the base release and its
+signed-off parasitics. Every layer from M1 up may change, M1 only inside the
+connections to cell pins as the router draws them. No cell is added, removed,
+resized or moved, fill included.
+
+1. The changed RTL is synthesized, and the registers whose next state changes are
+   listed. Each new or changed function is written as gates of the spare kinds over
+   nets that the routed database already carries, found by query from the
+   registers and ports that the change names.
+2. Each new gate takes the free spare of its kind that is nearest to the centre of
+   its loads and drivers, found by query, with the unit cluster of the change first.
+   The spare's inputs are cut from its tie net, and it is connected. A new register
+   takes a spare flop, which is joined to the nearest leaf net of its clock and linked
+   into a scan chain between two flops of that clock near it.
+3. Only the nets whose pins changed lose their wires. Global routing runs
+   incrementally, and detailed routing routes the touched nets, with the others
+   held as they are.
+4. Setup and hold are checked at SS and FF with the extracted wires. A hold miss is
+   mended with a spare delay cell or buffer, a setup miss with a spare buffer or by
+   taking a nearer spare. No repair may add or resize a cell.
+5. The change is signed off with its own configuration, whose ``[frozen]`` table
+   keeps ``base_layers``, ports, pins, pin order and outline, and whose goals hold
+   cells added, removed, resized and moved at 0.
