@@ -101,7 +101,7 @@ ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database";
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
 ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-cell-leakage \
-  test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap && echo "reset simulation and own checks pass"
+  test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap test-spare-report && echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -128,7 +128,7 @@ ci:
 # part after the other. Every part runs; the target fails if any part failed or did
 # not report. The command compares its figures with the committed runs/signoff.csv,
 # which only signoff-record writes. SIGNOFF_ARGS = --release holds it to the release bars.
-signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio hold-count
+signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio hold-count spare-report
 SIGNOFF_ARGS ?=
 signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
@@ -139,6 +139,7 @@ signoff_clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUI
   CLOCK_SPEF_fast=build/signoff/$(DESIGN)/parasitics/FF.spef
 signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 signoff_hold-count = $(MAKE) --no-print-directory hold-count
+signoff_spare-report = $(MAKE) --no-print-directory spare-report
 
 .PHONY: signoff signoff-record
 signoff: final gds $(CELL_MODELS)

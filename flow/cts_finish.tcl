@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # scan chains in the order of the built trees, before any hold repair
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# spare cells, on free sites once the trees and chains are in place
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # hold delay cells
 # Port inputs timed from the mean clock arrival need some 70 ps of hold padding at the
 # fast corner, and the probe bus toggles in idle too. Chains of buffers there took most

@@ -59,6 +59,10 @@ foreach name [fanout_cells [get_ports {clk_fast scan_clk}] {^(?!(DFF|SDF|DHL|DLL
 foreach name [fanout_cells [get_ports {test_mode scan_en}] {^(BUF|INV)}] {
   dict set kept $name 1
 }
+# Spare cells keep the threshold that the metal-only procedure counts on.
+foreach cell [get_cells -quiet spare_*] {
+  dict set kept [get_full_name $cell] 1
+}
 
 proc worst {pins property} {
   set value 1e30

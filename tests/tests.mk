@@ -250,3 +250,26 @@ test-threshold-swap:
 	@grep -q "^threshold swap: L to R" $(SWAP_CASE)/none.log || { tail -20 $(SWAP_CASE)/none.log; echo "threshold swap made no swap"; exit 1; }
 	@echo "threshold swap passes the case without a fault: $$(grep '^threshold swap: worst setup' $(SWAP_CASE)/none.log)"
 	$(foreach fault,accept_all lower_threshold weak_driver,$(call swap_fault,$(fault)))
+
+# spare cells by kind, and the farthest register from a free spare of each kind
+SPARE_DESIGN ?= $(BUILD)/final/$(DESIGN).def
+SPARE_BOUND ?= 40
+
+.PHONY: spare-report test-spare-report
+spare-report:
+	python3 flow/spare_report.py $(SPARE_DESIGN) --table flow/spare_cells.tcl --bound $(SPARE_BOUND)
+
+# a register 50 um from its only cluster must fail the bound, and a cluster short of
+# one NAND2 must fail the count, with its used NOR2 counted as used
+test-spare-report:
+	@mkdir -p $(BUILD)
+	@if python3 flow/spare_report.py tests/cases/spare_far.def --table flow/spare_cells.tcl --bound 40 > $(BUILD)/spare_case.log; then \
+	  cat $(BUILD)/spare_case.log; echo "spare report passed a register 50 um from every spare"; exit 1; fi
+	@test $$(grep -c "^FAIL .*: register reg_far is .* um from the nearest free spare, over 40.0 um" $(BUILD)/spare_case.log) -eq 13 || \
+	  { cat $(BUILD)/spare_case.log; echo "spare report missed a kind on tests/cases/spare_far.def"; exit 1; }
+	@if python3 flow/spare_report.py tests/cases/spare_short.def --table flow/spare_cells.tcl --bound 40 > $(BUILD)/spare_case.log; then \
+	  cat $(BUILD)/spare_case.log; echo "spare report passed a cluster short of one spare"; exit 1; fi
+	@grep -q "^FAIL nand2: 1 spares, the table gives 2 for 1 clusters" $(BUILD)/spare_case.log && \
+	  grep -q "^nor2 .* 2 *1 *1 " $(BUILD)/spare_case.log || \
+	  { cat $(BUILD)/spare_case.log; echo "spare report miscounted tests/cases/spare_short.def"; exit 1; }
+	@echo "spare report fails on tests/cases/spare_far.def and spare_short.def, as expected"

@@ -140,14 +140,18 @@ def main():
         print(f"chain {chain:2d} length {len(flops)} lockups {lockups} "
               f"{'inverting' if polarity else 'non-inverting'}")
 
-    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    # An unused spare flop drives nothing and stays off the chains until a metal-only
+    # change takes it, and from then on it must be on one.
+    spares = {name for name, (master, pins) in cells.items()
+              if SCAN_FLOP.match(master) and name.startswith("spare_") and not pins.get("QN")}
+    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)} - spares
     missing = scan_flops - on_chain
     if missing:
         example = sorted(missing)[0]
         errors.append(f"{len(missing)} scan flops on no chain, for example {example}")
     if lengths and max(lengths) - min(lengths) > 1:
         errors.append(f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
-    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}, unused spare flops {len(spares)}")
 
     if args.plusargs:
         with open(args.plusargs, "w") as output:
