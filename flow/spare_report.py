@@ -16,7 +16,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "H", "L"}
 
 def spare_table(path):
     text = open(path).read()
-    block = re.search(r"set spare_kinds \{(.*?)\n\}", text, re.S)
+    block = re.search(r"set spare_kinds \{(.*?)\n\s*\}", text, re.S)
     if not block:
         raise SystemExit(f"FAIL no spare_kinds table in {path}")
     table = []
