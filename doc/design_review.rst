@@ -595,3 +595,120 @@ figures, and the scan shift simulation passed on the netlist of the trial layout
      - minor
      - Accepted: requests are rare at full load, and the gate is closed in idle.
      - full-load power of the release run
+
+Review of the spare cells and the release 1.4 change
+----------------------------------------------------
+
+The spare cells of release 1.3 and the metal-only change of release 1.4 (sections
+Spare cells and metal-only changes of the design document, and the ``dropped`` bit of
+the interface document) were reviewed by one further reviewer, who had only the
+requirements, the design document and the interface document. The reviewer worked a
+spare flop on a clk_fast leaf, the new bit's path to the packet port, a far spare at
+SS, hold at FF with no new cell, scan through a used spare flop, each reset alone, the
+idle window, tied spares in the checks, and the definition of the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - "The nearest leaf net of its clock" can be a gated leaf of the receivers,
+       which runs in one phase only, or an ungated leaf up to 60 ps from the one that
+       clocks ``aligned``. The new bit then loads at the wrong edge, or the crossing
+       into the clk_half readout takes the leaves' difference on top of its own skew.
+     - serious
+     - The new flop joins the leaf net of the ``aligned`` register of its link, found
+       by query from that register.
+     - clock report and crossing table on the ECO layout
+   * - S2
+     - The new bit depends on the frame compare at the end of the ``aligned`` cone
+       (+55 to +68 ps at SS in release 1.2). Built two or three spare levels deeper,
+       with a spare 40 um away, it misses setup at SS.
+     - serious
+     - The compare enters through one OAI21 next to the flop: D = H | K & ~t, with
+       H and K from early signals. The path is then one gate, like the ``aligned``
+       register's own.
+     - setup at SS and FF in the sign-off of the ECO configuration
+   * - S3
+     - Every clk_fast flop is on the first two chains, of 1,210 flops. Three new
+       flops there give 1,213 against 1,209, and no spare latch exists for a hop into
+       another tree.
+     - serious
+     - Each new flop is linked into a different chain of 1,209 flops, after its
+       nearest flop, with a spare delay cell on the hop into it. The hops are timed
+       in the shift mode, where every tree takes ``scan_clk``.
+     - scan shift simulation of the ECO netlist, shift-mode hold in sign-off
+   * - S4
+     - The read data bits 0 and 2 are constant 0 today, so the read multiplexer has
+       no input for them, and release 1.1's copy of the resynthesized multiplexer took
+       about 470 gates.
+     - serious
+     - The read side is written by hand over the address decode and load nets that
+       the database carries (11 gates for bit 2, 7 for bit 0), and the whole change
+       is counted on the release 1.3 database before it is mapped.
+     - equivalence of the ECO netlist with the changed RTL; the bench on the ECO
+       netlist
+   * - S5
+     - The ``fixed_frame`` row held only for this chip's write. When the partner
+       changes first, the hold carries the new kind while this chip expects the old,
+       and the main rule sets the bit.
+     - serious
+     - The row states that the bit is set whichever chip changes first, unless both
+       change within one step, and that ``fixed_frame`` is meant to change with the
+       link disabled.
+     - interface document; bench test of the row
+   * - S6
+     - A partner that leaves training or disables its link first makes this chip's
+       hold differ while it still trains, so the bit is set at an ordinary end of
+       training and stays set in data mode.
+     - serious
+     - Kept as the change defines the bit. The interface document states the effect
+       of the partner's writes and the order in which software ends training.
+     - interface document
+   * - S7
+     - "``aligned`` was 1" could be read as the ``seen`` bit after a return from data
+       mode to training.
+     - minor
+     - The condition is the value of ``aligned`` set at the update before U(s).
+     - interface document; bench
+   * - S8
+     - The reset paragraph said that both bits of LINK_STATUS read 0.
+     - minor
+     - It says that its bits read 0.
+     - interface document
+   * - S9
+     - The used spare flops keep their spare names, while the changed RTL names the
+       register in the receiver, so a match by name leaves them unmatched.
+     - minor
+     - Sign-off's equivalence matches renamed registers by their function. The
+       project's own equivalence run states its result on the ECO netlist.
+     - equiv and rtl checks of the ECO configuration
+   * - S10
+     - The spare flops have their clock tied low, and CI fails on an unconstrained
+       endpoint.
+     - minor
+     - A tied clock pin is a constant. The structure and crossing checks passed on
+       the release 1.2 layout with the spares added, and the release 1.3 sign-off
+       runs every timing check with them.
+     - sign-off of release 1.3
+   * - S11
+     - The requirements ask that every cell serve the function, and the unused
+       spares drive nothing.
+     - minor
+     - The design document gives the reason: a later fix that keeps every base
+       layer.
+     - design document
+
+Worked without a fault: a read of LINK_STATUS sees all three bits from one update,
+since the read registers load on even edges and U(s) is odd. Hold into the new flop
+has three or more gate levels or a long wire. ``rst_fast_n`` clears the bit through
+its synchronous reset term, ``rst_half_n`` through LINK_CTRL within one step, and
+``rst_qtr_n`` leaves it. The three used flops add about 5 uW at full load and none
+while their leaf is gated. Unused spares have no clock and no load, so they form no
+compare point and no crossing. The spare count and area are within 2% of the cells
+and of the cell area.

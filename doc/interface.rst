@@ -472,14 +472,22 @@ lone ``rst_fast_n`` requires (section Resets). With fixed frames a whole-step er
 cannot be seen, as in release 1.0.
 
 Release 1.4 adds bit ``dropped``. It is set at an update U(s) at which ``aligned``
-was 1 and the hold does not equal the training frame of step *s* while the link is
-enabled and in training mode, with the LINK_CTRL settings in effect before U(s).
-It is kept while the link stays enabled, also in data mode, and is cleared while
-the link is disabled and by ``rst_fast_n``. Like ``seen``, it changes only at the
-updates, so a disable clears it at the first update after the write takes effect.
-A switch from training to data mode clears ``aligned`` and never sets ``dropped``,
-and neither does a disable. ``dropped`` therefore tells software that a link lost
-a training frame after it had aligned, even when ``aligned`` has become 1 again.
+reads 1, as set at the update before, and the hold does not equal the training
+frame of step *s* while the link is enabled and in training mode, all with the
+LINK_CTRL settings in effect before U(s). It is kept while the link stays enabled,
+also in data mode, and is cleared while the link is disabled and by ``rst_fast_n``.
+Like ``seen``, it changes only at the updates, so a disable clears it at the first
+update after the write takes effect. A switch of this chip's link from training to
+data mode clears ``aligned`` and never sets ``dropped``, and neither does a disable.
+``dropped`` therefore tells software that a link lost a training frame after it had
+aligned, even when ``aligned`` has become 1 again.
+
+The partner's writes act through its frames. When the partner switches to data mode
+or disables its link before this chip's link leaves training, this chip's hold
+carries a frame other than the training frame at the next update and ``dropped`` is
+set. To end training without setting it, software switches this chip's link to data
+mode no later than the partner's, or reads ``dropped`` before the switch and takes a
+value set after it as part of the switch.
 
 Other writes to an aligned link act on ``dropped`` as follows:
 
@@ -489,10 +497,11 @@ Other writes to an aligned link act on ``dropped`` as follows:
 
    * - write while ``aligned`` = 1
      - effect on ``dropped``
-   * - ``fixed_frame`` changed
-     - set at the first update that expects the new kind of frame while the hold
-       still carries the old kind, which happens unless the partner's setting
-       changes before its own edge E(s) + 13 for the same step
+   * - ``fixed_frame`` changed on either chip
+     - set at the first update at which the kind of frame that this chip expects
+       and the kind in its hold differ, whichever chip changes first. It is
+       therefore set unless both chips change within the same step, and
+       ``fixed_frame`` is meant to be changed with the link disabled.
    * - ``partner`` changed
      - none, since the partner position places the frame in the vector only
    * - training cleared (data mode)
@@ -1268,7 +1277,7 @@ register is cleared between the frame load of a step (E(s) + 13) and its load in
 the delay line (E(s) + 16), the partners hold that step's bits while the block's
 own slot holds zeros. The group must bring the chip back as after a first
 configuration: GROUP_POS, GROUP_LATENCY and LINK_CTRL written, the links trained. LINK_STATUS is
-not reset, but with its link disabled both bits read 0 from the first update after
+not reset, but with its link disabled its bits read 0 from the first update after
 LINK_CTRL is cleared, one step later at most.
 
 For ``rst_qtr_n``, STATUS bit 4 is 1 while the clk_qtr logic is in reset, and every

@@ -1180,7 +1180,8 @@ holds every spare input of the cluster at 0.
 
 The spares are LVT, the primary threshold, since a metal-only change lands on paths
 whose slack was already spent. The threshold swap after routing leaves them as they
-are.
+are. Unused spares serve no function of the release that carries them. They are
+there so that a later fix can keep every base layer, and they cost only leakage.
 
 Clusters stand first at the register centre of each unit in which late changes are
 likeliest: each link's receiver and transmitter, the configuration registers, the
@@ -1256,16 +1257,27 @@ resized or moved, fill included.
    nets that the routed database already carries, found by query from the
    registers and ports that the change names.
 2. Each new gate takes the free spare of its kind that is nearest to the centre of
-   its loads and drivers, found by query, with the unit cluster of the change first.
-   The spare's inputs are cut from its tie net, and it is connected. A new register
-   takes a spare flop, which is joined to the nearest leaf net of its clock and linked
-   into a scan chain between two flops of that clock near it.
-3. Only the nets whose pins changed lose their wires. Global routing runs
+   its loads and drivers, found by query. The spare's inputs are cut from its tie
+   net, and it is connected. A late-arriving net enters the change through a single
+   gate next to the register, so that the new path is no deeper than the one beside
+   it. A new register takes a spare flop. Its clock pin joins the leaf net of the
+   register whose timing it shares (for a LINK_STATUS bit, the ``aligned`` register
+   of the same link), so that it adds one sink to a leaf that is already balanced.
+   Its scan enable joins the ``scan_en`` net of that register.
+3. The chains stay within one flop of each other. Today 5 chains hold 1,210 flops
+   and 11 hold 1,209, and every clk_fast flop is on the first two. A new flop is
+   therefore linked into a chain of 1,209 flops, after the flop of that chain that is
+   nearest to it, whatever its clock. In shift every tree takes ``scan_clk`` through
+   the same root gates, so the hops into and out of the new flop are timed in the
+   shift mode like any other, and a spare delay cell pads the hop into it. No spare
+   latch exists, so no lockup latch can be added.
+4. Only the nets whose pins changed lose their wires. Global routing runs
    incrementally, and detailed routing routes the touched nets, with the others
    held as they are.
-4. Setup and hold are checked at SS and FF with the extracted wires. A hold miss is
-   mended with a spare delay cell or buffer, a setup miss with a spare buffer or by
-   taking a nearer spare. No repair may add or resize a cell.
-5. The change is signed off with its own configuration, whose ``[frozen]`` table
+5. Setup and hold are checked at SS and FF in both modes with the extracted wires,
+   and the clock report covers every sink that the change adds to a tree. A hold
+   miss is mended with a spare delay cell or buffer, a setup miss with a spare buffer
+   or by taking a nearer spare. No repair may add or resize a cell.
+6. The change is signed off with its own configuration, whose ``[frozen]`` table
    keeps ``base_layers``, ports, pins, pin order and outline, and whose goals hold
    cells added, removed, resized and moved at 0.
