@@ -708,7 +708,7 @@ Worked without a fault: a read of LINK_STATUS sees all three bits from one updat
 since the read registers load on even edges and U(s) is odd. Hold into the new flop
 has three or more gate levels or a long wire. ``rst_fast_n`` clears the bit through
 its synchronous reset term, ``rst_half_n`` through LINK_CTRL within one step, and
-``rst_qtr_n`` leaves it. The three used flops add about 5 uW at full load and none
-while their leaf is gated. Unused spares have no clock and no load, so they form no
+``rst_qtr_n`` leaves it. The three used flops add about 5 uW of clock power by
+estimate, which the idle ratio of the ECO layout measures. Unused spares have no clock and no load, so they form no
 compare point and no crossing. The spare count and area are within 2% of the cells
 and of the cell area.
