@@ -101,7 +101,8 @@ ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database";
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
 ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-cell-leakage \
-  test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap test-spare-report && echo "reset simulation and own checks pass"
+  test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap test-spare-report \
+  test-route-diff test-route-check && echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -123,6 +124,7 @@ ci:
 -include flow/clock.mk
 -include handoff/handoff.mk
 -include tests/tests.mk
+-include eco/route.mk
 
 # sign-off: the command on the final layout, then the project's own scripts, each
 # part after the other. Every part runs; the target fails if any part failed or did
