@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/equiv.mk
+include tools/eco.mk
 
 .PHONY: all synth floorplan place cts route final gds early ci
 all: final
@@ -125,12 +126,18 @@ ci:
 -include handoff/handoff.mk
 -include tests/tests.mk
 -include eco/route.mk
+-include eco/eco.mk
 
-# sign-off: the command on the final layout, then the project's own scripts, each
-# part after the other. Every part runs; the target fails if any part failed or did
-# not report. The command compares its figures with the committed runs/signoff.csv,
-# which only signoff-record writes. SIGNOFF_ARGS = --release holds it to the release bars.
-signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio hold-count spare-report
+# sign-off: the command on the final layout, then the project's own scripts, for
+# release 1.3 and for the release 1.4 ECO on its database, as two lanes with each
+# part after the other within its lane. A whole sign-off run takes about 34 GB, so
+# the lanes run one after the other unless SIGNOFF_LANES_AT_ONCE allows two.
+# Every part runs; the target fails if any part failed or did not report. The
+# command compares its figures with the committed runs/signoff.csv, which only
+# signoff-record writes. SIGNOFF_ARGS = --release holds both to the release bars.
+signoff_lane_base = command scan-sim reset-x-sim slvt-share clock-report idle-ratio hold-count spare-report
+signoff_lane_eco = $(eco_signoff_parts)
+SIGNOFF_LANES_AT_ONCE ?= 1
 SIGNOFF_ARGS ?=
 signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
@@ -143,17 +150,24 @@ signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 signoff_hold-count = $(MAKE) --no-print-directory hold-count
 signoff_spare-report = $(MAKE) --no-print-directory spare-report
 
-.PHONY: signoff signoff-record
-signoff: final gds $(CELL_MODELS)
+.PHONY: signoff signoff-record signoff-lane-base signoff-lane-eco
+signoff: final gds eco $(CELL_MODELS)
 	@mkdir -p build/signoff
-	@rm -f build/signoff/summary.txt
-	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
-	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary.txt;) true
+	@rm -f build/signoff/summary*.txt
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES_AT_ONCE) signoff-lane-base signoff-lane-eco || true
+	@cat build/signoff/summary_base.txt build/signoff/summary_eco.txt > build/signoff/summary.txt
 	@cat build/signoff/summary.txt
-	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_parts))
+	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_lane_base) $(signoff_lane_eco))
 
-# after a change that moves the figures: the configuration writes its rows of
+signoff-lane-base signoff-lane-eco: signoff-lane-%:
+	@$(foreach part,$(signoff_lane_$*),start=$$(date +%s); \
+	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary_$*.txt;) true
+
+# after a change that moves the figures: both configurations write their rows of
 # runs/signoff.csv, which is then committed
 signoff-record: final gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
+
+signoff-record-eco: eco
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --record --out build/signoff/$(DESIGN)_eco

@@ -1,5 +1,3 @@
-include tools/eco.mk
-
 # metal-only route of the changed nets on a routed layout
 # ECO_DEF_IN holds the edited connectivity and ECO_NETS names the changed nets.
 ECO_BASE_DEF ?= $(BUILD)/final/$(DESIGN).def

@@ -45,8 +45,9 @@ def main():
     nets = differing(base, result, "NETS")
     old_nets = base.section("NETS")
     new_nets = result.section("NETS")
-    rewired = [name for name in nets if name in old_nets and name in new_nets
-               and old_nets[name].split()[1] != new_nets[name].split()[1]]
+    # a net that only the result has is new, and routed there
+    rewired = [name for name in nets if name in new_nets and
+               (name not in old_nets or old_nets[name].split()[1] != new_nets[name].split()[1])]
     reconnected = [name for name in nets if name not in old_nets or name not in new_nets
                    or old_nets[name].split()[0] != new_nets[name].split()[0]]
     print(f"nets differing: {len(nets)}, {len(rewired)} in wiring, {len(reconnected)} in pins or attributes")

@@ -1,0 +1,97 @@
+# release 1.4: metal-only change on the routed release 1.3 database
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_ORFS_WORK := $(PROJECT_ROOT)/$(ECO)/orfs
+ECO_RESULTS := $(ECO_ORFS_WORK)/results/asap7/$(DESIGN)/base
+# the release database; CI takes its routed stage, which differs only by fill
+ECO_BASE_STAGE ?= final
+ECO_BASE := $(BUILD)/$(ECO_BASE_STAGE)/$(DESIGN)
+
+.PHONY: eco-src eco-synth eco-map eco
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO)/synth/$(DESIGN).v
+eco-map: $(ECO)/edits.tcl
+eco: $(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).odb $(ECO)/final/$(DESIGN).gds $(ECO)/synth/$(DESIGN).v \
+  $(ECO)/dft/$(DESIGN).v
+
+# a copy of the release sources with the change applied
+eco_sources = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x/*.sv constraints/*.sdc)) \
+  eco/rtl.patch eco/bench.patch eco/tests.patch
+$(ECO_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(eco_sources) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb constraints $(ECO_SRC)/
+	cp -r tests/reset_x $(ECO_SRC)/tests/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/tests.patch
+	@touch $@
+
+# synthesis of the changed RTL, with the release's script and settings, for the
+# equivalence of the ECO netlist
+$(ECO)/synth/$(DESIGN).v: $(ECO_SRC)/applied $(SYNTH_SCRIPT) tools/tools.mk tools/eco.mk
+	@mkdir -p $(@D)
+	( $(ECO_SYNTH_RUN) ) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+
+# the change mapped onto free spares of the release database
+$(ECO)/edits.tcl: $(ECO_BASE).def eco/changes.txt eco/eco_map.py
+	@mkdir -p $(@D)
+	python3 eco/eco_map.py --def $(ECO_BASE).def --changes eco/changes.txt \
+	  --tcl $@.new --summary $(ECO)/patch.json --nets $(ECO)/nets.txt > $(ECO)/map.log || { cat $(ECO)/map.log; exit 1; }
+	@tail -1 $(ECO)/map.log
+	@mv $@.new $@
+
+# the edits on the release database, and the metal-only route of the changed nets
+$(ECO)/patched.def: $(ECO)/edits.tcl eco/eco_edit.tcl $(ECO_BASE).odb
+	ECO_BASE_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO)/edits.tcl ECO_NETS=$(ECO)/nets.txt \
+	  ECO_PATCHED_DEF=$@.new $(ECO_ROUTE_RUN) eco/eco_edit.tcl > $(ECO)/edit.log 2>&1 || { tail -20 $(ECO)/edit.log; exit 1; }
+	@grep "^eco edit" $(ECO)/edit.log
+	@mv $@.new $@
+
+$(ECO)/final/$(DESIGN).def: $(ECO)/patched.def eco/route_changed.tcl eco/splice_routes.py eco/route_check.tcl eco/route_diff.py
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory eco-route ECO_DEF_IN=$(ECO)/patched.def ECO_NETS=$(ECO)/nets.txt ECO_DEF_OUT=$@.new \
+	  ECO_BASE_DEF=$(ECO_BASE).def
+	@mv $@.new $@
+
+# a database of the ECO layout for the own scripts, and its GDS through the flow's merge
+$(ECO)/final/$(DESIGN).odb: $(ECO)/final/$(DESIGN).def eco/eco_db.tcl
+	ECO_DEF=$< ECO_DB=$@ $(ECO_ROUTE_RUN) eco/eco_db.tcl > $(@D)/db.log 2>&1 || { tail -20 $(@D)/db.log; exit 1; }
+
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).def
+	@mkdir -p $(ECO_RESULTS) $(ECO_ORFS_WORK)/logs/asap7/$(DESIGN)/base
+	cp $< $(ECO_RESULTS)/6_final.def
+	$(ORFS) WORK_HOME=$(ECO_ORFS_WORK) do-gds > $(ECO)/final/gds.log 2>&1 || { tail -30 $(ECO)/final/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_merged.gds $@
+
+# the ECO netlist, scan chains included, for the scan shift simulation
+$(ECO)/dft/$(DESIGN).v: $(ECO)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(DFT_WRITE_NETLIST) > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+
+# the changed nets alone differ from the release layout, and every cell is where it was
+.PHONY: eco-route-diff eco-layers
+eco-route-diff: $(ECO)/final/$(DESIGN).def
+	python3 eco/route_diff.py $(ECO_BASE).def $< $(BUILD)/eco_route/routed_nets.txt > $(ECO)/route_diff.log; \
+	  status=$$?; grep -v "^  " $(ECO)/route_diff.log; exit $$status
+
+# sign-off of the ECO: the command on its configuration, then the project's own scripts on its layout
+eco_signoff_parts = eco-command eco-route-diff eco-scan-sim eco-reset-x-sim eco-slvt-share eco-clock-report \
+  eco-idle-ratio eco-hold-count eco-spare-report
+signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco
+signoff_eco-route-diff = $(MAKE) --no-print-directory eco-route-diff
+signoff_eco-scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO)/dft/$(DESIGN).v
+signoff_eco-reset-x-sim = $(MAKE) --no-print-directory reset-x-sim RESET_X_RTL=$(ECO_SRC)/rtl \
+  RESET_X_FILES="$(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_FILES)) $(ECO_SRC)/tests/reset_x/reset_x_tb.sv"
+signoff_eco-slvt-share = $(MAKE) --no-print-directory slvt-share SLVT_DESIGN=$(ECO)/final/$(DESIGN).def
+signoff_eco-clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO)/final/$(DESIGN).def \
+  CLOCK_REPORT_DIR=$(ECO)/clock_report CLOCK_SPEF_slow=build/signoff/$(DESIGN)_eco/parasitics/SS.spef \
+  CLOCK_SPEF_typical=build/signoff/$(DESIGN)_eco/parasitics/TT.spef CLOCK_SPEF_fast=build/signoff/$(DESIGN)_eco/parasitics/FF.spef
+signoff_eco-idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio POWER_CONFIG=signoff/$(DESIGN)_eco.toml \
+  IDLE_FULL_REPORT=build/power_eco/full/report.json IDLE_IDLE_REPORT=build/power_eco/idle/report.json
+signoff_eco-hold-count = $(MAKE) --no-print-directory hold-count HOLD_DESIGN=$(ECO)/final/$(DESIGN).def
+signoff_eco-spare-report = $(MAKE) --no-print-directory spare-report SPARE_DESIGN=$(ECO)/final/$(DESIGN).def
