@@ -1,0 +1,504 @@
+--- a/tb/napier_tsq_tb.sv
++++ b/tb/napier_tsq_tb.sv
+@@ -323,8 +323,10 @@
+   // whose frame carries it, and the setting (fixed, training, enable)
+   int link_written[NUM_LINKS] = '{0, 0, 0};
+   int link_first_step[NUM_LINKS] = '{0, 0, 0};
+-  bit [2:0] link_new_setting[NUM_LINKS];
+-  bit [2:0] link_setting[NUM_LINKS][int];
++
++  // every LINK_CTRL setting since the last rst_fast_n, with the edge from which it holds
++  int ctrl_edge[NUM_LINKS][$];
++  bit [2:0] ctrl_value[NUM_LINKS][$];
+ 
+   // partners sending the fixed frame, from their step partner_train_step in training;
+   // a following partner starts in the first step of the block's next training write
+@@ -332,9 +334,15 @@
+   int partner_train_step[NUM_LINKS] = '{0, 0, 0};
+   bit partner_follows[NUM_LINKS] = '{0, 0, 0};
+ 
++  // a following partner also leaves training in the first step of the block's data mode
++  // write; a partner may lose the training frame of one step (see lost_frame)
++  int partner_data_step[NUM_LINKS] = '{NEVER, NEVER, NEVER};
++  int lost_step[NUM_LINKS] = '{-1, -1, -1};
++  int lost_kind[NUM_LINKS] = '{0, 0, 0};
++
+   // beats driven on link_rx, and the status values allowed after each hold (see status_predict)
+   bit [15:0] rx_ring[NUM_LINKS][8];
+-  bit [3:0] status_pred[NUM_LINKS][int];
++  bit [5:0] status_pred[NUM_LINKS][int];
+ 
+   // a data word moved at pkt_clk edge w, and its register takes the value at w + 4
+   function automatic void effect_moved(tsq_effect effect, int w);
+@@ -351,9 +359,12 @@
+         vector_effects.push_back(effect);
+         link_written[effect.index] = w + 4;
+         link_first_step[effect.index] = floor_div(w - 13, 4) + 1;
+-        link_new_setting[effect.index] = effect.value[2:0];
++        ctrl_edge[effect.index].push_back(w + 4);
++        ctrl_value[effect.index].push_back(effect.value[2:0]);
+         if (partner_follows[effect.index] && effect.value[1:0] == 2'b11)
+           partner_train_step[effect.index] = link_first_step[effect.index];
++        if (partner_follows[effect.index] && effect.value[1:0] == 2'b01)
++          partner_data_step[effect.index] = link_first_step[effect.index];
+       end
+       EFFECT_GROUP_POS: vector_effects.push_back(effect);
+       EFFECT_CAP_LANE: lane_effects.push_back(effect);
+@@ -437,10 +448,29 @@
+   localparam int P_DATA = 2;
+   localparam int P_PULSE = 3;
+ 
++  // a lost training frame: one bit flipped, no frame, the frame of the step before, or
++  // the training frame of the other kind
++  function automatic bit [63:0] lost_frame(int k, int s, bit [63:0] frame);
++    case (lost_kind[k])
++      0: frame[urange(0, 63)] ^= 1'b1;
++      1: frame = 0;
++      2: frame = training_frame(partner_fixed[k], s - 1);
++      default: frame = training_frame(!partner_fixed[k], s);
++    endcase
++    return frame;
++  endfunction
++
+   function automatic bit [63:0] partner_new_frame(int k, int s);
+     bit [63:0] frame;
+     case (partner_mode[k])
+-      P_TRAINING: frame = s >= partner_train_step[k] ? training_frame(partner_fixed[k], s) : 64'h0;
++      P_TRAINING: begin
++        frame = s >= partner_train_step[k] ? training_frame(partner_fixed[k], s) : 64'h0;
++        if (s >= partner_data_step[k])
++          for (int i = 0; i < 64; i++)
++            frame[i] = chance(partner_density);
++        else if (s == lost_step[k])
++          frame = lost_frame(k, s, frame);
++      end
+       P_DATA: begin
+         frame = 0;
+         for (int i = 0; i < 64; i++)
+@@ -547,8 +577,6 @@
+     step_record_t record;
+     while (frame_effects.size() > 0 && frame_effects[0].moved + 4 < 4 + 4 * s + 13)
+       model.apply_frame_link(frame_effects.pop_front());
+-    for (int k = 0; k < NUM_LINKS; k++)
+-      link_setting[k][s] = model.frame_setting(k);
+     if (!steps.exists(s))
+       return;
+     record = steps[s];
+@@ -757,6 +785,11 @@
+       edge_ns = $realtime - drive_ns;
+       if (edge_ns > half_change_ns && half_rises != NEVER)
+         half_rises++;
++      if (half_pin_low && half_rises == 4 && edge_count >= 0)
++        for (int k = 0; k < NUM_LINKS; k++) begin
++          ctrl_edge[k].push_back(edge_count);
++          ctrl_value[k].push_back(3'b000);
++        end
+       if (edge_ns > qtr_change_ns && qtr_half_rises != NEVER) begin
+         qtr_half_rises++;
+         if (qtr_half_rises == 3) begin
+@@ -982,7 +1015,8 @@
+     for (int k = 0; k < NUM_LINKS; k++) begin
+       partner_frame[k].delete();
+       observed_frame[k].delete();
+-      link_setting[k].delete();
++      ctrl_edge[k].delete();
++      ctrl_value[k].delete();
+       status_pred[k].delete();
+       link_written[k] = 0;
+       link_first_step[k] = 0;
+@@ -2118,8 +2152,8 @@
+ 
+     // a disabled link clears seen
+     for (int k = 0; k < NUM_LINKS; k++) begin
+-      read_reg(A_LINK_STATUS + 20'(k), data, 0);
+-      expect_equal($sformatf("LINK_STATUS%0d of a disabled link", k), data[1:0], 2'b00);
++      read_link_status(k, data);
++      expect_equal($sformatf("LINK_STATUS%0d of a disabled link", k), data[2:0], 3'b000);
+     end
+     unknown_begin();
+     link_latency = latency;
+@@ -2132,19 +2166,19 @@
+     end
+     wait_steps(8 + latency / 4);
+     for (int k = 0; k < NUM_LINKS; k++) begin
+-      read_reg(A_LINK_STATUS + 20'(k), data, 0);
+-      expect_equal($sformatf("LINK_STATUS%0d aligned at latency %0d", k, latency), data[1:0], 2'b11);
++      read_link_status(k, data);
++      expect_equal($sformatf("LINK_STATUS%0d aligned at latency %0d", k, latency), data[2:0], 3'b011);
+     end
+     if (check_misaligned) begin
+       partner_offset[1] = 1;
+       wait_steps(6);
+-      read_reg(A_LINK_STATUS + 20'(1), data, 0);
++      read_link_status(1, data);
+       expect_equal("aligned bit with a partner one cycle late", data[0], 0);
+-      read_reg(A_LINK_STATUS + 20'(0), data, 0);
++      read_link_status(0, data);
+       expect_equal("aligned bit of an aligned partner", data[0], 1);
+       partner_offset[1] = 0;
+       wait_steps(6);
+-      read_reg(A_LINK_STATUS + 20'(1), data, 0);
++      read_link_status(1, data);
+       expect_equal("aligned bit after the partner is back in step", data[0], 1);
+     end
+ 
+@@ -2161,7 +2195,7 @@
+ 
+     // in data mode aligned drops and seen is kept
+     for (int k = 0; k < NUM_LINKS; k++) begin
+-      read_reg(A_LINK_STATUS + 20'(k), data, 0);
++      read_link_status(k, data);
+       expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), data[1:0], 2'b10);
+     end
+     sequencers_go(0, 2);
+@@ -2997,9 +3031,9 @@
+     for (int k = 0; k < NUM_LINKS; k++)
+       set_link(k, 1, 1, k + 1);
+     wait_steps(10);
+-    read_reg(A_LINK_STATUS + 20'(2), data, 0);
++    read_link_status(2, data);
+     expect_equal("aligned bit with a partner released one cycle late", data[0], 0);
+-    read_reg(A_LINK_STATUS + 20'(0), data, 0);
++    read_link_status(0, data);
+     expect_equal("aligned bit of a partner released with the block", data[0], 1);
+     partner_offset[2] = 0;
+     fast_reset_with_access(16);
+@@ -3008,8 +3042,8 @@
+       set_link(k, 1, 1, k + 1);
+     wait_steps(10);
+     for (int k = 0; k < NUM_LINKS; k++) begin
+-      read_reg(A_LINK_STATUS + 20'(k), data, 0);
+-      expect_equal($sformatf("LINK_STATUS%0d after the group reset", k), data[1:0], 2'b11);
++      read_link_status(k, data);
++      expect_equal($sformatf("LINK_STATUS%0d after the group reset", k), data[2:0], 3'b011);
+     end
+   endtask
+ 
+@@ -3421,108 +3455,126 @@
+     test_mode = 0;
+   endtask
+ 
+-  // Alignment status for the update after each frame hold, from the beats driven on
+-  // link_rx. A hold whose update may come after a LINK_CTRL write, but whose step still
+-  // has the old frame setting, may be judged with either setting. Each entry holds the
+-  // values that aligned and seen may take: {seen 1, seen 0, aligned 1, aligned 0}.
++  // Alignment status for the update U(s) after each frame hold, from the beats driven on
++  // link_rx and the LINK_CTRL setting in effect before U(s). Each entry holds the values
++  // that each bit may take: {dropped 1, dropped 0, seen 1, seen 0, aligned 1, aligned 0}.
++  function automatic bit [2:0] ctrl_before(int k, int at);
++    bit [2:0] value;
++    value = 3'b000;
++    foreach (ctrl_edge[k][i])
++      if (ctrl_edge[k][i] < at)
++        value = ctrl_value[k][i];
++    return value;
++  endfunction
++
+   function automatic void status_predict();
+     int t;
+     int s;
++    int latency;
+     if (edge_count < 0)
+       return;
+     rx_ring[0][edge_count % 8] = link_rx0;
+     rx_ring[1][edge_count % 8] = link_rx1;
+     rx_ring[2][edge_count % 8] = link_rx2;
+-    t = edge_count - 23 - int'(model.group_latency);
++    latency = model.group_latency;
++    t = edge_count - 23 - latency;
+     if (t < 0 || t % 4 != 0)
+       return;
+     s = t / 4;
+     for (int k = 0; k < NUM_LINKS; k++) begin
+       bit [63:0] hold;
+-      bit [2:0] settings[2];
+-      bit [1:0] seen_before;
+-      bit [3:0] allowed;
++      bit [2:0] setting;
++      bit [5:0] earlier;
++      bit [5:0] allowed;
+       for (int b = 0; b < 4; b++)
+         hold[16*b +: 16] = rx_ring[k][(edge_count - 5 + b) % 8];
+-      settings[0] = link_setting[k].exists(s) ? link_setting[k][s] : 3'b000;
+-      settings[1] = settings[0];
+-      if (s < link_first_step[k] && edge_count + 4 >= link_written[k])
+-        settings[1] = link_new_setting[k];
+-      seen_before = status_pred[k].exists(s - 1) ? status_pred[k][s - 1][3:2] : 2'b01;
++      setting = ctrl_before(k, model.status_edge(s, latency));
++      earlier = status_pred[k].exists(s - 1) ? status_pred[k][s - 1] : 6'b010101;
+       allowed = 0;
+-      foreach (settings[i]) begin
+-        bit aligned;
+-        aligned = model.hold_aligned(settings[i], s, hold);
+-        allowed[aligned] = 1;
+-        for (int earlier = 0; earlier < 2; earlier++)
+-          if (seen_before[earlier])
+-            allowed[2 + (settings[i][0] && (aligned || earlier == 1))] = 1;
+-      end
++      for (int previous = 0; previous < 8; previous++)
++        if (earlier[previous[0]] && earlier[2 + previous[1]] && earlier[4 + previous[2]]) begin
++          bit [2:0] next;
++          next = model.status_next(setting, s, hold, 3'(previous));
++          allowed[next[0]] = 1;
++          allowed[2 + next[1]] = 1;
++          allowed[4 + next[2]] = 1;
++        end
+       status_pred[k][s] = allowed;
+     end
+   endfunction
+ 
+-  // LINK_STATUS of every link in one burst. A register read while it changes gives its
+-  // value in one clk_half cycle of the request, so each value must be one that the updates
+-  // between the header's edge and the response's edge allow.
++  // A register read while it changes gives its value in one clk_half cycle of the request,
++  // so a LINK_STATUS value must be one that an update U(s) before the response's last edge
++  // leaves, where U(s + 1) comes after the header's edge.
+   int status_reads = 0;
+   int status_header_edge = 0;
+   int status_response_edge = 0;
+ 
+-  task automatic read_status(output bit [1:0] value[NUM_LINKS]);
++  function automatic void status_judge(int k, bit [2:0] value, int first, int last);
++    int latency;
++    bit matched;
++    string choices;
++    latency = model.group_latency;
++    matched = 0;
++    choices = "";
++    for (int s = floor_div(first - 30 - latency, 4); s <= floor_div(last - 20 - latency, 4); s++)
++      if (model.status_edge(s, latency) < last && model.status_edge(s + 1, latency) > first) begin
++        bit [5:0] allowed;
++        allowed = status_pred[k].exists(s) ? status_pred[k][s] : 6'b010101;
++        matched |= allowed[value[0]] && allowed[2 + value[1]] && allowed[4 + value[2]];
++        choices = {choices, $sformatf(" %0d:%b", s, allowed)};
++      end
++    checks++;
++    if (!matched)
++      fail($sformatf("LINK_STATUS%0d dropped %b seen %b aligned %b, read from edge %0d to %0d, allowed for the holds of steps%s",
++                     k, value[2], value[1], value[0], first, last, choices));
++  endfunction
++
++  task automatic read_status(output bit [2:0] value[NUM_LINKS]);
+     bit [31:0] words[$];
+     bit [3:0] status;
+-    int latency;
+-    int low;
+-    int high;
+     read_words(A_LINK_STATUS, NUM_LINKS, words, status, 0);
+     status_header_edge = last_accept_edge;
+     status_response_edge = last_response_edge;
+-    value = '{2'b00, 2'b00, 2'b00};
++    value = '{3'b000, 3'b000, 3'b000};
+     if (status != ST_OK || words.size() != NUM_LINKS) begin
+       fail($sformatf("LINK_STATUS read: status %s, %0d words", status_name(status), words.size()));
+       return;
+     end
+     status_reads++;
+-    latency = model.group_latency;
+-    low = floor_div(status_header_edge - 27 - latency, 4);
+-    high = floor_div(status_response_edge - 24 - latency, 4);
+     for (int k = 0; k < NUM_LINKS; k++) begin
+-      bit matched;
+-      string choices;
+-      value[k] = words[k][1:0];
+-      expect_equal($sformatf("LINK_STATUS%0d unused bits", k), words[k][31:2], 0);
+-      matched = 0;
+-      choices = "";
+-      for (int s = low; s <= high; s++) begin
+-        bit [3:0] allowed;
+-        allowed = status_pred[k].exists(s) ? status_pred[k][s] : 4'b0101;
+-        matched |= allowed[value[k][0]] && allowed[2 + value[k][1]];
+-        choices = {choices, $sformatf(" %0d:%b", s, allowed)};
+-      end
+-      checks++;
+-      if (!matched)
+-        fail($sformatf("LINK_STATUS%0d seen %b aligned %b, read from edge %0d to %0d, allowed for the holds of steps%s",
+-                       k, value[k][1], value[k][0], status_header_edge, status_response_edge, choices));
++      value[k] = words[k][2:0];
++      expect_equal($sformatf("LINK_STATUS%0d unused bits", k), words[k][31:3], 0);
++      status_judge(k, value[k], status_header_edge, status_response_edge);
+     end
+   endtask
+ 
++  // one link's LINK_STATUS alone, judged in the same way
++  task automatic read_link_status(int k, output bit [31:0] data);
++    read_reg(A_LINK_STATUS + 20'(k), data, 0);
++    status_header_edge = last_accept_edge;
++    status_response_edge = last_response_edge;
++    expect_equal($sformatf("LINK_STATUS%0d unused bits", k), data[31:3], 0);
++    status_judge(k, data[2:0], status_header_edge, status_response_edge);
++  endtask
++
+   // What each link must show while LINK_STATUS is read over and over:
+-  // STATUS_NEVER: aligned and seen stay 0.
+-  // STATUS_KEEP: aligned and seen stay 1.
+-  // STATUS_TRAIN: aligned 0 in reads that end by edge zero_until, aligned and seen 1 in reads
+-  // that begin at the deadline or later, and aligned kept once it is 1.
++  // STATUS_NEVER: aligned, seen and dropped stay 0.
++  // STATUS_KEEP: aligned and seen stay 1, and dropped keeps keep_dropped.
++  // STATUS_TRAIN: aligned 0 in reads that end by edge zero_until, aligned and seen 1 and
++  // dropped 0 in reads that begin at the deadline or later, and aligned kept once it is 1.
+   localparam int STATUS_ANY = 0;
+   localparam int STATUS_NEVER = 1;
+   localparam int STATUS_KEEP = 2;
+   localparam int STATUS_TRAIN = 3;
+ 
+   int status_expect[NUM_LINKS];
++  bit keep_dropped[NUM_LINKS] = '{0, 0, 0};
+   int zero_until[NUM_LINKS];
+   int deadline[NUM_LINKS];
+ 
+   task automatic watch_status(int last_step, string what);
+-    bit [1:0] value[NUM_LINKS];
++    bit [2:0] value[NUM_LINKS];
+     bit trained[NUM_LINKS];
+     int after_deadline[NUM_LINKS];
+     int first_margin[NUM_LINKS];
+@@ -3538,14 +3590,14 @@
+         where = $sformatf("LINK_STATUS%0d, %s, read from edge %0d to %0d", k, what, status_header_edge,
+                           status_response_edge);
+         case (status_expect[k])
+-          STATUS_NEVER: expect_equal({where, ", must stay 0"}, value[k], 2'b00);
+-          STATUS_KEEP: expect_equal({where, ", must stay aligned"}, value[k], 2'b11);
++          STATUS_NEVER: expect_equal({where, ", must stay 0"}, value[k], 3'b000);
++          STATUS_KEEP: expect_equal({where, ", must stay aligned"}, value[k], {keep_dropped[k], 2'b11});
+           STATUS_TRAIN: begin
+             if (status_response_edge <= zero_until[k])
+               expect_equal($sformatf("%s, aligned before the first training frame is held at edge %0d", where,
+                                      zero_until[k]), value[k][0], 0);
+             if (status_header_edge >= deadline[k]) begin
+-              expect_equal($sformatf("%s, deadline edge %0d", where, deadline[k]), value[k], 2'b11);
++              expect_equal($sformatf("%s, deadline edge %0d", where, deadline[k]), value[k], 3'b011);
+               if (after_deadline[k] == 0)
+                 first_margin[k] = status_header_edge - deadline[k];
+               after_deadline[k]++;
+@@ -3578,6 +3630,9 @@
+       partner_fixed[k] = 0;
+       partner_follows[k] = 0;
+       partner_train_step[k] = 0;
++      partner_data_step[k] = NEVER;
++      lost_step[k] = -1;
++      keep_dropped[k] = 0;
+       status_expect[k] = STATUS_ANY;
+     end
+     link_latency = latency;
+@@ -3612,8 +3667,8 @@
+     partner_follows[k] = 0;
+   endtask
+ 
+-  task automatic check_status(int k, bit [1:0] wanted, string what);
+-    bit [1:0] value[NUM_LINKS];
++  task automatic check_status(int k, bit [2:0] wanted, string what);
++    bit [2:0] value[NUM_LINKS];
+     read_status(value);
+     expect_equal($sformatf("LINK_STATUS%0d %s", k, what), value[k], wanted);
+   endtask
+@@ -3622,7 +3677,7 @@
+     bit [31:0] data;
+     read_reg(A_ID, data);
+     expect_equal("ID block", data[31:8], 24'h54_5351);
+-    expect_equal("ID revision of release 1.1", data[7:0], 8'h02);
++    expect_equal("ID revision of release 1.4", data[7:0], 8'h03);
+   endtask
+ 
+   // fixed_frame leaves reset at 0, reads back, and is cleared by rst_half_n; the frames
+@@ -3750,7 +3805,7 @@
+     half_pulse(8);
+     wait_steps(16);
+     for (int k = 0; k < NUM_LINKS; k++)
+-      check_status(k, 2'b00, "after rst_half_n");
++      check_status(k, 3'b000, "after rst_half_n");
+     check_reg(A_GROUP_LATENCY);
+     links_off(latency);
+     train_all("after rst_half_n", 30);
+@@ -3769,7 +3824,7 @@
+       set_link_frame(k, 0, 0, 0, k + 1);
+     wait_steps(16);
+     for (int k = 0; k < NUM_LINKS; k++)
+-      check_status(k, 2'b00, "disabled after rst_qtr_n");
++      check_status(k, 3'b000, "disabled after rst_qtr_n");
+     train_all("after rst_qtr_n", 30);
+   endtask
+ 
+@@ -3824,7 +3879,7 @@
+   task automatic test_training_to_data();
+     int latency;
+     int positions[NUM_LINKS];
+-    bit [1:0] value[NUM_LINKS];
++    bit [2:0] value[NUM_LINKS];
+     int compared;
+     latency = urange(0, 31);
+     group_reset(latency);
+@@ -3844,7 +3899,7 @@
+     wait_steps(12);
+     read_status(value);
+     for (int k = 0; k < NUM_LINKS; k++)
+-      expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), value[k], 2'b10);
++      expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), value[k][1:0], 2'b10);
+ 
+     // vectors against the model, every sequencer on random programs
+     probe_on = 1;
+@@ -3879,7 +3934,7 @@
+     expect_equal("probe beat to east pins", probe_cycles, 16);
+     read_status(value);
+     for (int k = 0; k < NUM_LINKS; k++)
+-      expect_equal($sformatf("LINK_STATUS%0d after the data mode runs", k), value[k], 2'b10);
++      expect_equal($sformatf("LINK_STATUS%0d after the data mode runs", k), value[k][1:0], 2'b10);
+   endtask
+ 
+   // release 1.1 tests: one name, or several separated by commas, each after a group reset
+--- a/tb/tsq_model.sv
++++ b/tb/tsq_model.sv
+@@ -34,7 +34,7 @@
+   localparam bit [19:0] A_PROGRAM = 20'h04000;
+   localparam bit [19:0] A_CAPTURE_DATA = 20'h10000;
+ 
+-  localparam bit [31:0] ID_VALUE = 32'h5453_5102;
++  localparam bit [31:0] ID_VALUE = 32'h5453_5103;
+ 
+   // unit register offsets
+   localparam int U_CTRL = 0;
+@@ -377,19 +377,34 @@
+       return live ? local_value : 64'h0;
+     endfunction
+ 
+-    // The hold that loads at E(s) + 19 + L is compared with the training frame that the
+-    // partner sends in step s, by the receiver's own count, with the link settings of the
+-    // frame of step s.
+-    function bit hold_aligned(bit [2:0] setting, int s, bit [63:0] hold);
++    // LINK_STATUS {dropped, seen, aligned} after the update U(s), from the value before it,
++    // the hold of step s and the LINK_CTRL setting {fixed, training, enable} in effect
++    // before U(s). The receiver expects the training frame of step s by its own count.
++    function bit [2:0] status_next(bit [2:0] setting, int s, bit [63:0] hold, bit [2:0] previous);
+       bit enable;
+       bit training;
+       bit fixed;
++      bit match;
++      bit aligned;
++      bit seen;
++      bit dropped;
+       {fixed, training, enable} = setting;
+-      return enable && training && hold == training_frame(fixed, s);
+-    endfunction
+-
+-    function bit [2:0] frame_setting(int k);
+-      return {frame_link_fixed[k], frame_link_training[k], frame_link_enable[k]};
++      match = hold == training_frame(fixed, s);
++      aligned = enable && training && match;
++      seen = enable && (previous[1] || aligned);
++      dropped = enable && (previous[2] || previous[0] && training && !match);
++      return {dropped, seen, aligned};
++    endfunction
++
++    // the update edge U(s) for the group latency L
++    function int status_edge(int s, int latency);
++      int offset;
++      case (latency % 4)
++        1: offset = 22;
++        3: offset = 20;
++        default: offset = 21;
++      endcase
++      return 4 + 4 * s + offset + latency;
+     endfunction
+ 
+     function bit [255:0] vector(bit [63:0] local_value, bit live, bit [63:0] rx_frame [NUM_LINKS]);
