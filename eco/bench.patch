@@ -13,7 +13,7 @@
  
    // partners sending the fixed frame, from their step partner_train_step in training;
    // a following partner starts in the first step of the block's next training write
-@@ -332,9 +334,15 @@
+@@ -332,9 +334,18 @@
    int partner_train_step[NUM_LINKS] = '{0, 0, 0};
    bit partner_follows[NUM_LINKS] = '{0, 0, 0};
  
@@ -23,6 +23,9 @@
 +  int lost_step[NUM_LINKS] = '{-1, -1, -1};
 +  int lost_kind[NUM_LINKS] = '{0, 0, 0};
 +
++  // a partner that sends the other kind of training frame from step kind_step on
++  int kind_step[NUM_LINKS] = '{NEVER, NEVER, NEVER};
++
    // beats driven on link_rx, and the status values allowed after each hold (see status_predict)
    bit [15:0] rx_ring[NUM_LINKS][8];
 -  bit [3:0] status_pred[NUM_LINKS][int];
@@ -30,7 +33,7 @@
  
    // a data word moved at pkt_clk edge w, and its register takes the value at w + 4
    function automatic void effect_moved(tsq_effect effect, int w);
-@@ -351,9 +359,12 @@
+@@ -351,9 +362,12 @@
          vector_effects.push_back(effect);
          link_written[effect.index] = w + 4;
          link_first_step[effect.index] = floor_div(w - 13, 4) + 1;
@@ -44,7 +47,7 @@
        end
        EFFECT_GROUP_POS: vector_effects.push_back(effect);
        EFFECT_CAP_LANE: lane_effects.push_back(effect);
-@@ -437,10 +448,29 @@
+@@ -437,10 +451,29 @@
    localparam int P_DATA = 2;
    localparam int P_PULSE = 3;
  
@@ -65,7 +68,7 @@
      case (partner_mode[k])
 -      P_TRAINING: frame = s >= partner_train_step[k] ? training_frame(partner_fixed[k], s) : 64'h0;
 +      P_TRAINING: begin
-+        frame = s >= partner_train_step[k] ? training_frame(partner_fixed[k], s) : 64'h0;
++        frame = s >= partner_train_step[k] ? training_frame(partner_fixed[k] ^ (s >= kind_step[k]), s) : 64'h0;
 +        if (s >= partner_data_step[k])
 +          for (int i = 0; i < 64; i++)
 +            frame[i] = chance(partner_density);
@@ -75,7 +78,7 @@
        P_DATA: begin
          frame = 0;
          for (int i = 0; i < 64; i++)
-@@ -547,8 +577,6 @@
+@@ -547,8 +580,6 @@
      step_record_t record;
      while (frame_effects.size() > 0 && frame_effects[0].moved + 4 < 4 + 4 * s + 13)
        model.apply_frame_link(frame_effects.pop_front());
@@ -84,7 +87,7 @@
      if (!steps.exists(s))
        return;
      record = steps[s];
-@@ -757,6 +785,11 @@
+@@ -757,6 +788,11 @@
        edge_ns = $realtime - drive_ns;
        if (edge_ns > half_change_ns && half_rises != NEVER)
          half_rises++;
@@ -96,7 +99,7 @@
        if (edge_ns > qtr_change_ns && qtr_half_rises != NEVER) begin
          qtr_half_rises++;
          if (qtr_half_rises == 3) begin
-@@ -982,7 +1015,8 @@
+@@ -982,7 +1018,8 @@
      for (int k = 0; k < NUM_LINKS; k++) begin
        partner_frame[k].delete();
        observed_frame[k].delete();
@@ -106,7 +109,7 @@
        status_pred[k].delete();
        link_written[k] = 0;
        link_first_step[k] = 0;
-@@ -2118,8 +2152,8 @@
+@@ -2118,8 +2155,8 @@
  
      // a disabled link clears seen
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -117,7 +120,7 @@
      end
      unknown_begin();
      link_latency = latency;
-@@ -2132,19 +2166,19 @@
+@@ -2132,19 +2169,19 @@
      end
      wait_steps(8 + latency / 4);
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -142,7 +145,7 @@
        expect_equal("aligned bit after the partner is back in step", data[0], 1);
      end
  
-@@ -2161,7 +2195,7 @@
+@@ -2161,7 +2198,7 @@
  
      // in data mode aligned drops and seen is kept
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -151,7 +154,7 @@
        expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), data[1:0], 2'b10);
      end
      sequencers_go(0, 2);
-@@ -2997,9 +3031,9 @@
+@@ -2997,9 +3034,9 @@
      for (int k = 0; k < NUM_LINKS; k++)
        set_link(k, 1, 1, k + 1);
      wait_steps(10);
@@ -163,7 +166,7 @@
      expect_equal("aligned bit of a partner released with the block", data[0], 1);
      partner_offset[2] = 0;
      fast_reset_with_access(16);
-@@ -3008,8 +3042,8 @@
+@@ -3008,8 +3045,8 @@
        set_link(k, 1, 1, k + 1);
      wait_steps(10);
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -174,7 +177,7 @@
      end
    endtask
  
-@@ -3421,108 +3455,126 @@
+@@ -3421,108 +3458,126 @@
      test_mode = 0;
    endtask
  
@@ -354,7 +357,7 @@
      bit trained[NUM_LINKS];
      int after_deadline[NUM_LINKS];
      int first_margin[NUM_LINKS];
-@@ -3538,14 +3590,14 @@
+@@ -3538,14 +3593,14 @@
          where = $sformatf("LINK_STATUS%0d, %s, read from edge %0d to %0d", k, what, status_header_edge,
                            status_response_edge);
          case (status_expect[k])
@@ -372,17 +375,18 @@
                if (after_deadline[k] == 0)
                  first_margin[k] = status_header_edge - deadline[k];
                after_deadline[k]++;
-@@ -3578,6 +3630,9 @@
+@@ -3578,6 +3633,10 @@
        partner_fixed[k] = 0;
        partner_follows[k] = 0;
        partner_train_step[k] = 0;
 +      partner_data_step[k] = NEVER;
++      kind_step[k] = NEVER;
 +      lost_step[k] = -1;
 +      keep_dropped[k] = 0;
        status_expect[k] = STATUS_ANY;
      end
      link_latency = latency;
-@@ -3612,8 +3667,8 @@
+@@ -3612,8 +3671,8 @@
      partner_follows[k] = 0;
    endtask
  
@@ -393,7 +397,7 @@
      read_status(value);
      expect_equal($sformatf("LINK_STATUS%0d %s", k, what), value[k], wanted);
    endtask
-@@ -3622,7 +3677,7 @@
+@@ -3622,7 +3681,7 @@
      bit [31:0] data;
      read_reg(A_ID, data);
      expect_equal("ID block", data[31:8], 24'h54_5351);
@@ -402,7 +406,7 @@
    endtask
  
    // fixed_frame leaves reset at 0, reads back, and is cleared by rst_half_n; the frames
-@@ -3750,7 +3805,7 @@
+@@ -3750,7 +3809,7 @@
      half_pulse(8);
      wait_steps(16);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -411,7 +415,7 @@
      check_reg(A_GROUP_LATENCY);
      links_off(latency);
      train_all("after rst_half_n", 30);
-@@ -3769,7 +3824,7 @@
+@@ -3769,7 +3828,7 @@
        set_link_frame(k, 0, 0, 0, k + 1);
      wait_steps(16);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -420,7 +424,7 @@
      train_all("after rst_qtr_n", 30);
    endtask
  
-@@ -3824,7 +3879,7 @@
+@@ -3824,7 +3883,7 @@
    task automatic test_training_to_data();
      int latency;
      int positions[NUM_LINKS];
@@ -429,7 +433,7 @@
      int compared;
      latency = urange(0, 31);
      group_reset(latency);
-@@ -3844,7 +3899,7 @@
+@@ -3844,7 +3903,7 @@
      wait_steps(12);
      read_status(value);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -438,15 +442,399 @@
  
      // vectors against the model, every sequencer on random programs
      probe_on = 1;
-@@ -3879,7 +3934,7 @@
+@@ -3879,12 +3938,376 @@
      expect_equal("probe beat to east pins", probe_cycles, 16);
      read_status(value);
      for (int k = 0; k < NUM_LINKS; k++)
 -      expect_equal($sformatf("LINK_STATUS%0d after the data mode runs", k), value[k], 2'b10);
 +      expect_equal($sformatf("LINK_STATUS%0d after the data mode runs", k), value[k][1:0], 2'b10);
++  endtask
++
++  // release 1.4 tests: LINK_STATUS bit dropped and the exact update edge
++
++  task automatic wait_edge(int target);
++    while (edge_count < target) begin
++      @(posedge clk_fast);
++      #(drive_ns / 2.0);
++    end
++  endtask
++
++  // the partner of link k loses the training frame of a step that it has not begun to send
++  function automatic int lose_frame(int k, int kind, int ahead);
++    lost_kind[k] = kind;
++    lost_step[k] = current_step() + ahead;
++    return lost_step[k];
++  endfunction
++
++  // every link trained at latency L, link k with fixed frames where fixed[k] is set
++  task automatic train_links(int latency, bit fixed[NUM_LINKS]);
++    group_reset(latency);
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      partner_mode[k] = P_TRAINING;
++      partner_fixed[k] = fixed[k];
++    end
++    links_off(latency);
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      train_link(k, fixed[k], 0);
++      status_expect[k] = STATUS_TRAIN;
++    end
++    watch_status(current_step() + 10 + latency / 4, $sformatf("training at L %0d", latency));
++    for (int k = 0; k < NUM_LINKS; k++)
++      status_expect[k] = STATUS_ANY;
++  endtask
++
++  // reads judged against the updates until edge last
++  task automatic watch_until(int last);
++    bit [2:0] value[NUM_LINKS];
++    while (edge_count < last)
++      read_status(value);
++  endtask
++
++  task automatic expect_all(bit [2:0] wanted[NUM_LINKS], string what);
++    bit [2:0] value[NUM_LINKS];
++    read_status(value);
++    for (int k = 0; k < NUM_LINKS; k++)
++      expect_equal($sformatf("LINK_STATUS%0d %s", k, what), value[k], wanted[k]);
++  endtask
++
++  // link k in data mode; a following partner sends data from the same step
++  task automatic link_data(int k, bit fixed, bit follows);
++    partner_follows[k] = follows;
++    set_link_frame(k, 1, 0, fixed, k + 1);
++    partner_follows[k] = 0;
++  endtask
++
++  // a lost frame after alignment sets dropped, which stays through the return of aligned
++  // and into data mode
++  task automatic test_dropped_lost();
++    int latency;
++    bit fixed[NUM_LINKS];
++    int kinds[NUM_LINKS];
++    latency = urange(0, 31);
++    fixed = '{0, 0, 1};
++    kinds = '{2, 1, 0};
++    train_links(latency, fixed);
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      int lost;
++      bit [2:0] wanted[NUM_LINKS];
++      lost = lose_frame(k, kinds[k], 3);
++      watch_until(model.status_edge(lost + 2, latency));
++      for (int j = 0; j < NUM_LINKS; j++)
++        wanted[j] = j <= k ? 3'b111 : 3'b011;
++      expect_all(wanted, $sformatf("after the training frame of step %0d on link %0d was lost", lost, k));
++    end
++    for (int k = 0; k < NUM_LINKS; k++)
++      link_data(k, fixed[k], k != 1);
++    wait_steps(12 + latency / 4);
++    for (int k = 0; k < NUM_LINKS; k++)
++      partner_mode[k] = P_DATA;
++    watch_until(edge_count + 100);
++    expect_all('{3'b110, 3'b110, 3'b110}, "in data mode after a lost frame");
++  endtask
++
++  // dropped is cleared by a disable and by rst_fast_n; rst_half_n disables the link, and
++  // rst_qtr_n leaves the status as it is
++  task automatic test_dropped_clear();
++    int latency;
++    bit fixed[NUM_LINKS];
++    latency = urange(0, 31);
++    fixed = '{0, 1, 0};
++    train_links(latency, fixed);
++    for (int k = 0; k < NUM_LINKS; k++)
++      void'(lose_frame(k, k, 2 + k));
++    watch_until(model.status_edge(current_step() + 6, latency));
++    expect_all('{3'b111, 3'b111, 3'b111}, "after lost frames");
++
++    // disable, then training again: cleared, and not set by the new alignment
++    set_link_frame(0, 0, 1, 0, 1);
++    watch_until(link_written[0] + 24);
++    expect_all('{3'b000, 3'b111, 3'b111}, "after link 0 was disabled");
++    train_link(0, 0, 0);
++    watch_until(deadline[0] + 16);
++    expect_all('{3'b011, 3'b111, 3'b111}, "after link 0 trained again");
++
++    // rst_qtr_n alone
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      status_expect[k] = STATUS_KEEP;
++      keep_dropped[k] = k > 0;
++    end
++    fork
++      qtr_pulse(16);
++      watch_status(current_step() + 12, "through rst_qtr_n");
++    join
++    wait_steps(5);
++    model.qtr_in_reset = 0;
++    watch_status(current_step() + 6, "after rst_qtr_n");
++    for (int k = 0; k < NUM_LINKS; k++)
++      status_expect[k] = STATUS_ANY;
++
++    // rst_half_n alone clears LINK_CTRL, and a disabled link reads 0
++    half_pulse(8);
++    wait_steps(2);
++    expect_all('{3'b000, 3'b000, 3'b000}, "after rst_half_n");
++    for (int k = 0; k < NUM_LINKS; k++)
++      check_reg(A_LINK_CTRL + 20'(k));
++    links_off(latency);
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      train_link(k, fixed[k], 0);
++      status_expect[k] = STATUS_TRAIN;
++    end
++    watch_status(current_step() + 10 + latency / 4, "training after rst_half_n");
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      status_expect[k] = STATUS_ANY;
++      void'(lose_frame(k, 1, 2));
++    end
++    watch_until(model.status_edge(current_step() + 4, latency));
++    expect_all('{3'b111, 3'b111, 3'b111}, "after lost frames");
++
++    // rst_fast_n of the group
++    fast_reset(16);
++    wait_edge(12);
++    expect_all('{3'b000, 3'b000, 3'b000}, "in the first read after rst_fast_n");
++  endtask
++
++  // data mode, with the partner in training or following, and a disable: dropped stays 0
++  task automatic test_dropped_never();
++    int latency;
++    bit fixed[NUM_LINKS];
++    latency = urange(0, 31);
++    fixed = '{0, 1, 0};
++    train_links(latency, fixed);
++    link_data(0, fixed[0], 0);
++    link_data(1, fixed[1], 1);
++    partner_mode[2] = P_ZERO;
++    set_link_frame(2, 0, 1, fixed[2], 3);
++    watch_until(edge_count + 16 * 4 + 4 * latency);
++    expect_all('{3'b010, 3'b010, 3'b000}, "after data mode and a disable");
++    partner_mode[0] = P_DATA;
++    partner_mode[2] = P_DATA;
++    watch_until(edge_count + 100);
++    expect_all('{3'b010, 3'b010, 3'b000}, "with data frames in data mode");
++
++    // the disabled link trains again and a lost frame sets dropped there
++    partner_mode[2] = P_TRAINING;
++    train_link(2, fixed[2], 0);
++    wait_edge(deadline[2] + 8);
++    watch_until(model.status_edge(lose_frame(2, 0, 3) + 2, latency));
++    expect_all('{3'b010, 3'b010, 3'b111}, "after a lost frame on link 2");
++  endtask
++
++  // writes while aligned: fixed_frame changed sets dropped, partner changed does not
++  task automatic test_dropped_writes();
++    int latency;
++    bit fixed[NUM_LINKS];
++    latency = urange(0, 31);
++    fixed = '{0, 0, 1};
++    train_links(latency, fixed);
++    set_link_frame(0, 1, 1, 1, 1);
++    set_link_frame(2, 1, 1, 0, 3);
++    set_link_frame(1, 1, 1, 0, 3);
++    for (int k = 0; k < NUM_LINKS; k++) begin
++      status_expect[k] = k == 1 ? STATUS_KEEP : STATUS_ANY;
++      keep_dropped[k] = 0;
++    end
++    watch_status(current_step() + 12 + latency / 4, "after fixed_frame and partner writes");
++    expect_all('{3'b110, 3'b011, 3'b110}, "after fixed_frame and partner writes");
++    partner_fixed[0] = 1;
++    partner_fixed[2] = 0;
++    watch_until(edge_count + 48 + latency);
++    expect_all('{3'b111, 3'b011, 3'b111}, "with the partners on the new kind");
++
++    // Both ends change the kind: the partner from step s, this link from the write's edge A.
++    // dropped stays 0 only where U(s - 1) < A < U(s), the first update to expect the new
++    // kind being the one of the partner's first frame of that kind.
++    measure_delays(1);
++    begin
++      int kept;
++      int set;
++      kept = 0;
++      set = 0;
++      for (int offset = -6; offset <= 5; offset++) begin
++        int k;
++        int first;
++        bit kind;
++        bit [31:0] data;
++        bit keeps;
++        k = offset & 1 ? 2 : 0;
++        kind = partner_fixed[k];
++        set_link_frame(k, 0, 1, kind, k + 1);
++        wait_steps(2);
++        train_link(k, kind, 0);
++        wait_edge(deadline[k] + 8);
++        first = current_step() + 8;
++        kind_step[k] = first;
++        wait_edge(model.status_edge(first, latency) - 2 + offset - write_delay);
++        set_link_frame(k, 1, 1, !kind, k + 1);
++        wait_edge(model.status_edge(first + 2, latency));
++        partner_fixed[k] = !kind;
++        kind_step[k] = NEVER;
++        keeps = model.status_edge(first - 1, latency) < link_written[k] && link_written[k] < model.status_edge(first, latency);
++        kept += keeps;
++        set += !keeps;
++        read_link_status(k, data);
++        expect_equal($sformatf("LINK_STATUS%0d after fixed_frame %b from edge %0d, the partner's from step %0d", k, !kind,
++                               link_written[k], first), data[2:0], {!keeps, 2'b11});
++      end
++      checks++;
++      if (kept == 0 || set == 0)
++        fail($sformatf("fixed_frame changes by both ends: %0d kept dropped 0 and %0d set it, expected both", kept, set));
++    end
++  endtask
++
++  // LINK_CTRL write edge A against the update U(s) of a lost frame: a switch to data mode
++  // with A < U(s) keeps dropped 0, one with A > U(s) lets U(s) set it. Writes are swept over
++  // the edges around U(s), and must land at U(s) - 1 and U(s) + 1 for each L mod 4.
++  int write_delay = 0;
++  int read_delay = 0;
++
++  task automatic measure_delays(int k);
++    bit [2:0] value[NUM_LINKS];
++    int start;
++    start = edge_count + (edge_count % 2);
++    wait_edge(start);
++    set_link_frame(k, 0, 0, 0, k + 1);
++    write_delay = link_written[k] - start;
++    start = edge_count + 4 + (edge_count % 2);
++    wait_edge(start);
++    read_status(value);
++    read_delay = status_header_edge - start;
++    if (trace)
++      $display("trace %s: write edge A %0d and read header %0d edges after the request", now(), write_delay,
++               read_delay);
++  endtask
++
++  task automatic retrain(int k, int latency);
++    set_link_frame(k, 0, 0, 0, k + 1);
++    wait_steps(2);
++    train_link(k, 0, 0);
++    wait_edge(deadline[k] + 8);
++  endtask
++
++  task automatic test_status_edge();
++    int latencies[6];
++    latencies = '{0, 4, 5, 6, 7, urange(8, 31)};
++    foreach (latencies[i]) begin
++      int latency;
++      bit fixed[NUM_LINKS];
++      bit landed[2];
++      latency = latencies[i];
++      fixed = '{0, 0, 0};
++      train_links(latency, fixed);
++      measure_delays(0);
++      landed = '{0, 0};
++      for (int offset = -6; offset <= 6; offset++) begin
++        int k;
++        int lost;
++        int update;
++        bit [31:0] data;
++        k = (offset + 6) % NUM_LINKS;
++        retrain(k, latency);
++        lost = lose_frame(k, offset & 3, 8);
++        update = model.status_edge(lost, latency);
++        wait_edge(update + offset - write_delay);
++        link_data(k, 0, 0);
++        if (link_written[k] == update - 1)
++          landed[0] = 1;
++        if (link_written[k] == update + 1)
++          landed[1] = 1;
++        wait_edge(update + 12);
++        read_link_status(k, data);
++        expect_equal($sformatf("LINK_STATUS%0d after data mode from edge %0d, lost frame updated at %0d, L %0d", k,
++                               link_written[k], update, latency), data[2:0], {link_written[k] > update, 2'b10});
++      end
++      checks++;
++      if (!landed[0] || !landed[1])
++        fail($sformatf("L %0d: no LINK_CTRL write landed at U(s) - 1 (%b) or U(s) + 1 (%b)", latency, landed[0],
++                       landed[1]));
++    end
++  endtask
++
++  // Reads swept over the update that sets dropped: a read whose request ends before U(s)
++  // returns the old value, one whose header moves after U(s) the new, and one across U(s)
++  // either, whole. Each L mod 4 needs a read ending at U(s) - 1 and one starting at U(s) + 1.
++  task automatic test_status_read();
++    int latencies[6];
++    latencies = '{0, 4, 5, 6, 7, urange(8, 31)};
++    foreach (latencies[i]) begin
++      int latency;
++      bit fixed[NUM_LINKS];
++      bit landed[2];
++      int newest_old;
++      int oldest_new;
++      latency = latencies[i];
++      fixed = '{0, 0, 0};
++      train_links(latency, fixed);
++      measure_delays(0);
++      landed = '{0, 0};
++      newest_old = -NEVER;
++      oldest_new = NEVER;
++      retrain(0, latency);
++      for (int offset = -16; offset <= 8; offset++) begin
++        int k;
++        int lost;
++        int update;
++        bit [31:0] data;
++        bit [2:0] value;
++        k = (offset + 16) % NUM_LINKS;
++        retrain(k, latency);
++        lost = lose_frame(k, 1, 8);
++        update = model.status_edge(lost, latency);
++        wait_edge(update + offset - read_delay);
++        read_link_status(k, data);
++        value = data[2:0];
++        if (trace)
++          $display("trace %s: L %0d link %0d read from %0d to %0d, update at %0d: %b", now(), latency, k,
++                   status_header_edge, status_response_edge, update, value);
++        if (status_response_edge == update - 1)
++          landed[0] = 1;
++        if (status_header_edge == update + 1)
++          landed[1] = 1;
++        checks++;
++        if (status_header_edge > update && value != 3'b110 && !(value == 3'b111 && status_response_edge > update + 4))
++          fail($sformatf("LINK_STATUS%0d %b read from edge %0d, after the update at %0d", k, value,
++                         status_header_edge, update));
++        if (status_response_edge < update && value != 3'b011)
++          fail($sformatf("LINK_STATUS%0d %b read up to edge %0d, before the update at %0d", k, value,
++                         status_response_edge, update));
++        if (status_header_edge < update && status_response_edge > update) begin
++          if (value == 3'b011 && status_header_edge - update > newest_old)
++            newest_old = status_header_edge - update;
++          if (value == 3'b110 && status_header_edge - update < oldest_new)
++            oldest_new = status_header_edge - update;
++        end
++        wait_edge(update + 8);
++      end
++      checks++;
++      if (!landed[0] || !landed[1])
++        fail($sformatf("L %0d: no read ended at U(s) - 1 (%b) or began at U(s) + 1 (%b)", latency, landed[0],
++                       landed[1]));
++      $display("note %s: L %0d, reads across U(s) gave the old value with the header up to %0d edges after it, the new from %0d",
++               now(), latency, newest_old, oldest_new);
++    end
    endtask
  
-   // release 1.1 tests: one name, or several separated by commas, each after a group reset
+-  // release 1.1 tests: one name, or several separated by commas, each after a group reset
++  // release 1.1 and 1.4 tests: one name, or several separated by commas, each after a group reset
+   string eco_names[$] = '{"id", "link_ctrl", "wrong_latency", "late_partner", "right_latency", "reset_count",
+-                          "fixed_frame", "mixed_group", "training_to_data"};
++                          "fixed_frame", "mixed_group", "training_to_data", "dropped_lost", "dropped_clear",
++                          "dropped_never", "dropped_writes", "status_edge", "status_read"};
+ 
+   function automatic void eco_list(output string names[$], output bit valid);
+     int start;
+@@ -4079,6 +4502,12 @@
+           "fixed_frame": test_fixed_frame();
+           "mixed_group": test_mixed_group();
+           "training_to_data": test_training_to_data();
++          "dropped_lost": test_dropped_lost();
++          "dropped_clear": test_dropped_clear();
++          "dropped_never": test_dropped_never();
++          "dropped_writes": test_dropped_writes();
++          "status_edge": test_status_edge();
++          "status_read": test_status_read();
+           default: fail($sformatf("test %s has no task", names[i]));
+         endcase
+       end
 --- a/tb/tsq_model.sv
 +++ b/tb/tsq_model.sv
 @@ -34,7 +34,7 @@
