@@ -1,19 +1,28 @@
 --- a/tb/napier_tsq_tb.sv
 +++ b/tb/napier_tsq_tb.sv
-@@ -323,8 +323,10 @@
+@@ -323,8 +323,19 @@
    // whose frame carries it, and the setting (fixed, training, enable)
    int link_written[NUM_LINKS] = '{0, 0, 0};
    int link_first_step[NUM_LINKS] = '{0, 0, 0};
 -  bit [2:0] link_new_setting[NUM_LINKS];
 -  bit [2:0] link_setting[NUM_LINKS][int];
 +
-+  // every LINK_CTRL setting since the last rst_fast_n, with the edge from which it holds
-+  int ctrl_edge[NUM_LINKS][$];
-+  bit [2:0] ctrl_value[NUM_LINKS][$];
++  // Every LINK_CTRL setting since the last rst_fast_n: the link, the edge from which it
++  // holds, and the value. Flat queues, because Verilator replaces the element of a queue
++  // that is itself an array element instead of appending to it.
++  int ctrl_link[$];
++  int ctrl_edge[$];
++  bit [2:0] ctrl_value[$];
++
++  function automatic void ctrl_record(int k, int at, bit [2:0] value);
++    ctrl_link.push_back(k);
++    ctrl_edge.push_back(at);
++    ctrl_value.push_back(value);
++  endfunction
  
    // partners sending the fixed frame, from their step partner_train_step in training;
    // a following partner starts in the first step of the block's next training write
-@@ -332,9 +334,18 @@
+@@ -332,9 +343,18 @@
    int partner_train_step[NUM_LINKS] = '{0, 0, 0};
    bit partner_follows[NUM_LINKS] = '{0, 0, 0};
  
@@ -33,13 +42,12 @@
  
    // a data word moved at pkt_clk edge w, and its register takes the value at w + 4
    function automatic void effect_moved(tsq_effect effect, int w);
-@@ -351,9 +362,12 @@
+@@ -351,9 +371,11 @@
          vector_effects.push_back(effect);
          link_written[effect.index] = w + 4;
          link_first_step[effect.index] = floor_div(w - 13, 4) + 1;
 -        link_new_setting[effect.index] = effect.value[2:0];
-+        ctrl_edge[effect.index].push_back(w + 4);
-+        ctrl_value[effect.index].push_back(effect.value[2:0]);
++        ctrl_record(effect.index, w + 4, effect.value[2:0]);
          if (partner_follows[effect.index] && effect.value[1:0] == 2'b11)
            partner_train_step[effect.index] = link_first_step[effect.index];
 +        if (partner_follows[effect.index] && effect.value[1:0] == 2'b01)
@@ -47,15 +55,17 @@
        end
        EFFECT_GROUP_POS: vector_effects.push_back(effect);
        EFFECT_CAP_LANE: lane_effects.push_back(effect);
-@@ -437,10 +451,29 @@
+@@ -437,10 +459,31 @@
    localparam int P_DATA = 2;
    localparam int P_PULSE = 3;
  
 +  // a lost training frame: one bit flipped, no frame, the frame of the step before, or
 +  // the training frame of the other kind
 +  function automatic bit [63:0] lost_frame(int k, int s, bit [63:0] frame);
++    int flipped;
++    flipped = urange(0, 63);
 +    case (lost_kind[k])
-+      0: frame[urange(0, 63)] ^= 1'b1;
++      0: frame[flipped] = !frame[flipped];
 +      1: frame = 0;
 +      2: frame = training_frame(partner_fixed[k], s - 1);
 +      default: frame = training_frame(!partner_fixed[k], s);
@@ -78,7 +88,7 @@
        P_DATA: begin
          frame = 0;
          for (int i = 0; i < 64; i++)
-@@ -547,8 +580,6 @@
+@@ -547,8 +590,6 @@
      step_record_t record;
      while (frame_effects.size() > 0 && frame_effects[0].moved + 4 < 4 + 4 * s + 13)
        model.apply_frame_link(frame_effects.pop_front());
@@ -87,29 +97,35 @@
      if (!steps.exists(s))
        return;
      record = steps[s];
-@@ -757,6 +788,11 @@
+@@ -757,6 +798,9 @@
        edge_ns = $realtime - drive_ns;
        if (edge_ns > half_change_ns && half_rises != NEVER)
          half_rises++;
 +      if (half_pin_low && half_rises == 4 && edge_count >= 0)
-+        for (int k = 0; k < NUM_LINKS; k++) begin
-+          ctrl_edge[k].push_back(edge_count);
-+          ctrl_value[k].push_back(3'b000);
-+        end
++        for (int k = 0; k < NUM_LINKS; k++)
++          ctrl_record(k, edge_count, 3'b000);
        if (edge_ns > qtr_change_ns && qtr_half_rises != NEVER) begin
          qtr_half_rises++;
          if (qtr_half_rises == 3) begin
-@@ -982,7 +1018,8 @@
+@@ -982,7 +1026,6 @@
      for (int k = 0; k < NUM_LINKS; k++) begin
        partner_frame[k].delete();
        observed_frame[k].delete();
 -      link_setting[k].delete();
-+      ctrl_edge[k].delete();
-+      ctrl_value[k].delete();
        status_pred[k].delete();
        link_written[k] = 0;
        link_first_step[k] = 0;
-@@ -2118,8 +2155,8 @@
+@@ -991,6 +1034,9 @@
+     unknown_high.delete();
+     unknown_open = 0;
+     seq_tracking = 0;
++    ctrl_link.delete();
++    ctrl_edge.delete();
++    ctrl_value.delete();
+     effects_clear();
+   endfunction
+ 
+@@ -2118,8 +2164,8 @@
  
      // a disabled link clears seen
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -120,7 +136,7 @@
      end
      unknown_begin();
      link_latency = latency;
-@@ -2132,19 +2169,19 @@
+@@ -2132,19 +2178,19 @@
      end
      wait_steps(8 + latency / 4);
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -145,7 +161,7 @@
        expect_equal("aligned bit after the partner is back in step", data[0], 1);
      end
  
-@@ -2161,7 +2198,7 @@
+@@ -2161,7 +2207,7 @@
  
      // in data mode aligned drops and seen is kept
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -154,7 +170,7 @@
        expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), data[1:0], 2'b10);
      end
      sequencers_go(0, 2);
-@@ -2997,9 +3034,9 @@
+@@ -2997,9 +3043,9 @@
      for (int k = 0; k < NUM_LINKS; k++)
        set_link(k, 1, 1, k + 1);
      wait_steps(10);
@@ -166,7 +182,7 @@
      expect_equal("aligned bit of a partner released with the block", data[0], 1);
      partner_offset[2] = 0;
      fast_reset_with_access(16);
-@@ -3008,8 +3045,8 @@
+@@ -3008,8 +3054,8 @@
        set_link(k, 1, 1, k + 1);
      wait_steps(10);
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -177,7 +193,7 @@
      end
    endtask
  
-@@ -3421,108 +3458,126 @@
+@@ -3421,108 +3467,126 @@
      test_mode = 0;
    endtask
  
@@ -191,9 +207,9 @@
 +  function automatic bit [2:0] ctrl_before(int k, int at);
 +    bit [2:0] value;
 +    value = 3'b000;
-+    foreach (ctrl_edge[k][i])
-+      if (ctrl_edge[k][i] < at)
-+        value = ctrl_value[k][i];
++    for (int i = 0; i < ctrl_edge.size(); i++)
++      if (ctrl_link[i] == k && ctrl_edge[i] < at)
++        value = ctrl_value[i];
 +    return value;
 +  endfunction
 +
@@ -357,7 +373,7 @@
      bit trained[NUM_LINKS];
      int after_deadline[NUM_LINKS];
      int first_margin[NUM_LINKS];
-@@ -3538,14 +3593,14 @@
+@@ -3538,14 +3602,14 @@
          where = $sformatf("LINK_STATUS%0d, %s, read from edge %0d to %0d", k, what, status_header_edge,
                            status_response_edge);
          case (status_expect[k])
@@ -375,7 +391,7 @@
                if (after_deadline[k] == 0)
                  first_margin[k] = status_header_edge - deadline[k];
                after_deadline[k]++;
-@@ -3578,6 +3633,10 @@
+@@ -3578,6 +3642,10 @@
        partner_fixed[k] = 0;
        partner_follows[k] = 0;
        partner_train_step[k] = 0;
@@ -386,7 +402,7 @@
        status_expect[k] = STATUS_ANY;
      end
      link_latency = latency;
-@@ -3612,8 +3671,8 @@
+@@ -3612,8 +3680,8 @@
      partner_follows[k] = 0;
    endtask
  
@@ -397,7 +413,7 @@
      read_status(value);
      expect_equal($sformatf("LINK_STATUS%0d %s", k, what), value[k], wanted);
    endtask
-@@ -3622,7 +3681,7 @@
+@@ -3622,7 +3690,7 @@
      bit [31:0] data;
      read_reg(A_ID, data);
      expect_equal("ID block", data[31:8], 24'h54_5351);
@@ -406,7 +422,7 @@
    endtask
  
    // fixed_frame leaves reset at 0, reads back, and is cleared by rst_half_n; the frames
-@@ -3750,7 +3809,7 @@
+@@ -3750,7 +3818,7 @@
      half_pulse(8);
      wait_steps(16);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -415,7 +431,7 @@
      check_reg(A_GROUP_LATENCY);
      links_off(latency);
      train_all("after rst_half_n", 30);
-@@ -3769,7 +3828,7 @@
+@@ -3769,7 +3837,7 @@
        set_link_frame(k, 0, 0, 0, k + 1);
      wait_steps(16);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -424,7 +440,7 @@
      train_all("after rst_qtr_n", 30);
    endtask
  
-@@ -3824,7 +3883,7 @@
+@@ -3824,7 +3892,7 @@
    task automatic test_training_to_data();
      int latency;
      int positions[NUM_LINKS];
@@ -433,7 +449,7 @@
      int compared;
      latency = urange(0, 31);
      group_reset(latency);
-@@ -3844,7 +3903,7 @@
+@@ -3844,7 +3912,7 @@
      wait_steps(12);
      read_status(value);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -442,7 +458,7 @@
  
      // vectors against the model, every sequencer on random programs
      probe_on = 1;
-@@ -3879,12 +3938,376 @@
+@@ -3879,12 +3947,376 @@
      expect_equal("probe beat to east pins", probe_cycles, 16);
      read_status(value);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -646,9 +662,9 @@
 +    measure_delays(1);
 +    begin
 +      int kept;
-+      int set;
++      int marked;
 +      kept = 0;
-+      set = 0;
++      marked = 0;
 +      for (int offset = -6; offset <= 5; offset++) begin
 +        int k;
 +        int first;
@@ -670,14 +686,14 @@
 +        kind_step[k] = NEVER;
 +        keeps = model.status_edge(first - 1, latency) < link_written[k] && link_written[k] < model.status_edge(first, latency);
 +        kept += keeps;
-+        set += !keeps;
++        marked += !keeps;
 +        read_link_status(k, data);
 +        expect_equal($sformatf("LINK_STATUS%0d after fixed_frame %b from edge %0d, the partner's from step %0d", k, !kind,
 +                               link_written[k], first), data[2:0], {!keeps, 2'b11});
 +      end
 +      checks++;
-+      if (kept == 0 || set == 0)
-+        fail($sformatf("fixed_frame changes by both ends: %0d kept dropped 0 and %0d set it, expected both", kept, set));
++      if (kept == 0 || marked == 0)
++        fail($sformatf("fixed_frame changes by both ends: %0d kept dropped 0 and %0d set it, expected both", kept, marked));
 +    end
 +  endtask
 +
@@ -822,7 +838,7 @@
  
    function automatic void eco_list(output string names[$], output bit valid);
      int start;
-@@ -4079,6 +4502,12 @@
+@@ -4079,6 +4511,12 @@
            "fixed_frame": test_fixed_frame();
            "mixed_group": test_mixed_group();
            "training_to_data": test_training_to_data();
