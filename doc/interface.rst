@@ -1017,8 +1017,29 @@ what a request needs, in addition to the port itself being out of reset.
      - 0x10000, 8,192 words
      - all, read only
 
-Registers that are read while the logic behind them changes return the value of
-one clk_half cycle within the request.
+A READ of the global registers takes each word from its register at an edge R and
+returns the value that the register holds before R, so a value that the register
+takes at an edge before R is returned. For a header that moves at edge H, the words
+are taken at these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - word of the response
+     - taken at edge
+   * - first data word
+     - H + 6, before the response header is offered, whatever ``pkt_out_ready`` does
+   * - each later data word
+     - P + 4, where P is the edge from which ``pkt_out_valid`` offers the word before
+       it
+
+While ``pkt_out_ready`` stays 1, data word *i* (0 for the first) is therefore taken at
+H + 6 for *i* = 0 and at H + 8 + 6i for *i* ≥ 1. Back-pressure moves the later words
+but never the first, and an idle gap before the header or a request that follows the
+previous response back to back leaves these edges as they are. Other registers that
+are read while the logic behind them changes return the value of one clk_half cycle
+within the request.
 
 
 Write timing
