@@ -1,3 +1,4 @@
+made with diff -u of tb/ against its release 1.4 copy, labelled a/ and b/
 --- a/tb/napier_tsq_tb.sv
 +++ b/tb/napier_tsq_tb.sv
 @@ -323,8 +323,19 @@
@@ -125,7 +126,51 @@
      effects_clear();
    endfunction
  
-@@ -2118,8 +2164,8 @@
+@@ -1024,6 +1070,12 @@
+   int last_accept_edge = -1;
+   int last_response_edge = -1;
+ 
++  // edges from which the port offers each word of the response in progress (header
++  // first), and those of the last complete response
++  int offer_edges[$];
++  int last_offer_edges[$];
++  bit out_offered = 0;
++
+   initial begin
+     rx_current = new();
+     forever begin
+@@ -1050,8 +1102,11 @@
+       end
+       if (neg_out_valid && neg_out_ready) begin
+         words_out++;
+-        if (neg_out_last)
++        if (neg_out_last) begin
+           last_response_edge = edge_count;
++          last_offer_edges = offer_edges;
++          offer_edges.delete();
++        end
+         if (!rx_discard) begin
+           rx_current.add(neg_out_data, neg_out_last);
+           if (neg_out_last) begin
+@@ -1064,6 +1119,9 @@
+           end
+         end
+       end
++      if (pkt_out_valid === 1'b1 && (!out_offered || (neg_out_valid && neg_out_ready)))
++        offer_edges.push_back(edge_count);
++      out_offered = pkt_out_valid === 1'b1;
+       if (tx_words.size() > 0 && (hold_valid || !chance(tx_gap_percent))) begin
+         pkt_in_valid = 1;
+         pkt_in_data = tx_words[0];
+@@ -1086,6 +1144,7 @@
+     tx_effect.delete();
+     rx_done.delete();
+     rx_current = new();
++    offer_edges.delete();
+     submitted = 0;
+     received = 0;
+     pkt_in_valid = 0;
+@@ -2118,8 +2177,8 @@
  
      // a disabled link clears seen
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -136,7 +181,7 @@
      end
      unknown_begin();
      link_latency = latency;
-@@ -2132,19 +2178,19 @@
+@@ -2132,19 +2191,19 @@
      end
      wait_steps(8 + latency / 4);
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -161,7 +206,7 @@
        expect_equal("aligned bit after the partner is back in step", data[0], 1);
      end
  
-@@ -2161,7 +2207,7 @@
+@@ -2161,7 +2220,7 @@
  
      // in data mode aligned drops and seen is kept
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -170,7 +215,7 @@
        expect_equal($sformatf("LINK_STATUS%0d in data mode after training", k), data[1:0], 2'b10);
      end
      sequencers_go(0, 2);
-@@ -2997,9 +3043,9 @@
+@@ -2997,9 +3056,9 @@
      for (int k = 0; k < NUM_LINKS; k++)
        set_link(k, 1, 1, k + 1);
      wait_steps(10);
@@ -182,7 +227,7 @@
      expect_equal("aligned bit of a partner released with the block", data[0], 1);
      partner_offset[2] = 0;
      fast_reset_with_access(16);
-@@ -3008,8 +3054,8 @@
+@@ -3008,8 +3067,8 @@
        set_link(k, 1, 1, k + 1);
      wait_steps(10);
      for (int k = 0; k < NUM_LINKS; k++) begin
@@ -193,7 +238,7 @@
      end
    endtask
  
-@@ -3421,108 +3467,126 @@
+@@ -3421,108 +3480,126 @@
      test_mode = 0;
    endtask
  
@@ -269,32 +314,28 @@
 -  // LINK_STATUS of every link in one burst. A register read while it changes gives its
 -  // value in one clk_half cycle of the request, so each value must be one that the updates
 -  // between the header's edge and the response's edge allow.
-+  // A register read while it changes gives its value in one clk_half cycle of the request,
-+  // so a LINK_STATUS value must be one that an update U(s) before the response's last edge
-+  // leaves, where U(s + 1) comes after the header's edge.
++  // A read takes each LINK_STATUS word at one edge R, the header's edge + 6 for the first
++  // word and 4 edges after the word before it is offered for each later one, so the word
++  // must be a value that the last update U(s) < R leaves.
    int status_reads = 0;
    int status_header_edge = 0;
    int status_response_edge = 0;
++  int status_taken_edge = 0;
  
 -  task automatic read_status(output bit [1:0] value[NUM_LINKS]);
-+  function automatic void status_judge(int k, bit [2:0] value, int first, int last);
++  function automatic void status_judge(int k, bit [2:0] value, int taken);
 +    int latency;
-+    bit matched;
-+    string choices;
++    int s;
++    bit [5:0] allowed;
 +    latency = model.group_latency;
-+    matched = 0;
-+    choices = "";
-+    for (int s = floor_div(first - 30 - latency, 4); s <= floor_div(last - 20 - latency, 4); s++)
-+      if (model.status_edge(s, latency) < last && model.status_edge(s + 1, latency) > first) begin
-+        bit [5:0] allowed;
-+        allowed = status_pred[k].exists(s) ? status_pred[k][s] : 6'b010101;
-+        matched |= allowed[value[0]] && allowed[2 + value[1]] && allowed[4 + value[2]];
-+        choices = {choices, $sformatf(" %0d:%b", s, allowed)};
-+      end
++    s = floor_div(taken - 30 - latency, 4);
++    while (model.status_edge(s + 1, latency) < taken)
++      s++;
++    allowed = status_pred[k].exists(s) ? status_pred[k][s] : 6'b010101;
 +    checks++;
-+    if (!matched)
-+      fail($sformatf("LINK_STATUS%0d dropped %b seen %b aligned %b, read from edge %0d to %0d, allowed for the holds of steps%s",
-+                     k, value[2], value[1], value[0], first, last, choices));
++    if (!(allowed[value[0]] && allowed[2 + value[1]] && allowed[4 + value[2]]))
++      fail($sformatf("LINK_STATUS%0d dropped %b seen %b aligned %b, taken at edge %0d, allowed for the hold of step %0d (update at %0d): %b",
++                     k, value[2], value[1], value[0], taken, s, model.status_edge(s, latency), allowed));
 +  endfunction
 +
 +  task automatic read_status(output bit [2:0] value[NUM_LINKS]);
@@ -303,13 +344,18 @@
 -    int latency;
 -    int low;
 -    int high;
++    int offers[$];
      read_words(A_LINK_STATUS, NUM_LINKS, words, status, 0);
      status_header_edge = last_accept_edge;
      status_response_edge = last_response_edge;
 -    value = '{2'b00, 2'b00, 2'b00};
+-    if (status != ST_OK || words.size() != NUM_LINKS) begin
+-      fail($sformatf("LINK_STATUS read: status %s, %0d words", status_name(status), words.size()));
++    offers = last_offer_edges;
 +    value = '{3'b000, 3'b000, 3'b000};
-     if (status != ST_OK || words.size() != NUM_LINKS) begin
-       fail($sformatf("LINK_STATUS read: status %s, %0d words", status_name(status), words.size()));
++    if (status != ST_OK || words.size() != NUM_LINKS || offers.size() != NUM_LINKS + 1) begin
++      fail($sformatf("LINK_STATUS read: status %s, %0d words, %0d offers", status_name(status), words.size(),
++                     offers.size()));
        return;
      end
      status_reads++;
@@ -335,7 +381,7 @@
 -                       k, value[k][1], value[k][0], status_header_edge, status_response_edge, choices));
 +      value[k] = words[k][2:0];
 +      expect_equal($sformatf("LINK_STATUS%0d unused bits", k), words[k][31:3], 0);
-+      status_judge(k, value[k], status_header_edge, status_response_edge);
++      status_judge(k, value[k], k == 0 ? status_header_edge + 6 : offers[k] + 4);
      end
    endtask
  
@@ -344,8 +390,9 @@
 +    read_reg(A_LINK_STATUS + 20'(k), data, 0);
 +    status_header_edge = last_accept_edge;
 +    status_response_edge = last_response_edge;
++    status_taken_edge = status_header_edge + 6;
 +    expect_equal($sformatf("LINK_STATUS%0d unused bits", k), data[31:3], 0);
-+    status_judge(k, data[2:0], status_header_edge, status_response_edge);
++    status_judge(k, data[2:0], status_taken_edge);
 +  endtask
 +
    // What each link must show while LINK_STATUS is read over and over:
@@ -373,7 +420,7 @@
      bit trained[NUM_LINKS];
      int after_deadline[NUM_LINKS];
      int first_margin[NUM_LINKS];
-@@ -3538,14 +3602,14 @@
+@@ -3538,14 +3615,14 @@
          where = $sformatf("LINK_STATUS%0d, %s, read from edge %0d to %0d", k, what, status_header_edge,
                            status_response_edge);
          case (status_expect[k])
@@ -391,7 +438,7 @@
                if (after_deadline[k] == 0)
                  first_margin[k] = status_header_edge - deadline[k];
                after_deadline[k]++;
-@@ -3578,6 +3642,10 @@
+@@ -3578,6 +3655,10 @@
        partner_fixed[k] = 0;
        partner_follows[k] = 0;
        partner_train_step[k] = 0;
@@ -402,7 +449,7 @@
        status_expect[k] = STATUS_ANY;
      end
      link_latency = latency;
-@@ -3612,8 +3680,8 @@
+@@ -3612,8 +3693,8 @@
      partner_follows[k] = 0;
    endtask
  
@@ -413,7 +460,7 @@
      read_status(value);
      expect_equal($sformatf("LINK_STATUS%0d %s", k, what), value[k], wanted);
    endtask
-@@ -3622,7 +3690,7 @@
+@@ -3622,7 +3703,7 @@
      bit [31:0] data;
      read_reg(A_ID, data);
      expect_equal("ID block", data[31:8], 24'h54_5351);
@@ -422,7 +469,7 @@
    endtask
  
    // fixed_frame leaves reset at 0, reads back, and is cleared by rst_half_n; the frames
-@@ -3750,7 +3818,7 @@
+@@ -3750,7 +3831,7 @@
      half_pulse(8);
      wait_steps(16);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -431,7 +478,7 @@
      check_reg(A_GROUP_LATENCY);
      links_off(latency);
      train_all("after rst_half_n", 30);
-@@ -3769,7 +3837,7 @@
+@@ -3769,7 +3850,7 @@
        set_link_frame(k, 0, 0, 0, k + 1);
      wait_steps(16);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -440,7 +487,7 @@
      train_all("after rst_qtr_n", 30);
    endtask
  
-@@ -3824,7 +3892,7 @@
+@@ -3824,7 +3905,7 @@
    task automatic test_training_to_data();
      int latency;
      int positions[NUM_LINKS];
@@ -449,7 +496,7 @@
      int compared;
      latency = urange(0, 31);
      group_reset(latency);
-@@ -3844,7 +3912,7 @@
+@@ -3844,7 +3925,7 @@
      wait_steps(12);
      read_status(value);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -458,7 +505,7 @@
  
      // vectors against the model, every sequencer on random programs
      probe_on = 1;
-@@ -3879,12 +3947,376 @@
+@@ -3879,12 +3960,377 @@
      expect_equal("probe beat to east pins", probe_cycles, 16);
      read_status(value);
      for (int k = 0; k < NUM_LINKS; k++)
@@ -765,9 +812,9 @@
 +    end
 +  endtask
 +
-+  // Reads swept over the update that sets dropped: a read whose request ends before U(s)
-+  // returns the old value, one whose header moves after U(s) the new, and one across U(s)
-+  // either, whole. Each L mod 4 needs a read ending at U(s) - 1 and one starting at U(s) + 1.
++  // Reads swept over the update that sets dropped: a read taken at an edge R < U(s)
++  // returns the old value, one taken at R > U(s) the new, and the aligned of U(s + 1) once
++  // R > U(s + 1). Each L mod 4 needs reads taken at U(s) - 1 and at U(s) + 1.
 +  task automatic test_status_read();
 +    int latencies[6];
 +    latencies = '{0, 4, 5, 6, 7, urange(8, 31)};
@@ -789,8 +836,10 @@
 +        int k;
 +        int lost;
 +        int update;
++        int taken;
 +        bit [31:0] data;
 +        bit [2:0] value;
++        bit [2:0] wanted;
 +        k = (offset + 16) % NUM_LINKS;
 +        retrain(k, latency);
 +        lost = lose_frame(k, 1, 8);
@@ -798,33 +847,32 @@
 +        wait_edge(update + offset - read_delay);
 +        read_link_status(k, data);
 +        value = data[2:0];
++        taken = status_taken_edge;
 +        if (trace)
-+          $display("trace %s: L %0d link %0d read from %0d to %0d, update at %0d: %b", now(), latency, k,
-+                   status_header_edge, status_response_edge, update, value);
-+        if (status_response_edge == update - 1)
++          $display("trace %s: L %0d link %0d read from %0d to %0d, taken at %0d, update at %0d: %b", now(), latency,
++                   k, status_header_edge, status_response_edge, taken, update, value);
++        if (taken == update - 1)
 +          landed[0] = 1;
-+        if (status_header_edge == update + 1)
++        if (taken == update + 1)
 +          landed[1] = 1;
-+        checks++;
-+        if (status_header_edge > update && value != 3'b110 && !(value == 3'b111 && status_response_edge > update + 4))
-+          fail($sformatf("LINK_STATUS%0d %b read from edge %0d, after the update at %0d", k, value,
-+                         status_header_edge, update));
-+        if (status_response_edge < update && value != 3'b011)
-+          fail($sformatf("LINK_STATUS%0d %b read up to edge %0d, before the update at %0d", k, value,
-+                         status_response_edge, update));
-+        if (status_header_edge < update && status_response_edge > update) begin
-+          if (value == 3'b011 && status_header_edge - update > newest_old)
-+            newest_old = status_header_edge - update;
-+          if (value == 3'b110 && status_header_edge - update < oldest_new)
-+            oldest_new = status_header_edge - update;
-+        end
++        if (taken < update)
++          wanted = 3'b011;
++        else if (taken < model.status_edge(lost + 1, latency))
++          wanted = 3'b110;
++        else
++          wanted = 3'b111;
++        expect_equal($sformatf("LINK_STATUS%0d read from edge %0d, taken at %0d, update at %0d", k, status_header_edge,
++                               taken, update), value, wanted);
++        if (value == 3'b011 && taken - update > newest_old)
++          newest_old = taken - update;
++        if (value == 3'b110 && taken - update < oldest_new)
++          oldest_new = taken - update;
 +        wait_edge(update + 8);
 +      end
 +      checks++;
 +      if (!landed[0] || !landed[1])
-+        fail($sformatf("L %0d: no read ended at U(s) - 1 (%b) or began at U(s) + 1 (%b)", latency, landed[0],
-+                       landed[1]));
-+      $display("note %s: L %0d, reads across U(s) gave the old value with the header up to %0d edges after it, the new from %0d",
++        fail($sformatf("L %0d: no read taken at U(s) - 1 (%b) or at U(s) + 1 (%b)", latency, landed[0], landed[1]));
++      $display("note %s: L %0d, reads gave the old value when taken up to %0d edges after U(s), the new from %0d",
 +               now(), latency, newest_old, oldest_new);
 +    end
    endtask
@@ -838,7 +886,7 @@
  
    function automatic void eco_list(output string names[$], output bit valid);
      int start;
-@@ -4079,6 +4511,12 @@
+@@ -4079,6 +4525,12 @@
            "fixed_frame": test_fixed_frame();
            "mixed_group": test_mixed_group();
            "training_to_data": test_training_to_data();
