@@ -14,3 +14,7 @@ reset_x_random_start = $(SIM_EXE) sim $(RESET_X_FILES) --top reset_x_tb --seed $
 
 # one run of the testbench on the RTL, as a test and seed
 bench_sim = $(SIM_EXE) sim $(BENCH_FILES) --top napier_tsq_tb --seed 1 +test=$(1) +seed=$(2)
+
+# one run of a patched copy of the testbench on its RTL, as folder, test and seed
+bench_copy_sim = $(SIM_EXE) sim $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(1)/rtl/%,$(DESIGN_FILES)) \
+  $(1)/tb/tsq_model.sv $(1)/tb/napier_tsq_tb.sv --top napier_tsq_tb --seed 1 +test=$(2) +seed=$(3)
