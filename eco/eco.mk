@@ -7,7 +7,7 @@ ECO_RESULTS := $(ECO_ORFS_WORK)/results/asap7/$(DESIGN)/base
 ECO_BASE_STAGE ?= final
 ECO_BASE := $(BUILD)/$(ECO_BASE_STAGE)/$(DESIGN)
 
-.PHONY: eco-src eco-synth eco-map eco
+.PHONY: eco-src eco-synth eco-map eco test-eco-bench-status
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO)/synth/$(DESIGN).v
 eco-map: $(ECO)/edits.tcl
@@ -30,6 +30,18 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	patch -s -p1 -d $(ECO_SRC) < eco/bench.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/tests.patch
 	@touch $@
+
+# the testbench must fail a LINK_STATUS that shows each update one step late
+ECO_BENCH_CASE := $(ECO)/bench_case
+test-eco-bench-status: $(ECO_SRC)/applied $(CELL_MODELS)
+	@rm -rf $(ECO_BENCH_CASE) && mkdir -p $(ECO_BENCH_CASE) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_BENCH_CASE)/
+	@patch -s -p2 -d $(ECO_BENCH_CASE)/rtl < tests/cases/bench_status_late_step.patch
+	@$(call bench_copy_sim,$(ECO_BENCH_CASE),status_read,12) > $(ECO_BENCH_CASE)/case.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(ECO_BENCH_CASE)/case.log; then \
+	    tail -5 $(ECO_BENCH_CASE)/case.log; echo "testbench passed a LINK_STATUS one step late"; exit 1; fi
+	@grep -q "ERROR .*LINK_STATUS.*taken at" $(ECO_BENCH_CASE)/case.log || \
+	  { tail -20 $(ECO_BENCH_CASE)/case.log; echo "testbench failed for another reason"; exit 1; }
+	@echo "testbench fails on tests/cases/bench_status_late_step.patch, as expected"
 
 # synthesis of the changed RTL, with the release's script and settings, for the
 # equivalence of the ECO netlist
