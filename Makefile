@@ -103,7 +103,7 @@ ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-che
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
 ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-cell-leakage \
   test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap test-spare-report \
-  test-route-diff test-route-check test-eco-bench-status && echo "reset simulation and own checks pass"
+  test-route-diff test-route-check test-eco-bench-status test-layer-diff && echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \

@@ -86,16 +86,17 @@ $(ECO)/dft/$(DESIGN).v: $(ECO)/final/$(DESIGN).odb
 	DB_FILE=$< NETLIST_FILE=$@ $(DFT_WRITE_NETLIST) > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
 
 # the changed nets alone differ from the release layout, and every cell is where it was
-.PHONY: eco-route-diff eco-layers
+.PHONY: eco-route-diff eco-layers test-layer-diff
 eco-route-diff: $(ECO)/final/$(DESIGN).def
 	python3 eco/route_diff.py $(ECO_BASE).def $< $(BUILD)/eco_route/routed_nets.txt > $(ECO)/route_diff.log; \
 	  status=$$?; grep -v "^  " $(ECO)/route_diff.log; exit $$status
 
 # sign-off of the ECO: the command on its configuration, then the project's own scripts on its layout
-eco_signoff_parts = eco-command eco-route-diff eco-scan-sim eco-reset-x-sim eco-slvt-share eco-clock-report \
+eco_signoff_parts = eco-command eco-route-diff eco-layers eco-scan-sim eco-reset-x-sim eco-slvt-share eco-clock-report \
   eco-idle-ratio eco-hold-count eco-spare-report
 signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco
 signoff_eco-route-diff = $(MAKE) --no-print-directory eco-route-diff
+signoff_eco-layers = $(MAKE) --no-print-directory eco-layers
 signoff_eco-scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO)/dft/$(DESIGN).v
 signoff_eco-reset-x-sim = $(MAKE) --no-print-directory reset-x-sim RESET_X_RTL=$(ECO_SRC)/rtl \
   RESET_X_FILES="$(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_FILES)) $(ECO_SRC)/tests/reset_x/reset_x_tb.sv"
@@ -107,3 +108,26 @@ signoff_eco-idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio P
   IDLE_FULL_REPORT=build/power_eco/full/report.json IDLE_IDLE_REPORT=build/power_eco/idle/report.json
 signoff_eco-hold-count = $(MAKE) --no-print-directory hold-count HOLD_DESIGN=$(ECO)/final/$(DESIGN).def
 signoff_eco-spare-report = $(MAKE) --no-print-directory spare-report SPARE_DESIGN=$(ECO)/final/$(DESIGN).def
+
+# layers that differ between the release and the ECO GDS, which tell which masks change
+eco-layers: $(ECO)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds
+	python3 eco/layer_diff.py $(BUILD)/final/$(DESIGN).gds $< > $(ECO)/layers.log; status=$$?; cat $(ECO)/layers.log; exit $$status
+
+# a change on M2 and V1 must pass, one on the gate layer and a moved cell must fail
+LAYER_CASE := $(ECO)/layer_case
+test-layer-diff:
+	@mkdir -p $(LAYER_CASE)
+	@python3 tests/cases/layer_diff_case.py $(LAYER_CASE)
+	@python3 eco/layer_diff.py $(LAYER_CASE)/layer_base.gds $(LAYER_CASE)/layer_metal.gds > $(LAYER_CASE)/metal.log || \
+	  { cat $(LAYER_CASE)/metal.log; echo "layer comparison failed a change on M2 and V1"; exit 1; }
+	@grep -q "differing 2: M2 20/0, V1 21/0" $(LAYER_CASE)/metal.log || \
+	  { cat $(LAYER_CASE)/metal.log; echo "layer comparison missed M2 or V1"; exit 1; }
+	@if python3 eco/layer_diff.py $(LAYER_CASE)/layer_base.gds $(LAYER_CASE)/layer_gate.gds > $(LAYER_CASE)/gate.log; then \
+	  cat $(LAYER_CASE)/gate.log; echo "layer comparison passed a change on the gate layer"; exit 1; fi
+	@grep -q "^FAIL base layer 7/0 differs" $(LAYER_CASE)/gate.log || \
+	  { cat $(LAYER_CASE)/gate.log; echo "layer comparison failed the gate case for another reason"; exit 1; }
+	@if python3 eco/layer_diff.py $(LAYER_CASE)/layer_base.gds $(LAYER_CASE)/layer_moved.gds > $(LAYER_CASE)/moved.log; then \
+	  cat $(LAYER_CASE)/moved.log; echo "layer comparison passed a moved cell"; exit 1; fi
+	@grep -q "^FAIL placed cells differ" $(LAYER_CASE)/moved.log || \
+	  { cat $(LAYER_CASE)/moved.log; echo "layer comparison failed the moved cell for another reason"; exit 1; }
+	@echo "layer comparison fails on a gate-layer change and a moved cell, and passes a metal change"

@@ -37,23 +37,14 @@ def main():
     # the placed cells are compared as a list, the cells' own shapes cell by cell, and the
     # routing, which is the top cell's own shapes, layer by layer.
     # vias are placed as cells of their own, and belong to the routing
-    def placements(layout, top):
+    def placements(layout, top, vias):
         return sorted(f"{layout.cell(instance.cell_index).name} {instance.dcplx_trans}"
-                      for instance in top.each_inst() if not layout.cell(instance.cell_index).name.startswith("VIA_"))
-
-    def via_shapes(layout, top, key):
-        region = db.Region()
-        for instance in top.each_inst():
-            cell = layout.cell(instance.cell_index)
-            if cell.name.startswith("VIA_"):
-                index = layout.find_layer(db.LayerInfo(*key))
-                if index is not None:
-                    region.insert(db.Region(cell.begin_shapes_rec(index)).transformed(instance.cplx_trans))
-        return region
+                      for instance in top.each_inst()
+                      if layout.cell(instance.cell_index).name.startswith("VIA_") == vias)
 
     faults = []
-    before = placements(base, base_top)
-    after = placements(changed, changed_top)
+    before = placements(base, base_top, False)
+    after = placements(changed, changed_top, False)
     if before != after:
         faults.append(f"placed cells differ: {len(before)} in the base, {len(after)} after the change, "
                       f"{len(set(before) ^ set(after))} placements in one only")
@@ -80,9 +71,6 @@ def main():
     for key in sorted(base_layers.keys() | changed_layers.keys()):
         old = db.Region(base_top.shapes(base_layers[key])) if key in base_layers else db.Region()
         new = db.Region(changed_top.shapes(changed_layers[key])) if key in changed_layers else db.Region()
-        if key[0] in METAL:
-            old += via_shapes(base, base_top, key)
-            new += via_shapes(changed, changed_top, key)
         difference = old ^ new
         if difference.is_empty():
             continue
@@ -93,6 +81,21 @@ def main():
         if key[0] not in METAL:
             faults.append(f"base layer {key[0]}/{key[1]} differs by {area:.4f} um2")
     layers = base_layers.keys() | changed_layers.keys()
+
+    # a via cell VIA_VIAnm joins Mn and Mm through Vn
+    before = set(placements(base, base_top, True))
+    after = set(placements(changed, changed_top, True))
+    via_layers = {21: "VIA_VIA12", 25: "VIA_VIA23", 35: "VIA_VIA34", 45: "VIA_VIA45", 55: "VIA_VIA56",
+                  65: "VIA_VIA67", 75: "VIA_VIA78", 85: "VIA_VIA89"}
+    changed_vias = {placement.split()[0] for placement in before ^ after}
+    for layer, cell in via_layers.items():
+        count = sum(1 for placement in before ^ after if placement.split()[0].startswith(cell))
+        if count:
+            differing.append(((layer, 0), METAL[layer], 0.0))
+            print(f"layer {layer}/0 ({METAL[layer]}): {count} vias placed or removed")
+    unknown = {cell for cell in changed_vias if not any(cell.startswith(name) for name in via_layers.values())}
+    for cell in sorted(unknown):
+        faults.append(f"via cell {cell} changed, of no known layer")
     print(f"layers compared {len(layers)}, differing {len(differing)}: "
           + (", ".join(f"{name} {layer}/{datatype}" for (layer, datatype), name, _ in differing) or "none"))
     for fault in faults[:20]:
