@@ -85,14 +85,18 @@ early: $(BUILD)/place/$(DESIGN).def
 
 # continuous integration
 # Three lanes run side by side at pinned core counts: the bench with its mutants and
-# coverage (4 cores), the early constraint check on the placed design (3), and the flow
-# through routing with the checks of its results (8, then 6 for equivalence). Every
-# step runs, even after a failure, and prints one line. Its log is in build/ci/.
-ci_lane_function = lock function
+# coverage, then the release 1.4 bench on the patched sources (4 cores), the early
+# constraint check on the placed design (3), and the flow through routing with the
+# checks of its results and the release 1.4 ECO mapped and routed on that routed
+# database (8, then 6 for equivalence, 4 for the ECO). Every step runs, even after a
+# failure, and prints one line. Its log is in build/ci/.
+ci_lane_function = lock function eco-function
 ci_lane_early = early
-ci_lane_route = route floorplan route-check equiv own-checks handoff-cases
+ci_lane_route = route floorplan route-check equiv eco-route own-checks handoff-cases
 ci_lock = $(SIGNOFF) lock
 ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
+ci_eco-function = $(MAKE) --no-print-directory eco-src && \
+  $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench -j 4 --out build/ci/eco_function
 ci_place = $(MAKE) --no-print-directory -j1 place
 ci_early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def -j 3 --out build/ci/early
 ci_route = $(MAKE) --no-print-directory -j1 route
@@ -101,6 +105,7 @@ ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
+ci_eco-route = $(ci_routed); $(MAKE) --no-print-directory $(ECO)/final/$(DESIGN).def eco-route-diff ECO_BASE_STAGE=route
 ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-cell-leakage \
   test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap test-spare-report \
   test-route-diff test-route-check test-eco-bench-status test-layer-diff && echo "reset simulation and own checks pass"
