@@ -131,3 +131,9 @@ test-layer-diff:
 	@grep -q "^FAIL placed cells differ" $(LAYER_CASE)/moved.log || \
 	  { cat $(LAYER_CASE)/moved.log; echo "layer comparison failed the moved cell for another reason"; exit 1; }
 	@echo "layer comparison fails on a gate-layer change and a moved cell, and passes a metal change"
+
+# hand-off views of release 1.4, from the ECO database with its sign-off parasitics
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_CHECK=$(ECO)/handoff_check \
+	  HANDOFF_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics/SS.spef HANDOFF_LAYOUT_RUN="the release 1.4 ECO layout in $(ECO)/final"

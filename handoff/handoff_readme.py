@@ -12,7 +12,8 @@ DESCRIPTIONS = {
             "obstructions on the signal layers",
     "_physical.v": "netlist with fill, decap and tap cells and supply pins",
     ".v": "netlist without fill, decap and tap cells",
-    ".spef": "extracted parasitics, one set for both corners",
+    ".spef": "parasitics from the kit's only extraction rules, which have one RC corner; "
+             "sign-off times SS, TT and FF with this same file",
     "_SS.lib": "timing model at SS, 0.63 V, 100 C, functional mode",
     "_FF.lib": "timing model at FF, functional mode",
     "_shift_SS.lib": "timing model at SS, shift mode",
