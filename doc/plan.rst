@@ -1281,3 +1281,45 @@ resized or moved, fill included.
 6. The change is signed off with its own configuration, whose ``[frozen]`` table
    keeps ``base_layers``, ports, pins, pin order and outline, and whose goals hold
    cells added, removed, resized and moved at 0.
+
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the ``dropped`` bit of LINK_STATUS and reads ID revision 0x03
+(Napier-TSQ interface, sections Alignment status and Registers). The RTL, bench and
+reset-test changes are patches in ``eco/`` that the build applies to a copy, and the
+change itself is ``eco/changes.txt``: 53 gates and flops on spares over nets of the
+release 1.3 database, with two register data pins and three scan hops moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - part
+     - spares
+     - function
+   * - each link receiver
+     - 11 and a flop
+     - D = H | K & ~t at the status phase, with H = Q & (E | ~S) and
+       K = S & E & ``aligned`` & ``training``, so that the frame compare t, the
+       late signal that already ends the ``aligned`` path, passes one OAI21. E is
+       the enable with ``rst_fast_n`` folded in, as the ``seen`` register takes it.
+   * - read data bit 2
+     - 12
+     - the ``dropped`` bit of the link that cfg_addr[4:0] = 0x18 + k selects, on a
+       configuration read that loads the response register, ORed into the
+       register's data pin
+   * - read data bit 0
+     - 7
+     - 1 at cfg_addr[4:0] = 0 on such a read, which makes the revision 0x03
+
+The new flops take the leaf net of their link's ``aligned`` register, so they share
+its clock arrival and add one sink each to that leaf. Each joins a different chain of
+1,209 flops after the flop of that chain nearest to it (two exchange vector registers
+and a local select register), behind a spare HB1 delay cell, which leaves every
+chain at 1,210 flops or 1,209.
+
+The mapping takes, gate by gate, the free spare of its kind nearest to the centre of
+the cells that drive and load it, in four rounds. Its largest distance to that centre
+is 21.6 um. The 104 nets whose pins change are routed with every other net of the
+database held as it is, and the router moved no other net.
