@@ -109,7 +109,8 @@ def main():
             chains.append((find_cell(components, fields[1]), fields[2]))
         elif fields[0] in INPUTS:
             connections = dict(field.split("=", 1) for field in fields[2:])
-            gates.append({"kind": fields[0], "name": fields[1], "pins": connections, "line": number})
+            near = connections.pop("near", None)
+            gates.append({"kind": fields[0], "name": fields[1], "pins": connections, "near": near, "line": number})
         else:
             errors.append(f"line {number}: unknown statement {fields[0]}")
 
@@ -130,6 +131,11 @@ def main():
 
     for gate in gates:
         gate["nets"] = {pin: resolve(net) for pin, net in gate["pins"].items()}
+        if gate["near"]:
+            kind, net, cell = resolve(gate["near"])
+            gate["near_cell"] = cell if kind == "pin" else (driver_of(net) if kind == "base" else None)
+            if gate["near_cell"] is None:
+                errors.append(f"line {gate['line']}: near={gate['near']} names no base cell")
         expected = set(INPUTS[gate["kind"]]) | {OUTPUT.get(gate["kind"], "Y")}
         if set(gate["pins"]) != expected:
             errors.append(f"line {gate['line']}: {gate['kind']} takes pins {sorted(expected)}")
@@ -176,7 +182,10 @@ def main():
         taken = set()
         assignment = {}
         for gate in gates:
-            target = centre(gate, chosen) or centre(gate, assignment)
+            if gate["near"]:
+                target = components[gate["near_cell"]][1:]
+            else:
+                target = centre(gate, chosen) or centre(gate, assignment)
             if target is None:
                 raise SystemExit(f"FAIL line {gate['line']}: no placed cell to put {gate['name']} near")
             candidates = [(abs(x - target[0]) + abs(y - target[1]), name, (x, y))
@@ -187,6 +196,54 @@ def main():
             taken.add(name)
             assignment[gate["name"]] = (name, place, distance)
         chosen = assignment
+
+    # Then each gate without a place of its own moves to the free spare of its kind that
+    # gives its nets the least half-perimeter, over the places of the base cells and
+    # spares on them, until no move helps.
+    net_places = defaultdict(list)
+    for net, (_, connections) in nets.items():
+        for inst, pin in connections:
+            if inst in components:
+                net_places[net].append(components[inst][1:])
+    for cell, pin, net in rewires:
+        net_places[f"eco_{net}"].append(components[cell][1:])
+
+    def gate_nets(gate):
+        return [net for _, net, _ in gate["nets"].values()]
+
+    def half_perimeter(net, moved, place):
+        points = list(net_places.get(net, []))
+        for other in gates:
+            if net in gate_nets(other):
+                points.append(place if other is moved else chosen[other["name"]][1])
+        if len(points) < 2:
+            return 0.0
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    for _ in range(6):
+        moved_any = False
+        for gate in gates:
+            if gate["near"]:
+                continue
+            taken = {spare for spare, _, _ in chosen.values()}
+            current = chosen[gate["name"]]
+            best = (sum(half_perimeter(net, gate, current[1]) for net in gate_nets(gate)), current[0], current[1])
+            x0, y0 = current[1]
+            for name, (x, y) in free[gate["kind"]].items():
+                if name in taken or abs(x - x0) + abs(y - y0) > 40:
+                    continue
+                cost = sum(half_perimeter(net, gate, (x, y)) for net in gate_nets(gate))
+                if cost < best[0] - 0.5:
+                    best = (cost, name, (x, y))
+            if best[1] != current[0]:
+                target = centre(gate, chosen)
+                distance = abs(best[2][0] - target[0]) + abs(best[2][1] - target[1])
+                chosen[gate["name"]] = (best[1], best[2], distance)
+                moved_any = True
+        if not moved_any:
+            break
 
     # scan chain hop after a register: the first load of its output on the chain
     def chain_next(cell):

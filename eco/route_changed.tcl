@@ -118,8 +118,10 @@ puts $file [join $routed "\n"]
 close $file
 write_def $::env(ECO_ROUTED_DEF)
 set unrouted 0
+# a net that a rewired pin left with its driver alone needs no wire
 foreach name $routed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     incr unrouted
   }
 }

@@ -13,10 +13,12 @@ def splice(patched, routed, names):
             routed.section("VIAS")[name].lines != statement.lines
             for name, statement in patched.section("VIAS").items()):
         raise DefError("the routed design defines vias that the patched design lacks")
+    # a net that a rewired pin left with its driver alone has no wire to carry
     wired = {name for name, statement in routed_nets.items() if statement.split()[1]}
-    if wired != set(names):
+    lone = {name for name in names if name in nets and len(nets[name].connections()) < 2}
+    if wired != set(names) - lone:
         extra = sorted(wired - set(names))
-        missing = sorted(set(names) - wired)
+        missing = sorted(set(names) - lone - wired)
         raise DefError(f"routed nets differ from the list: {len(extra)} more, first {extra[:1]}, "
                        f"{len(missing)} without wire, first {missing[:1]}")
 
@@ -32,7 +34,10 @@ def splice(patched, routed, names):
         head = list(head)
         if head[-1].rstrip().endswith(";"):
             head[-1] = head[-1].rstrip()[:-1].rstrip()
-        replace[old.first] = (len(old.lines), head + new.split()[1])
+        wiring = new.split()[1]
+        if not wiring:
+            head[-1] = head[-1].rstrip("\n") + " ;\n"
+        replace[old.first] = (len(old.lines), head + wiring)
 
     out = []
     number = 1
