@@ -35,6 +35,7 @@ hb    l0_si  A=pin:u_exchange/vector[642]/QN Y=l0_si
 sdfh  l0_reg D=l0_d SI=l0_si SE=pin:g_link[0].u_link_rx/aligned_q/SE CLK=pin:g_link[0].u_link_rx/aligned_q/CLK QN=l0_qn
 chain_after u_exchange/vector[642] l0_qn
 inv   l0_q   A=l0_qn Y=l0_q
+buf   l0_qb  A=l0_q Y=l0_qb
 
 # link 1
 check _038604_ AND4
@@ -50,6 +51,7 @@ hb    l1_si  A=pin:u_exchange/vector[640]/QN Y=l1_si
 sdfh  l1_reg D=l1_d SI=l1_si SE=pin:g_link[1].u_link_rx/aligned_q/SE CLK=pin:g_link[1].u_link_rx/aligned_q/CLK QN=l1_qn
 chain_after u_exchange/vector[640] l1_qn
 inv   l1_q   A=l1_qn Y=l1_q
+buf   l1_qb  A=l1_q Y=l1_qb
 
 # link 2
 check _038602_ AND5
@@ -65,6 +67,7 @@ hb    l2_si  A=pin:u_local/local_bits[18]/QN Y=l2_si
 sdfh  l2_reg D=l2_d SI=l2_si SE=pin:g_link[2].u_link_rx/aligned_q/SE CLK=pin:g_link[2].u_link_rx/aligned_q/CLK QN=l2_qn
 chain_after u_local/local_bits[18] l2_qn
 inv   l2_q   A=l2_qn Y=l2_q
+buf   l2_qb  A=l2_q Y=l2_qb
 
 # the packet port's registers and decode, each tapped once beside its driver: h0 to h4
 # are ~cfg_addr[4:0], t0 to t2 ~target_q, ld the load of a read response, n the half
@@ -99,8 +102,8 @@ check _081029_ OA332
 nor2  r2_m0  A=r_a1 B=r_a0 Y=r2_m0
 nor2  r2_m1  A=r_a1 B=r_h0 Y=r2_m1
 nor2  r2_m2  A=r_h1 B=r_a0 Y=r2_m2
-ao22  r2_u   A1=r2_m0 A2=l0_q B1=r2_m1 B2=l1_q Y=r2_u
-aoi21 r2_nm  A1=r2_m2 A2=l2_q B=r2_u Y=r2_nm
+ao22  r2_u   A1=r2_m0 A2=l0_qb B1=r2_m1 B2=l1_qb Y=r2_u
+aoi21 r2_nm  A1=r2_m2 A2=l2_qb B=r2_u Y=r2_nm
 nand2 r2_a   A=r_a4 B=r_a3 Y=r2_a
 nor2  r2_k   A=r_j B=r2_a Y=r2_k
 nand2 r2_l   A=r2_k B=r_h2 Y=r2_l
@@ -110,7 +113,9 @@ rewire _140916_/B2 r2_d
 # read data bit 0: 1 at cfg_addr[4:0] = 0 on such a read, so that the revision reads 0x03
 check _081066_ AO33
 nor2  r0_p   A=r_a4 B=r_a3 Y=r0_p
-nand2 r0_v   A=r0_p B=r2_m0 Y=r0_v
+buf   r0_pb  A=r0_p Y=r0_pb
+nor2  r0_m0  A=r_a1 B=r_a0 Y=r0_m0
+nand2 r0_v   A=r0_pb B=r0_m0 Y=r0_v
 nor2  r0_y   A=r0_v B=r_a2 Y=r0_y
 inv   r0_ny  A=r0_y Y=r0_ny
 nor2  r0_x   A=r0_ny B=r_j Y=r0_x

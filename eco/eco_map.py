@@ -211,6 +211,13 @@ def main():
     def gate_nets(gate):
         return [net for _, net, _ in gate["nets"].values()]
 
+    # A new net that a small logic gate drives over a long wire misses the slew limit at
+    # SS, so its length past 25 um counts nine times; buffers may drive long wires.
+    weak = {}
+    for gate in gates:
+        kind, net, _ = gate["nets"][OUTPUT.get(gate["kind"], "Y")]
+        weak[net] = gate["kind"] not in ("buf", "hb", "sdfh")
+
     def half_perimeter(net, moved, place):
         points = list(net_places.get(net, []))
         for other in gates:
@@ -220,9 +227,12 @@ def main():
             return 0.0
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        if weak.get(net):
+            length += 8 * max(0.0, length - 25.0)
+        return length
 
-    for _ in range(6):
+    for _ in range(10):
         moved_any = False
         for gate in gates:
             if gate["near"]:
@@ -232,7 +242,7 @@ def main():
             best = (sum(half_perimeter(net, gate, current[1]) for net in gate_nets(gate)), current[0], current[1])
             x0, y0 = current[1]
             for name, (x, y) in free[gate["kind"]].items():
-                if name in taken or abs(x - x0) + abs(y - y0) > 40:
+                if name in taken or abs(x - x0) + abs(y - y0) > 60:
                     continue
                 cost = sum(half_perimeter(net, gate, (x, y)) for net in gate_nets(gate))
                 if cost < best[0] - 0.5:
