@@ -94,7 +94,9 @@ eco-route-diff: $(ECO)/final/$(DESIGN).def
 # sign-off of the ECO: the command on its configuration, then the project's own scripts on its layout
 eco_signoff_parts = eco-command eco-route-diff eco-layers eco-scan-sim eco-reset-x-sim eco-slvt-share eco-clock-report \
   eco-idle-ratio eco-hold-count eco-spare-report
-signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco
+# ECO_SIGNOFF_ARGS = --record lets a run write the ECO's rows of runs/signoff.csv
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+signoff_eco-command = $(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco
 signoff_eco-route-diff = $(MAKE) --no-print-directory eco-route-diff
 signoff_eco-layers = $(MAKE) --no-print-directory eco-layers
 signoff_eco-scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO)/dft/$(DESIGN).v
@@ -137,3 +139,24 @@ test-layer-diff:
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO)/final HANDOFF=$(ECO)/handoff HANDOFF_CHECK=$(ECO)/handoff_check \
 	  HANDOFF_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics/SS.spef HANDOFF_LAYOUT_RUN="the release 1.4 ECO layout in $(ECO)/final"
+
+# the ECO's own scripts alone, without the sign-off command, on its layout and the
+# parasitics of the last sign-off run of its configuration
+.PHONY: eco-checks
+eco-checks: eco $(CELL_MODELS)
+	@mkdir -p build/signoff
+	@rm -f build/signoff/summary_eco_checks.txt
+	@$(foreach part,$(filter-out eco-command,$(eco_signoff_parts)),start=$$(date +%s); \
+	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary_eco_checks.txt;) true
+	@cat build/signoff/summary_eco_checks.txt
+
+# the project's own equivalence of the ECO netlist with the changed RTL, guided by the
+# release synthesis, whose structure the ECO netlist keeps outside the change
+$(ECO)/final/$(DESIGN).v: $(ECO)/final/$(DESIGN).odb
+	DB_FILE=$< NETLIST_FILE=$@ $(PNR) tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/final/$(DESIGN).v $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO)/final/$(DESIGN).v EQUIV_DIR=$(ECO)/equiv \
+	  EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH=$(BUILD)/synth
