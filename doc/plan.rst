@@ -1288,38 +1288,55 @@ Release 1.4 change
 Release 1.4 adds the ``dropped`` bit of LINK_STATUS and reads ID revision 0x03
 (Napier-TSQ interface, sections Alignment status and Registers). The RTL, bench and
 reset-test changes are patches in ``eco/`` that the build applies to a copy, and the
-change itself is ``eco/changes.txt``: 53 gates and flops on spares over nets of the
-release 1.3 database, with two register data pins and three scan hops moved.
+change itself is ``eco/changes.txt``: 69 spare cells over nets of the release 1.3
+database, with two data pins of base cells and three scan hops moved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 30 14 56
 
    * - part
      - spares
      - function
+   * - status phase taps
+     - 2
+     - one buffer on S and one on its complement, shared by the receivers
    * - each link receiver
-     - 11 and a flop
+     - 9 or 10 and a flop
      - D = H | K & ~t at the status phase, with H = Q & (E | ~S) and
        K = S & E & ``aligned`` & ``training``, so that the frame compare t, the
-       late signal that already ends the ``aligned`` path, passes one OAI21. E is
-       the enable with ``rst_fast_n`` folded in, as the ``seen`` register takes it.
+       late signal that already ends the ``aligned`` path, passes one OAI21 beside
+       its driver. E is the enable with ``rst_fast_n`` folded in, as the ``seen``
+       register takes it. A buffer carries the bit to the read logic.
+   * - packet port taps
+     - 15
+     - one buffer on each of cfg_addr[4:0], target_q[2:0], the response load and the
+       half reset release, each beside its driver, and the address bits' complements
+   * - configuration read
+     - 3
+     - target 1 on a read that loads the response register
    * - read data bit 2
-     - 12
-     - the ``dropped`` bit of the link that cfg_addr[4:0] = 0x18 + k selects, on a
-       configuration read that loads the response register, ORed into the
-       register's data pin
+     - 9
+     - the ``dropped`` bit of the link that cfg_addr[4:0] = 0x18 + k selects, ORed
+       into the response register's read data term, in place of the inverter that
+       drove it
    * - read data bit 0
-     - 7
-     - 1 at cfg_addr[4:0] = 0 on such a read, which makes the revision 0x03
+     - 9
+     - 1 at cfg_addr[4:0] = 0 on such a read, ORed after the register's data term,
+       which makes the revision 0x03
 
-The new flops take the leaf net of their link's ``aligned`` register, so they share
-its clock arrival and add one sink each to that leaf. Each joins a different chain of
-1,209 flops after the flop of that chain nearest to it (two exchange vector registers
-and a local select register), behind a spare HB1 delay cell, which leaves every
-chain at 1,210 flops or 1,209.
+A base net on a path of little slack is tapped once, by a buffer on the free spare
+nearest to its driver, so that the change adds one short load to it. The new flops
+take the leaf net of their link's ``aligned`` register, so they share its clock
+arrival and add one sink each to that leaf. Each joins a different chain of 1,209
+flops after the flop of that chain nearest to it (two exchange vector registers and
+a local select register), behind a spare HB1 delay cell, which leaves every chain at
+1,210 flops or 1,209.
 
-The mapping takes, gate by gate, the free spare of its kind nearest to the centre of
-the cells that drive and load it, in four rounds. Its largest distance to that centre
-is 21.6 um. The 104 nets whose pins change are routed with every other net of the
-database held as it is, and the router moved no other net.
+The other gates take the free spare of their kind nearest to the centre of the cells
+that they connect, and then, in rounds, the spare that gives their nets the least
+half-perimeter, where a small gate's wire past 25 um counts nine times. The 123 nets
+whose pins change are routed with every other net of the database held as it is,
+and the router moved no other net. The first mapping, without the taps and with
+gates scattered over 50 um, missed setup at SS by 79.6 ps on bits of the response
+register that the change does not touch (run record Release 1.4 metal-only ECO).
