@@ -1242,7 +1242,9 @@ Sign-off treats the spares as follows.
    * - spare report
      - the project's own script reports the spares by kind and, for each kind, the
        largest distance from any register to the nearest free spare, and fails
-       over 40 um
+       over 40 um. After a metal-only change the bound holds over the spares as
+       placed, used ones too, and the report still gives the farthest free spare of
+       each kind, for the next change.
 
 Metal-only procedure
 ~~~~~~~~~~~~~~~~~~~~

@@ -109,7 +109,9 @@ signoff_eco-clock-report = $(MAKE) --no-print-directory clock-report CLOCK_DEF=$
 signoff_eco-idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio POWER_CONFIG=signoff/$(DESIGN)_eco.toml \
   IDLE_FULL_REPORT=build/power_eco/full/report.json IDLE_IDLE_REPORT=build/power_eco/idle/report.json
 signoff_eco-hold-count = $(MAKE) --no-print-directory hold-count HOLD_DESIGN=$(ECO)/final/$(DESIGN).def
-signoff_eco-spare-report = $(MAKE) --no-print-directory spare-report SPARE_DESIGN=$(ECO)/final/$(DESIGN).def
+# the change uses spares, so the bound holds over the spares as placed, and the report
+# gives the farthest free spare of each kind for the next change
+signoff_eco-spare-report = $(MAKE) --no-print-directory spare-report SPARE_DESIGN=$(ECO)/final/$(DESIGN).def SPARE_ARGS=--placed
 
 # layers that differ between the release and the ECO GDS, which tell which masks change
 eco-layers: $(ECO)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds

@@ -78,6 +78,8 @@ def main():
     parser.add_argument("design", help="placed or routed DEF")
     parser.add_argument("--table", required=True, help="flow script that holds the spare_kinds table")
     parser.add_argument("--bound", type=float, required=True, help="largest register-to-spare distance, um")
+    parser.add_argument("--placed", action="store_true",
+                        help="hold the bound over every spare as placed, used ones too, after a change")
     args = parser.parse_args()
 
     table, hold_master = spare_table(args.table)
@@ -117,7 +119,7 @@ def main():
         inputs = {pin: net for pin, net in pins.items() if pin not in OUTPUT_PINS}
         tie = f"spare_{cluster}_{unit}_low"
         if outputs:
-            used[kind].append(name)
+            used[kind].append((x, y))
         elif all(net == tie for net in inputs.values()):
             spares[kind].append((x, y))
         else:
@@ -142,24 +144,35 @@ def main():
         area += count * sizes.get(masters[kind], 0.0)
         if count != expected:
             errors.append(f"{kind}: {count} spares, the table gives {expected} for {len(clusters)} clusters")
-        if not spares[kind]:
+        if not spares[kind] and not args.placed:
             errors.append(f"{kind}: no free spare left")
             print(f"{kind:7s} {masters[kind]:22s} {count:6d} {len(used[kind]):5d} {0:5d} {'-':>11s}")
             continue
-        places = numpy.array(spares[kind])
-        farthest = 0.0
-        worst = "-"
-        for start in range(0, len(register_places), 4096):
-            chunk = register_places[start:start + 4096]
-            distance = (numpy.abs(chunk[:, None, 0] - places[None, :, 0])
-                        + numpy.abs(chunk[:, None, 1] - places[None, :, 1])).min(axis=1)
-            index = int(distance.argmax())
-            if distance[index] > farthest:
-                farthest = float(distance[index])
-                worst = registers[start + index][0]
-        print(f"{kind:7s} {masters[kind]:22s} {count:6d} {len(used[kind]):5d} {len(spares[kind]):5d} {farthest:11.1f}  {worst}")
+
+        def farthest_register(places):
+            farthest = 0.0
+            worst = "-"
+            for start in range(0, len(register_places), 4096):
+                chunk = register_places[start:start + 4096]
+                distance = (numpy.abs(chunk[:, None, 0] - places[None, :, 0])
+                            + numpy.abs(chunk[:, None, 1] - places[None, :, 1])).min(axis=1)
+                index = int(distance.argmax())
+                if distance[index] > farthest:
+                    farthest = float(distance[index])
+                    worst = registers[start + index][0]
+            return farthest, worst
+
+        free_far, free_worst = farthest_register(numpy.array(spares[kind])) if spares[kind] else (float("inf"), "-")
+        line = f"{kind:7s} {masters[kind]:22s} {count:6d} {len(used[kind]):5d} {len(spares[kind]):5d} {free_far:11.1f}  {free_worst}"
+        if args.placed:
+            farthest, worst = farthest_register(numpy.array(spares[kind] + used[kind]))
+            line += f"  (any spare {farthest:.1f} um)"
+        else:
+            farthest, worst = free_far, free_worst
+        print(line)
         if farthest > args.bound:
-            errors.append(f"{kind}: register {worst} is {farthest:.1f} um from the nearest free spare, over {args.bound:.1f} um")
+            which = "spare" if args.placed else "free spare"
+            errors.append(f"{kind}: register {worst} is {farthest:.1f} um from the nearest {which}, over {args.bound:.1f} um")
 
     cells = sum(1 for master, _, _ in components.values() if not PHYSICAL.match(master))
     cell_area = sum(sizes.get(master, 0.0) for master, _, _ in components.values()
@@ -173,7 +186,8 @@ def main():
         print(f"FAIL {error}")
     if errors:
         return 1
-    print(f"PASS spare cells: every kind within {args.bound:.1f} um of every register")
+    which = "spare" if args.placed else "free spare"
+    print(f"PASS spare cells: every register within {args.bound:.1f} um of a {which} of each kind")
     return 0
 
 

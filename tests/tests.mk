@@ -254,10 +254,12 @@ test-threshold-swap:
 # spare cells by kind, and the farthest register from a free spare of each kind
 SPARE_DESIGN ?= $(BUILD)/final/$(DESIGN).def
 SPARE_BOUND ?= 40
+# --placed holds the bound over the spares as placed, used ones too, after a change
+SPARE_ARGS ?=
 
 .PHONY: spare-report test-spare-report
 spare-report:
-	python3 flow/spare_report.py $(SPARE_DESIGN) --table flow/spare_cells.tcl --bound $(SPARE_BOUND)
+	python3 flow/spare_report.py $(SPARE_DESIGN) --table flow/spare_cells.tcl --bound $(SPARE_BOUND) $(SPARE_ARGS)
 
 # a register 50 um from its only cluster must fail the bound, and a cluster short of
 # one NAND2 must fail the count, with its used NOR2 counted as used
@@ -267,6 +269,8 @@ test-spare-report:
 	  cat $(BUILD)/spare_case.log; echo "spare report passed a register 50 um from every spare"; exit 1; fi
 	@test $$(grep -c "^FAIL .*: register reg_far is .* um from the nearest free spare, over 40.0 um" $(BUILD)/spare_case.log) -eq 13 || \
 	  { cat $(BUILD)/spare_case.log; echo "spare report missed a kind on tests/cases/spare_far.def"; exit 1; }
+	@if python3 flow/spare_report.py tests/cases/spare_far.def --table flow/spare_cells.tcl --bound 40 --placed > $(BUILD)/spare_case.log; then \
+	  cat $(BUILD)/spare_case.log; echo "spare report passed a register 50 um from every spare as placed"; exit 1; fi
 	@if python3 flow/spare_report.py tests/cases/spare_short.def --table flow/spare_cells.tcl --bound 40 > $(BUILD)/spare_case.log; then \
 	  cat $(BUILD)/spare_case.log; echo "spare report passed a cluster short of one spare"; exit 1; fi
 	@grep -q "^FAIL nand2: 1 spares, the table gives 2 for 1 clusters" $(BUILD)/spare_case.log && \
