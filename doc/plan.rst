@@ -1290,7 +1290,7 @@ Release 1.4 change
 Release 1.4 adds the ``dropped`` bit of LINK_STATUS and reads ID revision 0x03
 (Napier-TSQ interface, sections Alignment status and Registers). The RTL, bench and
 reset-test changes are patches in ``eco/`` that the build applies to a copy, and the
-change itself is ``eco/changes.txt``: 69 spare cells over nets of the release 1.3
+change itself is ``eco/changes.txt``: 70 spare cells over nets of the release 1.3
 database, with two data pins of base cells and three scan hops moved.
 
 .. list-table::

@@ -57,8 +57,9 @@ if {[catch {source $::env(HANDOFF_SDC)} message]} {
   exit 1
 }
 # Expected without a clock check: the forwarded clock ports, which are clock
-# sources, pins held by a tie cell, pins that a set_max_delay bounds, and the
-# gate enables that this session left open.
+# sources, pins held by a tie cell (the clock pins of unused spare flops among
+# them), pins that a set_max_delay bounds, and the gate enables that this session
+# left open. Each pin that a warning lists is judged on its own.
 with_output_to_variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -94,7 +95,8 @@ proc bounded {pin} {
 set expected_endpoints 0
 set surprising {}
 foreach line [split $setup "\n"] {
-  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || [string trim $line] eq ""} continue
+  if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)} $line]
+      || [string trim $line] eq ""} continue
   if {![regexp {^\s+(\S+)$} $line -> endpoint] || [string match "Warning:*" [string trim $line]]} {
     lappend surprising [string trim $line]
     continue
