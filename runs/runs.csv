@@ -41,3 +41,8 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 020-release-1.2,2026-12-25,4083a8e clean checkout (release-1.2),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 84 min (SIGNOFF PASS 29 with record); idle ratio 10.37% (2.024 of 19.522 mW estimate); hold buffers 4810; make handoff: every read-back but the shift SDC at SS (2.3 ps against 1 ps)
 021-release-1.2-handoff,2026-12-25,37a2111 clean checkout then e04e14d for the hand-off (release-1.2b),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 94 min with figures equal to release-1.2; make handoff of 37a2111 stopped on a stale netlist-check rule; make handoff of e04e14d in the same clone: every view clean and every read-back passing
 021-release-1.2-handoff,2026-12-25,e04e14d clean checkout (release-1.2c),release,55.3,0,9.4,0,0,15264.9,65.1,make signoff --release passes all 7 parts in 94 min and make -j 3 handoff writes every view clean with every read-back passing; layout and figures equal to release-1.2
+022-release-1.3-spares,2026-12-25,9372369 (working build),signoff,47.0,0,8.8,0,0,15351.4,65.2,72 clusters of spares placed in the clock-tree stage; SIGNOFF PASS 28 with record written; hold buffers 4948; SLVT 3.10%; spare report farthest 33.8 um
+022-release-1.3-spares,2026-12-26,1819205 clean checkout (release-1.3),release,47.0,0,8.8,0,0,15351.4,65.2,make signoff-lane-base --release: SIGNOFF PASS 29 with record 30 of 30; layout identical to the working build
+023-release-1.4-eco,2026-12-26,fdf5bf3 (first mapping),eco signoff,-79.6,-792.2,,0,0,15351.4,65.2,53 spares and 104 nets rerouted; frozen and equiv pass; 17 setup misses at SS on the response register through a tapped decode net; one slew miss
+023-release-1.4-eco,2026-12-26,9db7e9d (second mapping),eco slack,,0,,0,0,15351.4,65.2,taps beside their drivers: slack 36 of 36; four slew misses on long decode wires from NOR2xp33
+023-release-1.4-eco,2026-12-26,1819205 (third mapping),eco slack,41.5,0,9.8,0,0,15351.4,65.2,69 spares and 123 nets rerouted with every other net held: slack and electrical pass; own checks pass
