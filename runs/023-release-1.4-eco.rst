@@ -150,3 +150,33 @@ A release run may not write the record, and the ECO configuration had none to
 compare. The command ran again as ``make signoff-record-eco`` (``--record`` alone),
 and the clock report, which had found no parasitics, ran again with those of that
 run and passed in 950 s with the working build's figures.
+
+``make signoff-record-eco`` ran from 02:23 to 03:27 beside the base lane's own
+scripts, a hand-off and a CI rehearsal:
+
+::
+
+  PASS  frozen       5 of 5 items passed, 822 s
+  PASS  slack        36 of 36 items passed, 871 s
+  PASS  equiv        6 of 6 items passed, 1140 s
+  PASS  mutants      2 of 2 items passed, 3609 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   record       28 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS napier_tsq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+===========================================  ======================
+figure (run release-1.4)                     value
+===========================================  ======================
+cells added / removed / resized / moved      0 / 0 / 0 / 0
+nets rerouted                                123
+setup, func, SS / TT / FF                    +41.5 / +177.7 / +242.5 ps
+setup, shift, SS                             +526.0 ps
+hold, func FF / shift FF / SS                +9.8 / +9.0 / +30.0 ps
+static IR drop                               2.10%
+power, full-load window (estimate)           105.6 mW
+mutants, all / control                       100% / 90%
+lines / branches covered                     99.4% / 98.7%
+===========================================  ======================
+
+The ECO's rows of ``runs/signoff.csv`` come from this run. A run of the ECO
+configuration under ``--release``, which compares them, was not made in this work.
