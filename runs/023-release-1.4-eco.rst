@@ -179,4 +179,7 @@ lines / branches covered                     99.4% / 98.7%
 ===========================================  ======================
 
 The ECO's rows of ``runs/signoff.csv`` come from this run. A run of the ECO
-configuration under ``--release``, which compares them, was not made in this work.
+configuration under ``--release`` with those rows committed (commit c517da3) was
+started in the same clone at 03:28, and stopped unfinished at 03:40, after design,
+bench, macros, crossings and coverage had passed, to leave the machine to the
+hand-off views. No run under ``--release`` has compared the ECO's record yet.
