@@ -183,3 +183,9 @@ configuration under ``--release`` with those rows committed (commit c517da3) was
 started in the same clone at 03:28, and stopped unfinished at 03:40, after design,
 bench, macros, crossings and coverage had passed, to leave the machine to the
 hand-off views. No run under ``--release`` has compared the ECO's record yet.
+
+``make eco-handoff`` in the same clone at commit c517da3, from 03:28 to 04:01 beside
+the release 1.3 hand-off, wrote every view with a clean tree, and every read-back
+passed: LEF channels for 472 pins, the wrapper routed clean, the timing models within
+1.1 ps, the stand-alone constraints within 0.01 ps, the netlist at setup +41.5 ps and
+hold +30.0 ps (functional mode, SS) and +525.0 ps in shift, and the GDS.
