@@ -46,3 +46,5 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 023-release-1.4-eco,2026-12-26,fdf5bf3 (first mapping),eco signoff,-79.6,-792.2,,0,0,15351.4,65.2,53 spares and 104 nets rerouted; frozen and equiv pass; 17 setup misses at SS on the response register through a tapped decode net; one slew miss
 023-release-1.4-eco,2026-12-26,9db7e9d (second mapping),eco slack,,0,,0,0,15351.4,65.2,taps beside their drivers: slack 36 of 36; four slew misses on long decode wires from NOR2xp33
 023-release-1.4-eco,2026-12-26,1819205 (third mapping),eco slack,41.5,0,9.8,0,0,15351.4,65.2,69 spares and 123 nets rerouted with every other net held: slack and electrical pass; own checks pass
+023-release-1.4-eco,2026-12-26,9f9d89c clean clone of run release-1.3 (release-1.4),eco signoff --record,41.5,0,9.0,0,0,15351.4,65.2,SIGNOFF PASS 29 with frozen 5/5 and goals 9/9: cells added/removed/resized/moved 0/0/0/0; 123 nets rerouted; own scripts pass after the clock report ran again with this run's parasitics; record rows written
+023-release-1.4-eco,2026-12-26,c517da3 same clone,eco signoff --release,,,,,,,,started on the committed record and stopped unfinished after design bench macros crossings and coverage passed; hand-off views of 1.3 and 1.4 written clean with every read-back passing
