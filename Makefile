@@ -1,6 +1,5 @@
 include tools/tools.mk
 include tools/equiv.mk
-include tools/eco.mk
 
 .PHONY: all synth floorplan place cts route final gds early ci
 all: final
@@ -85,18 +84,15 @@ early: $(BUILD)/place/$(DESIGN).def
 
 # continuous integration
 # Three lanes run side by side at pinned core counts: the bench with its mutants and
-# coverage, then the release 1.4 bench on the patched sources (4 cores), the early
-# constraint check on the placed design (3), and the flow through routing with the
-# checks of its results and the release 1.4 ECO mapped and routed on that routed
-# database (8, then 6 for equivalence, 4 for the ECO). Every step runs, even after a
-# failure, and prints one line. Its log is in build/ci/.
-ci_lane_function = lock function eco-function
+# coverage (4 cores), the early constraint check on the placed design (3), and the
+# flow through routing with the checks of its results (8, then 6 for equivalence).
+# Every step runs, even after a failure, and prints one line. Its log is in build/ci/.
+ci_lane_function = lock function
 ci_lane_early = early
-ci_lane_route = route floorplan route-check equiv eco-route own-checks handoff-cases
+ci_lane_route = route floorplan route-check equiv own-checks handoff-cases
 ci_lock = $(SIGNOFF) lock
-ci_function = $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
-ci_eco-function = $(MAKE) --no-print-directory eco-src && \
-  $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench -j 4 --out build/ci/eco_function
+ci_function = $(MAKE) --no-print-directory bench-src && \
+  $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
 ci_place = $(MAKE) --no-print-directory -j1 place
 ci_early = $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def -j 3 --out build/ci/early
 ci_route = $(MAKE) --no-print-directory -j1 route
@@ -105,10 +101,9 @@ ci_floorplan = $(MAKE) --no-print-directory check-floorplan test-check-floorplan
 ci_routed = test -f $(BUILD)/route/$(DESIGN).odb || { echo "no routed database"; exit 1; }
 ci_route-check = $(ci_routed); $(MAKE) --no-print-directory check-route test-check-route
 ci_equiv = $(ci_routed); $(MAKE) --no-print-directory equiv
-ci_eco-route = $(ci_routed); $(MAKE) --no-print-directory $(ECO)/final/$(DESIGN).def eco-route-diff ECO_BASE_STAGE=route
-ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-slvt-share test-cell-leakage \
-  test-idle-ratio test-power-table test-crossing-table test-hold-count test-threshold-swap test-spare-report \
-  test-route-diff test-route-check test-eco-bench-status test-layer-diff && echo "reset simulation and own checks pass"
+ci_own-checks = $(MAKE) --no-print-directory reset-x-sim test-reset-x-sim test-bench-trig-clk test-bench-status \
+  test-slvt-share test-cell-leakage test-idle-ratio test-power-table test-crossing-table test-hold-count \
+  test-threshold-swap test-spare-report && echo "reset simulation and own checks pass"
 
 ci_step = start=$$(date +%s); \
   if ( $(ci_$(1)) ) > build/ci/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -130,19 +125,12 @@ ci:
 -include flow/clock.mk
 -include handoff/handoff.mk
 -include tests/tests.mk
--include eco/route.mk
--include eco/eco.mk
 
-# sign-off: the command on the final layout, then the project's own scripts, for
-# release 1.3 and for the release 1.4 ECO on its database, as two lanes with each
-# part after the other within its lane. A whole sign-off run takes about 34 GB, so
-# the lanes run one after the other unless SIGNOFF_LANES_AT_ONCE allows two.
-# Every part runs; the target fails if any part failed or did not report. The
-# command compares its figures with the committed runs/signoff.csv, which only
-# signoff-record writes. SIGNOFF_ARGS = --release holds both to the release bars.
-signoff_lane_base = command scan-sim reset-x-sim slvt-share clock-report idle-ratio hold-count spare-report
-signoff_lane_eco = $(eco_signoff_parts)
-SIGNOFF_LANES_AT_ONCE ?= 1
+# sign-off: the command on the final layout, then the project's own scripts, each part
+# after the other. Every part runs; the target fails if any part failed or did not
+# report. The command compares its figures with the committed runs/signoff.csv, which
+# only signoff-record writes. SIGNOFF_ARGS = --release holds it to the release bars.
+signoff_parts = command scan-sim reset-x-sim slvt-share clock-report idle-ratio hold-count spare-report
 SIGNOFF_ARGS ?=
 signoff_command = $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
 signoff_scan-sim = $(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final/$(DESIGN).odb
@@ -155,24 +143,16 @@ signoff_idle-ratio = $(MAKE) --no-print-directory power-windows idle-ratio
 signoff_hold-count = $(MAKE) --no-print-directory hold-count
 signoff_spare-report = $(MAKE) --no-print-directory spare-report
 
-.PHONY: signoff signoff-record signoff-lane-base signoff-lane-eco
-signoff: final gds eco $(CELL_MODELS)
+.PHONY: signoff signoff-record
+signoff: final gds bench-src $(CELL_MODELS)
 	@mkdir -p build/signoff
-	@rm -f build/signoff/summary*.txt
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES_AT_ONCE) signoff-lane-base signoff-lane-eco || true
-	@cat build/signoff/summary_base.txt build/signoff/summary_eco.txt > build/signoff/summary.txt
-	@cat build/signoff/summary.txt
-	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_lane_base) $(signoff_lane_eco))
-
-signoff-lane-base signoff-lane-eco: signoff-lane-%:
-	@$(foreach part,$(signoff_lane_$*),start=$$(date +%s); \
+	@rm -f build/signoff/summary.txt
+	@$(foreach part,$(signoff_parts),start=$$(date +%s); \
 	  if ( $(signoff_$(part)) ) > build/signoff/$(part).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary_$*.txt;) true
+	  echo "$$verdict $(part) ($$(( $$(date +%s) - start )) s): $$(tail -n 1 build/signoff/$(part).log)" >> build/signoff/summary.txt;) true
+	@cat build/signoff/summary.txt
+	@test $$(grep -c '^PASS' build/signoff/summary.txt) -eq $(words $(signoff_parts))
 
-# after a change that moves the figures: both configurations write their rows of
-# runs/signoff.csv, which is then committed
-signoff-record: final gds
+# after a change that moves the figures: the rows of runs/signoff.csv, which are then committed
+signoff-record: final gds bench-src
 	$(SIGNOFF) run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
-
-signoff-record-eco: eco
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --record --out build/signoff/$(DESIGN)_eco

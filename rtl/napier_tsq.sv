@@ -208,7 +208,7 @@ module napier_tsq
   logic [LINKS-1:0]             link_training;
   logic [LINKS-1:0]             link_fixed_frame;
   logic [LINKS-1:0][1:0]        link_position;
-  logic [LINKS-1:0][1:0]        link_status;
+  logic [LINKS-1:0][2:0]        link_status;
   logic [LINKS-1:0][15:0]       link_rx;
   logic [LINKS-1:0][15:0]       link_tx;
   logic [LINKS-1:0][LOCAL_WIDTH-1:0] rx_frame;

@@ -24,7 +24,7 @@ module tsq_config_regs
   output logic [LINKS-1:0]            link_training,
   output logic [LINKS-1:0]            link_fixed_frame,
   output logic [LINKS-1:0][1:0]       link_position,
-  input  logic [LINKS-1:0][1:0]       link_status
+  input  logic [LINKS-1:0][2:0]       link_status
 );
 
   // writes
@@ -93,7 +93,7 @@ module tsq_config_regs
             cfg_rdata[5:4] = link_position[k];
           end
           if (cfg_addr == ADDRESS_LINK_STATUS[4:0] + 5'(k)) begin
-            cfg_rdata[1:0] = link_status[k];
+            cfg_rdata[2:0] = link_status[k];
           end
         end
       end

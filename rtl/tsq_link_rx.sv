@@ -12,7 +12,7 @@ module tsq_link_rx (
   input  logic [7:0]  expected_step,
 
   output logic [63:0] rx_frame,
-  output logic [1:0]  link_status
+  output logic [2:0]  link_status
 );
 
   localparam logic [63:0] FIXED_FRAME = 64'h3C87_E12D_5A1E_B4C3;
@@ -89,25 +89,30 @@ module tsq_link_rx (
   logic status_phase;
   logic aligned_q;
   logic seen_q;
+  logic dropped_q;
   logic training_match;
+  logic training_miss;
   logic [63:0] expected_frame;
 
   assign status_phase = fast_phase == (group_latency == 2'd0 ? 2'd0 : 2'd2);
   assign expected_frame = fixed_frame ? FIXED_FRAME : {NUMBERED_FRAME, expected_step};
   assign training_match = link_enable & link_training & (frame_q == expected_frame);
+  assign training_miss = link_enable & link_training & (frame_q != expected_frame);
 
   always_ff @(posedge clk) begin
     if (status_phase) begin
       if (reset) begin
         aligned_q <= 1'b0;
         seen_q <= 1'b0;
+        dropped_q <= 1'b0;
       end else begin
         aligned_q <= training_match;
         seen_q <= link_enable & (seen_q | training_match);
+        dropped_q <= link_enable & (dropped_q | (aligned_q & training_miss));
       end
     end
   end
 
-  assign link_status = {seen_q, aligned_q};
+  assign link_status = {dropped_q, seen_q, aligned_q};
 
 endmodule

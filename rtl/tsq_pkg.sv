@@ -1,7 +1,7 @@
 package tsq_pkg;
 
   // identity
-  localparam logic [31:0] BLOCK_ID = 32'h5453_5102;
+  localparam logic [31:0] BLOCK_ID = 32'h5453_5103;
 
   // request opcodes
   localparam logic [3:0] OPCODE_WRITE = 4'd1;

@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-chains test-bench-trig-clk reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share cell-leakage test-cell-leakage power-windows \
+.PHONY: scan-sim scan-chains bench-src test-bench-trig-clk test-bench-status reset-x-sim test-reset-x-sim reset-random-sim slvt-share test-slvt-share cell-leakage test-cell-leakage power-windows \
   idle-ratio test-idle-ratio power-table test-power-table test-threshold-swap
 
 DFT := build/dft
@@ -39,12 +39,23 @@ scan-sim: $(SCAN_CHAINS) $(SCAN_NETLIST) $(CELL_MODELS)
 	  grep -v -e " 0 wrong" -e "warning" $(SCAN_LOG) | tail -20; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SCAN_LOG)
 
+# the release's testbench, the locked one with the release's own tests
+BENCH_TB := build/bench/napier_tsq_tb.sv
+
+$(BENCH_TB): tb/napier_tsq_tb.sv tests/bench/napier_tsq_tb.patch
+	@mkdir -p $(@D)
+	cp tb/napier_tsq_tb.sv $@.new
+	patch -s $@.new < tests/bench/napier_tsq_tb.patch
+	mv $@.new $@
+
+bench-src: $(BENCH_TB)
+
 # the testbench must fail a trig_clk that runs while a reset holds the stopped clk_qtr branch open
 BENCH_CASE := $(DFT)/bench_case
 BENCH_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(BENCH_CASE)/rtl/%,$(DESIGN_FILES)) tb/tsq_model.sv \
-  tb/napier_tsq_tb.sv
+  $(BENCH_TB)
 
-test-bench-trig-clk: $(CELL_MODELS)
+test-bench-trig-clk: $(CELL_MODELS) $(BENCH_TB)
 	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE) && cp -r rtl $(BENCH_CASE)/rtl
 	@patch -s -p2 -d $(BENCH_CASE)/rtl < tests/cases/bench_trig_clk_qtr_idle.patch
 	@$(call bench_sim,idle,7) > $(BENCH_CASE)/case.log 2>&1; \
@@ -53,6 +64,17 @@ test-bench-trig-clk: $(CELL_MODELS)
 	@grep -q "ERROR .*trig_clk rose while qtr_run is 0" $(BENCH_CASE)/case.log || \
 	  { tail -20 $(BENCH_CASE)/case.log; echo "testbench failed for another reason"; exit 1; }
 	@echo "testbench fails on tests/cases/bench_trig_clk_qtr_idle.patch, as expected"
+
+# the testbench must fail a LINK_STATUS that shows each update one step late
+test-bench-status: $(CELL_MODELS) $(BENCH_TB)
+	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE) && cp -r rtl $(BENCH_CASE)/rtl
+	@patch -s -p2 -d $(BENCH_CASE)/rtl < tests/cases/bench_status_late_step.patch
+	@$(call bench_sim,status_read,12) > $(BENCH_CASE)/case.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_CASE)/case.log; then \
+	    tail -5 $(BENCH_CASE)/case.log; echo "testbench passed a LINK_STATUS one step late"; exit 1; fi
+	@grep -q "ERROR .*LINK_STATUS.*taken at" $(BENCH_CASE)/case.log || \
+	  { tail -20 $(BENCH_CASE)/case.log; echo "testbench failed for another reason"; exit 1; }
+	@echo "testbench fails on tests/cases/bench_status_late_step.patch, as expected"
 
 # the resets at their minimum lengths from power-up, on the RTL
 RESET_X_RTL ?= rtl
