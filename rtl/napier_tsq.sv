@@ -49,6 +49,8 @@ module napier_tsq
   logic       clk_half_data_clock;
   logic       clk_qtr_clock;
   logic       fast_reset;
+  logic       fast_pin_high;
+  logic       qtr_stopped_reset;
   logic       half_hold;
   logic       qtr_hold;
   logic       half_gate_hold;
@@ -81,6 +83,8 @@ module napier_tsq
     .pkt_clk             (pkt_clk),
     .trig_clk            (trig_clk),
     .fast_reset          (fast_reset),
+    .fast_pin_high       (fast_pin_high),
+    .qtr_stopped_reset   (qtr_stopped_reset),
     .half_hold           (half_hold),
     .qtr_hold            (qtr_hold),
     .fast_phase          (fast_phase),
@@ -105,6 +109,7 @@ module napier_tsq
     .rst_qtr_n           (rst_qtr_n),
     .half_hold           (half_hold),
     .qtr_hold            (qtr_hold),
+    .qtr_stopped_reset   (qtr_stopped_reset),
     .half_reset          (half_reset),
     .half_port_reset     (half_port_reset),
     .qtr_reset           (qtr_reset),
@@ -124,6 +129,7 @@ module napier_tsq
     .clk_half_data_clock (clk_half_data_clock),
     .test_mode           (test_mode),
     .fast_reset          (fast_reset),
+    .fast_pin_high       (fast_pin_high),
     .half_reset          (half_reset),
     .fast_phase_odd      (fast_phase[0]),
     .probe_run           (gates_state[0]),

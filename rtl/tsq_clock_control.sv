@@ -19,6 +19,8 @@ module tsq_clock_control (
   output logic       trig_clk,
 
   output logic       fast_reset,
+  output logic       fast_pin_high,
+  output logic       qtr_stopped_reset,
   output logic       half_hold,
   output logic       qtr_hold,
   output logic [1:0] fast_phase,
@@ -185,6 +187,7 @@ module tsq_clock_control (
   end
 
   assign fast_reset = fast_reset_q;
+  assign fast_pin_high = reset_pin_q;
   assign half_hold = half_hold_q;
   assign qtr_hold = qtr_hold_q;
 
@@ -254,22 +257,34 @@ module tsq_clock_control (
   // gate enables
   logic       gates_request_q;
   logic [2:0] gates_pending_q;
+  logic [2:0] gates_next;
 
   // A write seen after a clk_half edge is applied in the last cycle of the step, so that
   // every gate changes while both divided roots are low.
-  always_ff @(posedge clk_fast_clock) begin
+  always_comb begin
+    gates_next = gates_q;
     if (fast_reset_q) begin
       if (phase_q == 2'd2 || stop_q) begin
-        gates_q <= 3'b111;
+        gates_next = 3'b111;
       end
+    end else if (phase_q == 2'd2) begin
+      if (gates_write) begin
+        gates_next = gates_wdata;
+      end else if (gates_request_q) begin
+        gates_next = gates_pending_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fast_clock) begin
+    gates_q <= gates_next;
+  end
+
+  always_ff @(posedge clk_fast_clock) begin
+    if (fast_reset_q) begin
       gates_pending_q <= 3'b111;
       gates_request_q <= 1'b0;
     end else if (phase_q == 2'd2) begin
-      if (gates_write) begin
-        gates_q <= gates_wdata;
-      end else if (gates_request_q) begin
-        gates_q <= gates_pending_q;
-      end
       gates_request_q <= 1'b0;
     end else if (phase_q == 2'd0 && gates_write) begin
       gates_pending_q <= gates_wdata;
@@ -278,6 +293,21 @@ module tsq_clock_control (
   end
 
   assign gates_state = gates_q;
+
+  // stopped clk_qtr branch opened by its reset
+  // The synchronizer stages that reset the clk_qtr logic run on the branch itself, so
+  // the first two edges that the reset lets through would otherwise be ordinary edges.
+  // This flag holds the logic in reset at every edge that passes only for the reset. It
+  // is taken at the odd edge before each clk_qtr edge, with the gate setting of the step.
+  logic qtr_stopped_reset_q;
+
+  always_ff @(posedge clk_fast_clock) begin
+    if (odd_edge) begin
+      qtr_stopped_reset_q <= ~gates_next[2] & qtr_gate_hold;
+    end
+  end
+
+  assign qtr_stopped_reset = qtr_stopped_reset_q;
 
   // local bits live
   logic [2:0] half_run_history_q;

@@ -297,10 +297,17 @@ module tsq_packet_port
   logic offer_taken;
   logic read_ready;
   logic read_refused;
+  logic read_cut_q;
+  logic issue_bridge;
+  logic issue_capture;
   logic [31:0] read_data;
 
-  // the first word is read before the header goes out, so a refused read ends with its status
-  assign read_refused = bridge_reset;
+  assign issue_bridge = (target_q == TARGET_SEQUENCER) | (target_q == TARGET_PROGRAM);
+  assign issue_capture = target_q == TARGET_CAPTURE_DATA;
+
+  // The first word is read before the header goes out, so a refused read ends with its
+  // status. Once a word of a response has met the clk_qtr reset, the rest read 0.
+  assign read_refused = issue_bridge & (bridge_reset | read_cut_q);
 
   assign data_write = in_valid_q & (status_q == STATUS_OK);
   assign data_error = in_last_q ? (index_q != count_q) : (index_q == count_q);
@@ -419,6 +426,7 @@ module tsq_packet_port
       index_q <= '0;
       unit_q <= '0;
       final_q <= 1'b0;
+      read_cut_q <= 1'b0;
       response_q <= '0;
     end else begin
       case (state_q)
@@ -432,6 +440,7 @@ module tsq_packet_port
             index_q <= '0;
             unit_q <= header_unit;
             final_q <= 1'b0;
+            read_cut_q <= 1'b0;
             if (header_write == in_last_q) begin
               status_q <= STATUS_FORMAT;
             end else begin
@@ -461,6 +470,9 @@ module tsq_packet_port
           if (read_ready) begin
             response_q <= read_data;
           end
+          if (read_ready & read_refused) begin
+            read_cut_q <= 1'b1;
+          end
           if (read_ready & read_refused & (index_q == 8'd0)) begin
             status_q <= STATUS_RESET;
           end
@@ -477,12 +489,6 @@ module tsq_packet_port
   end
 
   // write strobes and read requests
-  logic issue_bridge;
-  logic issue_capture;
-
-  assign issue_bridge = (target_q == TARGET_SEQUENCER) | (target_q == TARGET_PROGRAM);
-  assign issue_capture = target_q == TARGET_CAPTURE_DATA;
-
   always_ff @(posedge request_clock) begin
     if (reset) begin
       cond_write <= '0;

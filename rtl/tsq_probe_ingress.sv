@@ -4,6 +4,7 @@ module tsq_probe_ingress (
   input  logic         clk_half_data_clock,
   input  logic         test_mode,
   input  logic         fast_reset,
+  input  logic         fast_pin_high,
   input  logic         half_reset,
   input  logic         fast_phase_odd,
   input  logic         probe_run,
@@ -57,19 +58,21 @@ module tsq_probe_ingress (
   end
 
   // The valid flags run on the free clock, so a beat counts only if the probe branch took it.
+  // They take the sampled reset pin as well, since fast_reset follows it by up to three
+  // edges while the capture ring still runs in the drain.
   logic valid_low_q;
   logic valid_high_q;
   logic valid_low_hold_q;
 
   always_ff @(posedge clk_fast_clock) begin
     if (fast_phase_odd) begin
-      valid_low_q <= probe_valid & probe_run & ~fast_reset;
+      valid_low_q <= probe_valid & probe_run & fast_pin_high & ~fast_reset;
     end
   end
 
   always_ff @(posedge clk_fast_clock) begin
     if (!fast_phase_odd) begin
-      valid_high_q <= probe_valid & probe_run & ~fast_reset;
+      valid_high_q <= probe_valid & probe_run & fast_pin_high & ~fast_reset;
       valid_low_hold_q <= valid_low_q & ~fast_reset;
     end
   end

@@ -42,13 +42,13 @@ module tsq_qtr_bridge
       done_reset <= 1'b0;
     end else begin
       done <= 1'b0;
+      done_reset <= 1'b0;
       if (request) begin
         pending_q <= 1'b1;
       end else if (pending_q & raised_q & taken_q) begin
         pending_q <= 1'b0;
         raised_q <= 1'b0;
         done <= 1'b1;
-        done_reset <= 1'b0;
       end else if (pending_q & qtr_reset_for_half) begin
         pending_q <= 1'b0;
         raised_q <= 1'b0;

@@ -5,6 +5,7 @@ module tsq_reset_control (
   input  logic rst_qtr_n,
   input  logic half_hold,
   input  logic qtr_hold,
+  input  logic qtr_stopped_reset,
 
   output logic half_reset,
   output logic half_port_reset,
@@ -64,7 +65,7 @@ module tsq_reset_control (
   end
 
   // the hold clears trig_out at edge 4, ahead of the first trig_clk edge
-  assign qtr_reset = qtr_stage_q[1];
+  assign qtr_reset = qtr_stage_q[1] | qtr_stopped_reset;
   assign qtr_port_reset = qtr_hold | qtr_stage_q[0] | qtr_stage_q[1];
   assign qtr_gate_hold = qtr_pin_reset | qtr_stage_q[0] | qtr_stage_q[1];
 
