@@ -363,9 +363,9 @@ or are handled by the RTL or the constraints as stated.
        clk_qtr branch open. ``trig_clk`` rose six times while qtr_run was 0, and
        the network took the held ``trig_out`` (0101) at the first two of them.
      - serious
-     - The ``trig_clk`` gate also takes qtr_run. The design document states that
-       the clk_qtr logic can make up to two transitions before the reset takes
-       hold when qtr_run is 0.
+     - The ``trig_clk`` gate also takes qtr_run. The clk_qtr logic is held in
+       reset at every edge that passes the stopped branch only for the reset
+       (design document, section Resets).
      - directed simulation before and after the fix; testbench check that
        ``trig_clk`` never rises while qtr_run is 0, and the idle test's
        ``rst_qtr_n`` pulse with a sequencer left running (``make

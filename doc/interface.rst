@@ -336,7 +336,7 @@ its unit: the enable and lane of the UNIT_CTRL word and the shadow values writte
 before it become the active set, and each step is evaluated entirely with the old
 set or entirely with the new one. To change a unit within one step, write MASK to
 THRESHOLD first and UNIT_CTRL in a later request. A write of any value to COUNT
-clears the counter. The step from which a commit or a clear applies is given in
+clears the counter, also of a disabled unit. The step from which a commit or a clear applies is given in
 section Write timing.
 
 The 64 local bits of step *s* are chosen by the 64 local selects. Local bit *j* is
@@ -670,7 +670,8 @@ sequencer, and ``halt`` stops it with its state kept. A command takes effect at 
 clk_qtr edge at which it reaches the sequencer, and the sequencer makes no
 transition at that edge. A SEQ_CTRL data word that moves at ``pkt_clk`` edge W
 reaches the sequencer at the first clk_qtr edge after W + 6, which is W + 8 or
-W + 10. When both bits are written as 1, ``halt`` applies. ``run``
+W + 10. When both bits are written as 1, ``halt`` applies. A SEQ_CTRL write with
+neither bit set has no effect. ``run``
 on a running sequencer restarts it from SEQ_START. The response to a SEQ_CTRL write
 is sent after the command has taken effect.
 
@@ -689,14 +690,17 @@ i[9:8], row i[7:0]. Macro *m* of a bank holds word 2m in its bits [31:0] and wor
 A write of CAP_CTRL with ``start`` clears the write pointer, CAP_TRIG_PTR and the
 status bits and begins storing. Each valid sample is then written to the entry at the write pointer,
 which advances by one and wraps from 1023 to 0, setting ``wrapped``. The sample of
-low beat cycle *c* is written at clk_half edge *c* + 7. A write with ``stop`` ends
-storing. Both commands take effect before their response is sent. When both bits
+low beat cycle *c* is written at clk_half edge *c* + 7. It takes its entry at edge
+*c* + 5, where the write pointer moves on and ``wrapped`` is set. ``running`` falls
+at the edge at which the last sample takes its entry, or at the edge that takes the
+trigger if that is later. A write with ``stop`` ends storing. Both commands take effect before their response is sent. When both bits
 are 1, ``stop`` applies. ``start`` on a running capture starts it again from entry 0.
 
 The first capture trigger taken while the capture is running and not yet triggered
 sets ``triggered``. The sample written at the edge that takes the trigger, or the
 next valid sample if none is written there, is the trigger sample. Its entry is
-recorded in CAP_TRIG_PTR. After it, CAP_POST further valid samples are stored and
+recorded in CAP_TRIG_PTR. If the capture stops before the trigger sample is
+stored, CAP_TRIG_PTR holds the entry that the trigger sample would have used. After it, CAP_POST further valid samples are stored and
 the capture stops. For the vector of step *s*, the trigger is taken at clk_half edge
 V(s) + 6, so the trigger sample is the second sample of step s + 4 + ⌈L/4⌉ or the
 first valid sample after it. Other triggers are ignored.
@@ -713,10 +717,12 @@ Handshake
 ~~~~~~~~~
 
 A word moves at a rising edge of ``pkt_clk`` at which valid and ready are both 1.
+A word is sent at the edge at which it moves.
 Both sides keep valid, data and last unchanged from the cycle in which valid rises
 until the word moves. The port may hold ``pkt_in_ready`` low between words and
 between requests. It handles one request at a time and takes no word of a new
-request until the last word of the previous response has moved. Responses come in
+request at or before the edge at which the last word of the previous response
+moves. Responses come in
 request order. Each wait of the port, for the next input word or the next response
 word, is at most 32 clk_half cycles while the network is ready.
 
@@ -740,7 +746,8 @@ A request starts with a header word:
 
 A WRITE is the header followed by count + 1 data words, with ``pkt_in_last`` on the
 last data word. A READ is the header alone, with ``pkt_in_last`` on it. The words
-of a burst go to consecutive addresses.
+of a burst go to consecutive addresses. A header with an unknown opcode is answered
+FORMAT once the words up to ``pkt_in_last`` have been taken.
 
 Responses
 ~~~~~~~~~
@@ -800,7 +807,8 @@ Windows and permission
 A burst must lie within one window of the address map. A request whose first
 address is in no window is answered ADDRESS. The status is decided once, at the
 header, for the whole burst, from every word that it covers, in the order FORMAT,
-ADDRESS, STOPPED, RESET, BUSY. A request refused at its header writes and reads
+ADDRESS, STOPPED, RESET, BUSY, except that a length error found later gives FORMAT,
+also on a request that the header refuses. A request refused at its header writes and reads
 nothing, and a refused WRITE still takes its data words up to ``pkt_in_last``.
 
 A length error can only be seen as the words arrive. When ``pkt_in_last`` comes
@@ -863,7 +871,7 @@ what a request needs, in addition to the port itself being out of reset.
      - R
      -
      -
-     - [2:0] gate setting in effect, [4] clk_qtr logic in reset, [8+q] sequencer
+     - [2:0] gate setting in effect, [4] clk_qtr logic in reset (section rst_half_n and rst_qtr_n), [8+q] sequencer
        q running
    * - 0x00005
      - PARAMS
@@ -1031,8 +1039,8 @@ are taken at these edges:
    * - first data word
      - H + 6, before the response header is offered, whatever ``pkt_out_ready`` does
    * - each later data word
-     - P + 4, where P is the edge from which ``pkt_out_valid`` offers the word before
-       it
+     - P + 4, where P is the first rising edge of ``pkt_clk`` at which
+       ``pkt_out_valid`` is 1 with the word before it
 
 While ``pkt_out_ready`` stays 1, data word *i* (0 for the first) is therefore taken at
 H + 6 for *i* = 0 and at H + 8 + 6i for *i* ≥ 1. Back-pressure moves the later words
@@ -1171,12 +1179,15 @@ comes and goes while the branch is stopped is not taken. While qtr_run is 0
 receiver, which saw no edge since, takes that value once, at the first ``trig_clk``
 edge after the branch restarts.
 The capture trigger is held in the same way, and so is the ``trig_in`` register,
-whose value the local bits keep using. To avoid a repeated trigger, halt every
+whose value the local bits keep using. A capture started while the clk_qtr branch is
+stopped takes a held capture trigger at once. To avoid a repeated trigger, halt every
 sequencer and wait two steps before qtr_run is cleared. The vectors of the first
 D + 1 steps after the clk_qtr branch restarts are not specified.
 
 A reset of a divided domain runs that domain's branch while it is asserted, even
-with its gate closed, so that the logic behind it is cleared. ``trig_clk`` stays low
+with its gate closed, so that the logic behind it is cleared. The logic is in reset
+at every edge that the branch passes only for the reset, so a stopped branch makes
+no transition and takes no ``trig_in`` value or capture trigger before it is cleared. ``trig_clk`` stays low
 through a ``rst_qtr_n`` while qtr_run is 0, and the receiver sees the cleared
 ``trig_out`` at the first ``trig_clk`` edge after the branch restarts. GATES is
 cleared to 0x7, all branches running, only by ``rst_fast_n``.
@@ -1207,7 +1218,7 @@ they leave reset at the same edge as the logic.
    * - rst_half_n
      - asynchronous, synchronized in clk_half
      - 4 clk_half cycles (8 clk_fast cycles)
-     - packet port and program line staging, GROUP_POS, GROUP_LATENCY, LINK_CTRL,
+     - packet port and program line staging (the staged words become 0), GROUP_POS, GROUP_LATENCY, LINK_CTRL,
        the sample register, unit registers, pipelines and counters, local selects
        and the local select register, capture registers and state
    * - rst_qtr_n
@@ -1223,7 +1234,8 @@ Let edge R be the first edge at which the pin is sampled low. ``pkt_clk`` and
 ``trig_clk`` may rise at edge R, and they do not rise again until the release. A
 word that moves at edge R or earlier is taken by logic that is not yet in reset, and
 the reset then cuts its packet as ``rst_half_n`` does (section Transfers cut by a
-reset). The links send zeros from edge R + 3 or R + 4.
+reset). Cycle R is the clk_fast cycle that edge R starts, and no probe beat
+presented from cycle R on is stored. The links send zeros from edge R + 3 or R + 4.
 
 Behind the stopped forwarded clocks, the port registers of the divided domains and
 then their logic enter reset. The divided clocks run on for a drain of eight
@@ -1263,10 +1275,10 @@ first rising edge of clk_half at which the first stage takes the new value of th
 pin. That is the first edge after the change, or the next one when the change falls
 within the setup window of the first stage. H2, H3 and so on are the following
 rising edges of clk_half. Outside ``rst_fast_n`` these are the rising edges of
-``pkt_clk``. A pin released while ``rst_fast_n`` holds the block counts from the
-clk_half edges 4 and 6 after the release, which ``pkt_clk`` does not carry, so the
-logic then works from edge 12 as after ``rst_fast_n`` alone. For ``rst_qtr_n``, edge Q1 is the
-first rising edge of clk_qtr after H3, which is H4 or H5, and Q2 and Q3 are the
+``pkt_clk``. A pin of either domain released while ``rst_fast_n`` holds the block
+counts from the clk_half edges 4 and 6 after the release, which ``pkt_clk`` does not
+carry, so the logic of both domains then works from edge 12 as after ``rst_fast_n``
+alone. For ``rst_qtr_n``, edge Q1 is the first rising edge of clk_qtr after H3, which is H4 or H5, and Q2 and Q3 are the
 clk_qtr rising edges that follow. A fall and a rise of the pin are counted in the
 same way.
 
@@ -1291,7 +1303,8 @@ same way.
      - Q3
 
 For ``rst_half_n``, ``pkt_in_ready`` rises at the edge at which the logic works
-again. GATES and the clk_qtr domain are not affected. Because LINK_CTRL and the
+again. Its clears take effect as writes taken at edge A = H4 (section Write timing).
+A capture write that falls at H4 still takes place. GATES and the clk_qtr domain are not affected. Because LINK_CTRL and the
 local selects are cleared, the links send zeros from the reset on. The reset
 therefore takes the chip out of the group's exchange. When the local select
 register is cleared between the frame load of a step (E(s) + 13) and its load into
@@ -1301,8 +1314,9 @@ configuration: GROUP_POS, GROUP_LATENCY and LINK_CTRL written, the links trained
 not reset, but with its link disabled its bits read 0 from the first update after
 LINK_CTRL is cleared, one step later at most.
 
-For ``rst_qtr_n``, STATUS bit 4 is 1 while the clk_qtr logic is in reset, and every
-request for a sequencer register or a program memory is answered RESET. The local
+For ``rst_qtr_n``, STATUS bit 4 is set at edge H3 of the pin's fall and cleared at
+edge Q3 − 2 of its rise, and while it is set every request for a sequencer register
+or a program memory is answered RESET. The local
 delay line is cleared, so for the first D steps after the reset the block's own slot
 is zero while its partners hold its bits. The sequencers are halted and do not use
 these vectors.
@@ -1329,7 +1343,8 @@ Transfers cut by a reset
      - rst_qtr_n
      - A pending WRITE is answered RESET. A program line is then either the old or
        the new line, never a mix, and a register either old or new. A READ whose
-       header has been sent returns 0 for each word not yet read.
+       header has been sent returns 0 for each word not yet read. A READ whose
+       header has not been sent is answered RESET.
    * - sequencer or program request, clk_half to clk_qtr
      - rst_half_n
      - No response. The access is either done or not, with the same outcomes for

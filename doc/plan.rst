@@ -456,10 +456,15 @@ functional flop can be a scan flop. The synchronizers of the divided domains are
 clocked by the clk_half control branch, which runs in idle, and a synchronized
 reset holds its branch gate open, so a reset applied in idle still clears the
 logic behind a closed gate. The clk_qtr gate opens on the clk_half stage output,
-one clk_qtr edge or two before the clk_qtr stages assert the logic reset, so with
-qtr_run at 0 the clk_qtr logic can make up to two transitions on its held vector
-before the reset. ``trig_clk`` stays closed while qtr_run is 0, so the network
-sees none of these edges.
+one clk_qtr edge or two before the clk_qtr stages assert the logic reset. A
+clk_fast flag in the clock control, taken at the odd edge before each clk_qtr edge
+from the gate setting of the step and the gate hold, marks an edge that the gate
+passes only for the reset, and the clk_qtr logic reset is the OR of that flag and
+the last clk_qtr stage. With qtr_run at 0 the clk_qtr logic is therefore in reset at
+every edge that passes, and makes no transition on its held vector. The flag
+reaches the clk_qtr registers within one clk_fast period, and changes only at odd
+edges, where no divided clock rises. ``trig_clk`` stays closed while qtr_run is 0,
+so the network sees none of these edges.
 
 Each synchronizer has an early output one stage ahead of the logic reset. Under
 ``rst_fast_n`` the clk_qtr port registers are also cleared from a clk_fast hold
@@ -477,7 +482,9 @@ registers are cleared by the divided resets at edges 4 and 6, so after the relea
 the network never sees an edge at which they hold a value from before the reset.
 At power-up every register is unknown until the first clk_fast edge, so the
 forwarded clocks may rise once at that edge with the port registers at their
-power-up values, and not again until edge 8 after the release.
+power-up values, and not again until edge 8 after the release. The capture ring
+runs on through the drain, so the ingress valid flags take the registered pin as
+well as the clk_fast reset, and no beat sampled after edge R forms a stored sample.
 
 The clk_qtr side of the request bridge completes an access within two clk_qtr
 cycles of taking it. The minimum length of ``rst_half_n`` with the synchronizer's
