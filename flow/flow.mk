@@ -30,7 +30,7 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/test_nets.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_finish.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/threshold_swap.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/detail_route_finish.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report_rc.tcl
