@@ -17,8 +17,10 @@ Release 1.0 of the document Napier-TSQ. Release 1.1 changed only the links'
 training frame, LINK_CTRL and the ID, as an ECO on that layout that moved no cell
 of it. Release 1.2 builds release 1.1's function from synthesis on, with added clock
 gates in the packet port, the configuration registers and the link receivers, scan
-chains ordered along the clock trees and a threshold swap after routing. The pins,
-the outline and the power grid below hold for all three releases.
+chains ordered along the clock trees and a threshold swap after routing. Release 1.3
+adds spare cells, release 1.4 is a metal-only change on release 1.3, and release 1.5
+is laid out anew from synthesis with the release 1.4 function and mended resets. The
+pins, the outline and the power grid below hold for every release.
 
 
 Clocks
@@ -764,8 +766,9 @@ figures are -68.1 / 171.6 ps, 223.1 / 176.9 ps and 306.4 to 387.4 ps.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.3 on, the block carries 72 clusters of spare cells, so that a fix can
-be made in the metal layers alone. Each cluster holds the spares below and one
+From release 1.3 on, the block carries clusters of spare cells, so that a fix can be
+made in the metal layers alone. The counts below are those of release 1.5, which has
+74 clusters. Each cluster holds the spares below and one
 TIELOx1 that holds all their inputs at 0. The outputs are open, the spare flops have
 no clock, and no spare is on a scan chain until a change takes it. They cost leakage
 only.
@@ -781,52 +784,51 @@ only.
    * - sdfh
      - SDFHx1_ASAP7_75t_L
      - 2
-     - 144
+     - 148
    * - nand2, nor2
      - NAND2xp5, NOR2xp33 (L)
      - 2 each
-     - 144 each
+     - 148 each
    * - aoi21, oai21
      - AOI21xp5, OAI21xp5 (L)
      - 1 each
-     - 72 each
+     - 74 each
    * - xor2, xnor2
      - XOR2xp5, XNOR2xp5 (L)
      - 1 each
-     - 72 each
+     - 74 each
    * - ao22
      - AO22x1 (L)
      - 1
-     - 72
+     - 74
    * - inv, buf
      - INVx1, BUFx2 (L)
      - 2, 1
-     - 144, 72
+     - 148, 74
    * - hb
      - HB1xp67 (L)
      - 2
-     - 144
+     - 148
    * - tiehi, tielo
      - TIEHIx1, TIELOx1 (L)
      - 1 each
-     - 72 each
+     - 74 each
 
 Thirteen clusters stand at the register centres of the units where late changes
-are likeliest: the receiver and transmitter of each link (east edge, x 216 to 223 um,
-y 49 to 95 um), the configuration registers (189, 74), the packet port (117, 170),
-the step counters (203, 66) and the four sequencers (177 to 191, 130 to 180). The
-other 59 cover the rest of the block, so that every register lies within 40 um of a
+are likeliest: the receiver and transmitter of each link (east edge, x 219 to 225 um,
+y 49 to 97 um), the configuration registers (185, 85), the packet port (118, 170),
+the step counters (214, 69) and the four sequencers (180 to 193, 163 to 191). The
+other 61 cover the rest of the block, so that every register lies within 40 um of a
 free spare of every kind. ``make spare-report`` lists the spares by kind and the
 farthest register from each kind. Spares are named ``spare_C_UNIT_KIND_N``.
 
 A metal-only change keeps every cell, fill included, in its place. It moves pins
 of spares and of base cells onto other nets, and only the nets whose pins changed are
 routed again, with every other net held as it is (Napier-TSQ design, section
-Metal-only procedure). The release 1.4 change differs from release 1.3 in these
-GDS layers, by a layer-by-layer comparison of the two GDS files
-(``make eco-layers``): M2 to M7 and V1 to V6. Wells, fins, gates, active, local
-interconnect, V0, M1, M8, M9 and V7 to V9 are the same, so the masks of release 1.3
-serve for every layer but those twelve.
+Metal-only procedure). The release 1.4 change differed from release 1.3 in the GDS
+layers M2 to M7 and V1 to V6 alone, by a layer-by-layer comparison of the two GDS
+files. Release 1.5 is laid out anew from synthesis, so it takes a full mask set. Its
+layers were not compared with those of release 1.4.
 
 SRAM views
 ----------
