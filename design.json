@@ -52,7 +52,7 @@
       "+test=reset_half +seed=9",
       "+test=reset_qtr +seed=10",
       "+test=reset_all +seed=11",
-      "+test=id,link_ctrl,wrong_latency,late_partner,right_latency,reset_count,fixed_frame,mixed_group,training_to_data,dropped_lost,dropped_clear,dropped_never,dropped_writes,status_edge,status_read,reset_qtr_refusal,reset_qtr_read_cut,reset_fast_capture,reset_qtr_stopped +seed=12"
+      "+test=id,link_ctrl,wrong_latency,late_partner,right_latency,reset_count,fixed_frame,mixed_group,training_to_data,dropped_lost,dropped_clear,dropped_never,dropped_writes,status_edge,status_read,reset_qtr_refusal,reset_qtr_read_cut,reset_fast_capture,reset_qtr_stopped,reset_qtr_stopped_out +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

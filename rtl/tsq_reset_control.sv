@@ -66,7 +66,7 @@ module tsq_reset_control (
 
   // the hold clears trig_out at edge 4, ahead of the first trig_clk edge
   assign qtr_reset = qtr_stage_q[1] | qtr_stopped_reset;
-  assign qtr_port_reset = qtr_hold | qtr_stage_q[0] | qtr_stage_q[1];
+  assign qtr_port_reset = qtr_hold | qtr_stage_q[0] | qtr_stage_q[1] | qtr_stopped_reset;
   assign qtr_gate_hold = qtr_pin_reset | qtr_stage_q[0] | qtr_stage_q[1];
 
   // clk_qtr reset as seen in clk_half, from the synchronized pin to the clk_qtr release
