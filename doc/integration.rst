@@ -768,7 +768,7 @@ Spare cells and metal-only changes
 
 From release 1.3 on, the block carries clusters of spare cells, so that a fix can be
 made in the metal layers alone. The counts below are those of release 1.5, which has
-74 clusters. Each cluster holds the spares below and one
+73 clusters. Each cluster holds the spares below and one
 TIELOx1 that holds all their inputs at 0. The outputs are open, the spare flops have
 no clock, and no spare is on a scan chain until a change takes it. They cost leakage
 only.
@@ -784,41 +784,41 @@ only.
    * - sdfh
      - SDFHx1_ASAP7_75t_L
      - 2
-     - 148
+     - 146
    * - nand2, nor2
      - NAND2xp5, NOR2xp33 (L)
      - 2 each
-     - 148 each
+     - 146 each
    * - aoi21, oai21
      - AOI21xp5, OAI21xp5 (L)
      - 1 each
-     - 74 each
+     - 73 each
    * - xor2, xnor2
      - XOR2xp5, XNOR2xp5 (L)
      - 1 each
-     - 74 each
+     - 73 each
    * - ao22
      - AO22x1 (L)
      - 1
-     - 74
+     - 73
    * - inv, buf
      - INVx1, BUFx2 (L)
      - 2, 1
-     - 148, 74
+     - 146, 73
    * - hb
      - HB1xp67 (L)
      - 2
-     - 148
+     - 146
    * - tiehi, tielo
      - TIEHIx1, TIELOx1 (L)
      - 1 each
-     - 74 each
+     - 73 each
 
 Thirteen clusters stand at the register centres of the units where late changes
-are likeliest: the receiver and transmitter of each link (east edge, x 219 to 225 um,
-y 49 to 97 um), the configuration registers (185, 85), the packet port (118, 170),
-the step counters (214, 69) and the four sequencers (180 to 193, 163 to 191). The
-other 61 cover the rest of the block, so that every register lies within 40 um of a
+are likeliest: the receiver and transmitter of each link (east edge, x 220 to 224 um,
+y 46 to 95 um), the configuration registers (188, 82), the packet port (113, 177),
+the step counters (212, 78) and the four sequencers (181 to 194, 156 to 192). The
+other 60 cover the rest of the block, so that every register lies within 40 um of a
 free spare of every kind. ``make spare-report`` lists the spares by kind and the
 farthest register from each kind. Spares are named ``spare_C_UNIT_KIND_N``.
 

@@ -1198,7 +1198,7 @@ each register is within 26 um of one (Manhattan distance). On the release 1.2
 placement that gives 59 further clusters, 72 in all, with 1,296 spares and 72 tie
 cells. That is 1.72% of the 79,624 synthesized cells and 137.5 um² of cells, 0.90% of
 the cell area, within the limit of 2% for each. On the release 1.5 placement the
-rule gives 61 further clusters, 74 in all, with 1,332 spares and 74 tie cells. The spare cells of a cluster spread
+rule gives 60 further clusters, 73 in all, with 1,314 spares and 73 tie cells. The spare cells of a cluster spread
 over a few rows around its centre, so the largest distance from any register to the
 nearest free spare of each kind is bounded at 40 um. At SS a 40 um wire adds about
 7 fF and 1.3 kohm, some 30 to 40 ps behind an xp5 gate, so a change on a path with
