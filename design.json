@@ -36,7 +36,7 @@
   ],
   "bench": {
     "top": "napier_tsq_tb",
-    "files": ["tb/tsq_model.sv", "build/bench/napier_tsq_tb.sv"],
+    "files": ["build/bench/tb/tsq_model.sv", "build/bench/tb/napier_tsq_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 12,
@@ -56,7 +56,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/tsq_model.sv",
+  "model": "build/bench/tb/tsq_model.sv",
   "macros": ["fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/napier_tsq_func.sdc"]},

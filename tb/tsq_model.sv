@@ -34,7 +34,7 @@ package tsq_model_pkg;
   localparam bit [19:0] A_PROGRAM = 20'h04000;
   localparam bit [19:0] A_CAPTURE_DATA = 20'h10000;
 
-  localparam bit [31:0] ID_VALUE = 32'h5453_5103;
+  localparam bit [31:0] ID_VALUE = 32'h5453_5102;
 
   // unit register offsets
   localparam int U_CTRL = 0;
@@ -377,34 +377,19 @@ package tsq_model_pkg;
       return live ? local_value : 64'h0;
     endfunction
 
-    // LINK_STATUS {dropped, seen, aligned} after the update U(s), from the value before it,
-    // the hold of step s and the LINK_CTRL setting {fixed, training, enable} in effect
-    // before U(s). The receiver expects the training frame of step s by its own count.
-    function bit [2:0] status_next(bit [2:0] setting, int s, bit [63:0] hold, bit [2:0] previous);
+    // The hold that loads at E(s) + 19 + L is compared with the training frame that the
+    // partner sends in step s, by the receiver's own count, with the link settings of the
+    // frame of step s.
+    function bit hold_aligned(bit [2:0] setting, int s, bit [63:0] hold);
       bit enable;
       bit training;
       bit fixed;
-      bit match;
-      bit aligned;
-      bit seen;
-      bit dropped;
       {fixed, training, enable} = setting;
-      match = hold == training_frame(fixed, s);
-      aligned = enable && training && match;
-      seen = enable && (previous[1] || aligned);
-      dropped = enable && (previous[2] || previous[0] && training && !match);
-      return {dropped, seen, aligned};
+      return enable && training && hold == training_frame(fixed, s);
     endfunction
 
-    // the update edge U(s) for the group latency L
-    function int status_edge(int s, int latency);
-      int offset;
-      case (latency % 4)
-        1: offset = 22;
-        3: offset = 20;
-        default: offset = 21;
-      endcase
-      return 4 + 4 * s + offset + latency;
+    function bit [2:0] frame_setting(int k);
+      return {frame_link_fixed[k], frame_link_training[k], frame_link_enable[k]};
     endfunction
 
     function bit [255:0] vector(bit [63:0] local_value, bit live, bit [63:0] rx_frame [NUM_LINKS]);

@@ -39,23 +39,28 @@ scan-sim: $(SCAN_CHAINS) $(SCAN_NETLIST) $(CELL_MODELS)
 	  grep -v -e " 0 wrong" -e "warning" $(SCAN_LOG) | tail -20; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SCAN_LOG)
 
-# the release's testbench, the locked one with the release's own tests
-BENCH_TB := build/bench/napier_tsq_tb.sv
+# the release's testbench and model, the locked ones with the release's own tests
+BENCH_SRC := build/bench
+BENCH_TB := $(BENCH_SRC)/tb/napier_tsq_tb.sv
+BENCH_MODEL := $(BENCH_SRC)/tb/tsq_model.sv
 
-$(BENCH_TB): tb/napier_tsq_tb.sv tests/bench/napier_tsq_tb.patch
-	@mkdir -p $(@D)
-	cp tb/napier_tsq_tb.sv $@.new
-	patch -s $@.new < tests/bench/napier_tsq_tb.patch
-	mv $@.new $@
+$(BENCH_SRC)/applied: tb/napier_tsq_tb.sv tb/tsq_model.sv tests/bench/bench.patch
+	rm -rf $(BENCH_SRC)/tb
+	mkdir -p $(BENCH_SRC)/tb
+	cp tb/napier_tsq_tb.sv tb/tsq_model.sv $(BENCH_SRC)/tb/
+	patch -s -p1 -d $(BENCH_SRC) < tests/bench/bench.patch
+	@touch $@
 
-bench-src: $(BENCH_TB)
+$(BENCH_TB) $(BENCH_MODEL): $(BENCH_SRC)/applied
+
+bench-src: $(BENCH_SRC)/applied
 
 # the testbench must fail a trig_clk that runs while a reset holds the stopped clk_qtr branch open
 BENCH_CASE := $(DFT)/bench_case
-BENCH_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(BENCH_CASE)/rtl/%,$(DESIGN_FILES)) tb/tsq_model.sv \
+BENCH_FILES = $(CELL_MODELS) $(SIM_MODELS) $(patsubst rtl/%,$(BENCH_CASE)/rtl/%,$(DESIGN_FILES)) $(BENCH_MODEL) \
   $(BENCH_TB)
 
-test-bench-trig-clk: $(CELL_MODELS) $(BENCH_TB)
+test-bench-trig-clk: $(CELL_MODELS) $(BENCH_SRC)/applied
 	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE) && cp -r rtl $(BENCH_CASE)/rtl
 	@patch -s -p2 -d $(BENCH_CASE)/rtl < tests/cases/bench_trig_clk_qtr_idle.patch
 	@$(call bench_sim,idle,7) > $(BENCH_CASE)/case.log 2>&1; \
@@ -66,7 +71,7 @@ test-bench-trig-clk: $(CELL_MODELS) $(BENCH_TB)
 	@echo "testbench fails on tests/cases/bench_trig_clk_qtr_idle.patch, as expected"
 
 # the testbench must fail a LINK_STATUS that shows each update one step late
-test-bench-status: $(CELL_MODELS) $(BENCH_TB)
+test-bench-status: $(CELL_MODELS) $(BENCH_SRC)/applied
 	@rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE) && cp -r rtl $(BENCH_CASE)/rtl
 	@patch -s -p2 -d $(BENCH_CASE)/rtl < tests/cases/bench_status_late_step.patch
 	@$(call bench_sim,status_read,12) > $(BENCH_CASE)/case.log 2>&1; \
