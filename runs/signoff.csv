@@ -14,19 +14,19 @@ napier_tsq,bench_remote_to_state_cycles_latency31,11
 napier_tsq,bench_remote_to_state_cycles_latency6,12
 napier_tsq,bench_samples_per_half_cycle,1
 napier_tsq,bench_steps_per_qtr_cycle,1
-napier_tsq,cell_area_um2,15351.4
+napier_tsq,cell_area_um2,15344.8
 napier_tsq,core_area_um2,50657.2
 napier_tsq,die_area_um2,54621.1
 napier_tsq,excepted_endpoints,4
 napier_tsq,exceptions,5
-napier_tsq,hold_slack_ns,0.008849
+napier_tsq,hold_slack_ns,0.004485
 napier_tsq,max_delays_ns,0.8333
 napier_tsq,period_ns,0.8333
-napier_tsq,power_mw,105.586
-napier_tsq,setup_slack_ns,0.047002
-napier_tsq,synth_cells,79624
-napier_tsq,timed_endpoints,102253
-napier_tsq,wire_length_um,1.07678e+06
+napier_tsq,power_mw,105.359
+napier_tsq,setup_slack_ns,0.054609
+napier_tsq,synth_cells,78926
+napier_tsq,timed_endpoints,102278
+napier_tsq,wire_length_um,1.06343e+06
 napier_tsq_eco,bench_capture_trigger_offset_samples,0
 napier_tsq_eco,bench_full_end_ns,17943.2
 napier_tsq_eco,bench_full_start_ns,12939.2
