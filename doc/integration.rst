@@ -660,6 +660,14 @@ corner, gave every port's slack within 0.01 ps of the project's constraints in b
 modes at SS and FF. The functional models agreed with the block within 1.1 ps at SS
 and 0.6 ps at FF, and the shift models within 0.6 ps and 0.5 ps.
 
+The hand-off of release 1.5, from the layout of run release-1.5 with every view
+written at commit 1f4c250 and a clean tree, passed every check. The stand-alone
+constraints gave every port's slack within 0.01 ps of the project's constraints in
+both modes at SS and FF. The functional models agreed with the block within 1.2 ps
+at SS and 0.4 ps at FF, and the shift models within 1.1 ps and 0.7 ps. The netlist
+with the SPEF timed setup at +54.6 ps (functional) and +589.5 ps (shift), and hold
+at +29.4 ps, at SS.
+
 The timer passes no edge through a clock gate whose enable or test enable is held
 high, so the flat sessions of both checks leave each gate's test enable and any
 tied enable open, as the clock report does. Without that, the divided clocks lose

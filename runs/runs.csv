@@ -48,3 +48,8 @@ run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC co
 023-release-1.4-eco,2026-12-26,1819205 (third mapping),eco slack,41.5,0,9.8,0,0,15351.4,65.2,69 spares and 123 nets rerouted with every other net held: slack and electrical pass; own checks pass
 023-release-1.4-eco,2026-12-26,9f9d89c clean clone of run release-1.3 (release-1.4),eco signoff --record,41.5,0,9.0,0,0,15351.4,65.2,SIGNOFF PASS 29 with frozen 5/5 and goals 9/9: cells added/removed/resized/moved 0/0/0/0; 123 nets rerouted; own scripts pass after the clock report ran again with this run's parasitics; record rows written
 023-release-1.4-eco,2026-12-26,c517da3 same clone,eco signoff --release,,,,,,,,started on the committed record and stopped unfinished after design bench macros crossings and coverage passed; hand-off views of 1.3 and 1.4 written clean with every read-back passing
+024-release-1.5-resets,2026-12-26,244ffb4 (working build),slack,51.3,0,-1.2,0,0,,,mended RTL; hold margin 10 ps: one hold miss at FF on a program memory write-data pin; 5201 hold buffers
+024-release-1.5-resets,2026-12-26,244ffb4 and a 15 ps hold margin (working build),final,,,,0,0,,,flow hold +6.6 ps but 9151 hold buffers; 4002 at scan inputs; over the target of 5700; not signed off
+024-release-1.5-resets,2026-12-26,b947034 (working build),slack,51.3,0,4.1,0,0,,,hold ECO after routing: 5 delay cells; flow hold -1.8 to +4.7 ps; 5206 hold buffers
+024-release-1.5-resets,2026-12-26,28a3390 clean clone (record),signoff --record,54.6,0,4.5,0,0,15344.8,65.2,trig_out mend; hold ECO found no endpoint under 4 ps; SIGNOFF PASS 27 with the record written (lock not applicable away from the locked limits); 4531 hold buffers
+024-release-1.5-resets,2026-12-26,1f4c250 clean checkout (release-1.5),release,54.6,0,4.5,0,0,15344.8,65.2,make signoff --release: all 8 parts pass; SIGNOFF PASS 29 with lock 3 of 3 and record 30 of 30; idle 9.21%; 4531 hold buffers; crossings within 49.0 ps; hand-off views clean with every read-back passing
