@@ -763,6 +763,15 @@ clock gates, the clock trees of both modes and the buffers of ``test_mode`` and
 sign-off, with 10 ps for the difference between the layout tool's extraction and
 sign-off's.
 
+Hold is repaired on placement and global-route estimates with a 10 ps margin. A few
+paths can still end short of it on the extracted wires at FF, and a wider margin at
+those stages pads nearly every scan input. The routing stage therefore ends with a
+hold ECO after the swap: each endpoint under 4 ps at FF on the extracted wires gets
+one HB1 delay cell on a free site beside its pin, with every routed cell held in
+place, and the router connects the changed nets again. The 4 ps cover the
+difference between the two extractions, which was 1.5 ps on the pin that first
+needed it.
+
 
 Release 1.1 change
 ------------------
