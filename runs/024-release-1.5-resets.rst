@@ -77,7 +77,8 @@ mended RTL in the simulator:
      - ``CAP_STATUS running and triggered bits ... got 3, expected 1``, 24 errors
    * - ``reset_qtr_stopped_out``
      - as (a): ``trig_out`` keeps its held value or is 0 from Q1 to Q2
-     - fails, and failed on the first mend too (below)
+     - ``trig_out 4 in cycle 596 ... expected 8 or 0, no transition at Q1``, and
+       the same on the first mend (below)
 
 The first mend (commit 244ffb4) held the clk_qtr logic in reset at Q1 and Q2, but
 ``trig_out``, whose port register took the sequencers' trigger outputs and was
