@@ -1235,7 +1235,8 @@ Let edge R be the first edge at which the pin is sampled low. ``pkt_clk`` and
 word that moves at edge R or earlier is taken by logic that is not yet in reset, and
 the reset then cuts its packet as ``rst_half_n`` does (section Transfers cut by a
 reset). Cycle R is the clk_fast cycle that edge R starts, and no probe beat
-presented from cycle R on is stored. The links send zeros from edge R + 3 or R + 4.
+presented from cycle R on is stored. A sample whose two beats were both presented
+before cycle R may be stored or not. The links send zeros from edge R + 3 or R + 4.
 
 Behind the stopped forwarded clocks, the port registers of the divided domains and
 then their logic enter reset. The divided clocks run on for a drain of eight
